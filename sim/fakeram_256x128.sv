@@ -1,0 +1,54 @@
+// Behavioral model of fakeram_256x128
+
+module fakeram_256x128 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  // planted fault for BIST tests: +bist_fault=PATH_SUFFIX +bist_fault_addr=A +bist_fault_bit=B
+  string fault_path;
+  int fault_addr;
+  int fault_bit;
+  bit faulty;
+
+  function automatic bit path_ends_with(string path, string tail);
+    if (tail.len() > path.len()) begin
+      return 0;
+    end
+    return path.substr(path.len() - tail.len(), path.len() - 1) == tail;
+  endfunction
+
+  initial begin
+    faulty = 0;
+    fault_addr = 0;
+    fault_bit = 0;
+    if ($value$plusargs("bist_fault=%s", fault_path)) begin
+      faulty = path_ends_with($sformatf("%m"), fault_path);
+      void'($value$plusargs("bist_fault_addr=%d", fault_addr));
+      void'($value$plusargs("bist_fault_bit=%d", fault_bit));
+      if (faulty) begin
+        $display("macro model %m: bit %0d stuck at 0 at address %0d", fault_bit, fault_addr);
+      end
+    end
+  end
+
+  // write replaces the word; a read returns the old word; the output holds while idle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+      if (faulty && !we_in && addr_in == fault_addr[7:0]) begin
+        rd_out[fault_bit] <= 1'b0;
+      end
+    end
+  end
+
+endmodule
