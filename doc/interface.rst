@@ -231,7 +231,7 @@ Hash and dispatch
 
 Drops
   A header whose set identifier is above 3, or whose BitString is zero, is
-  dropped by its engine and counted in ``DROP``. It sends no replica.
+  dropped by its engine and counted in ``DROP_COUNT``. It sends no replica.
 
 Variant
   Each set has a variant count of 1 to 4, stored as count minus one in
@@ -247,7 +247,7 @@ Replica and clear
   BitString ``bits & mask``, label and port from the port table, and the
   header's handle, and the remaining BitString becomes ``bits & ~mask``. If
   the mask does not hold bit ``b``, no replica is sent, only bit ``b`` is
-  cleared, and ``MISS`` counts the event. Every header therefore ends, and no
+  cleared, and ``MISS_COUNT`` counts the event. Every header therefore ends, and no
   other bit is lost.
 
 Order
