@@ -38,10 +38,10 @@ synchronous reset.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Every core register: skid buffers, queues, loop contexts, credits,
-       counters, staging registers, variant counts, BIST state (all macros
-       read "not run"), the forwarding enable, and the core half of the APB
-       handshake.
-     - SRAM contents, and every register of the ``pclk`` domain.
+       counters, variant counts, BIST state (all macros read "not run"), the
+       forwarding enable, and the core half of the APB handshake.
+     - SRAM contents, the table staging registers, and every register of the
+       ``pclk`` domain.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - The APB half of the handshake and the APB read data register.
@@ -77,7 +77,7 @@ Top ports
    * - ``clk``
      - 1
      - in
-     - --
+     - none
      - south
      - core clock
    * - ``rst_n``
@@ -125,7 +125,7 @@ Top ports
    * - ``pclk``
      - 1
      - in
-     - --
+     - none
      - south
      - APB clock
    * - ``presetn``
@@ -173,20 +173,20 @@ Top ports
    * - ``scan_en``
      - 1
      - in
-     - --
+     - none
      - south
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - 65
      - in
-     - --
+     - none
      - south
      - chain inputs; chains 0 to 63 are ``clk`` chains, chain 64 is the
        ``pclk`` chain
    * - ``scan_out``
      - 65
      - out
-     - --
+     - none
      - south
      - chain outputs
 
@@ -299,7 +299,9 @@ A transfer ends with ``pslverr`` high, and with no effect, when:
   select.
 
 Reads have no side effects, and table writes are idempotent. An access cut by a
-core reset can therefore be repeated after the reset.
+core reset can therefore be repeated after the reset. The staging registers
+have no reset, so a ``TBL_WRITE`` repeated after a core reset still writes the
+staged word.
 
 Register map
 ~~~~~~~~~~~~
@@ -334,13 +336,13 @@ Register map
    * - 0x00C
      - ``BIST_CTRL``
      - WO
-     - --
+     - none
      - bit 0 ``START``: write 1 to start; bit 1 ``ABORT``: write 1 to abort.
        Reads end with ``pslverr``.
    * - 0x010
      - ``TBL_WRITE``
      - WO
-     - --
+     - none
      - bits 7:0 word index, bits 10:8 table (0 map, 1 mask low, 2 mask high,
        3 port). A write broadcasts the staged data to every engine.
    * - 0x014
@@ -357,7 +359,7 @@ Register map
    * - 0x020 to 0x02C
      - ``TBL_DATA0`` to ``TBL_DATA3``
      - RW
-     - 0
+     - none
      - staged table word, bits 31:0 in ``TBL_DATA0`` up to 127:96 in
        ``TBL_DATA3``
    * - 0x040
@@ -443,7 +445,9 @@ contents are then lost: software must rewrite them and set
 ``CTRL.ENABLE``.
 
 ``BIST_CTRL.ABORT`` ends a wait or a March at once. The macros then read "not
-run", ``STATUS.BIST_ABORTED`` is set, and forwarding stays off. A forwarder
+run", ``STATUS.BIST_ABORTED`` is set, and forwarding stays off. After an abort
+during March the tables are partly overwritten and must be rewritten; an abort
+during the wait leaves them intact. A forwarder
 whose ``rep_ready`` is held low can stay in the wait without limit, and an
 abort is the way out.
 

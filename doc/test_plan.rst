@@ -1,0 +1,269 @@
+Test plan
+=========
+
+The forwarder is verified at its top ports against a reference model written
+from the specification and the Forwarder interface, before and apart from the
+RTL. The model generates test cases with their expected replicas and counts.
+The self-checking testbench (``bier_fwd_tb``, with the forwarder as ``dut``)
+plays each case through the ports and checks every replica against it. Its
+author did not write the RTL. The installed ``signoff`` command then runs the
+same testbench on the RTL and on the netlists, and judges timing, layout and
+the decks. A few scripts of the project's own cover what the command does not
+measure.
+
+Results are not kept here. Each run that decides something is recorded in
+runs/, with its figures and the run that gave them. Until a run has passed, the
+figures below are targets, not results.
+
+Reference model
+---------------
+
+The model (model/, Python standard library only) is functional. It gives which
+replicas each header produces, in which order and on which engine, and the drop
+and miss counts, but not their cycles. It covers the CRC-16 dispatch, drops,
+the variant choice, the table layout, the mask-and-clear loop with the rule for
+a mask that lacks its own bit, replica contents and the order within a flow.
+Its ``Scoreboard`` applies the same checking rule as the testbench.
+
+``make cases`` regenerates the case files in tests/cases/ from a fixed seed,
+so a regenerated file equals the committed one. The Forwarder test cases page
+in that folder gives the file formats and each case's counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it exercises
+     - Finding
+   * - ``basic``
+     - a few tables over sets 0 and 1, several variants, bits 0, 127, 128 and
+       255
+     -
+   * - ``workload``
+     - 16 replicas for every header, distinct flows spread over all engines
+     - DR-4
+   * - ``latency``
+     - one header on a fresh forwarder, then one lone flow
+     -
+   * - ``order``
+     - back-to-back headers of one flow mixed with other flows on one engine
+     - DR-3
+   * - ``miss``
+     - masks that lack their own bit, starting with BitString {0, 2}
+     - DR-2
+   * - ``drops``
+     - sets above 3 (including 2048) and zero BitStrings among good headers
+     -
+   * - ``variants`` to ``variants3``
+     - every variant-count code on every set, hash bytes near 255
+     - DR-7
+   * - ``stress``
+     - all sets and variants, short and long BitStrings, misses and drops
+     -
+
+``make model-test`` runs the model's own checks under pytest. They include the
+CRC of two entropies worked by hand, the case of DR-2, a drop, ``mod 3`` near
+255, the scoreboard's rejection of a replica that overtakes its flow, and a
+check that the committed cases regenerate unchanged.
+
+Testbench runs
+--------------
+
+The testbench reads its case by ``+case=NAME`` and its run by ``+test=NAME``,
+and uses the project's behavioral models of the three macros. It runs from the
+repository root, with ``+period_ns=0.888`` for ``clk``. Some runs drive
+``pclk`` faster than 10 ns to shorten table setup, but at least one uses the
+nominal period. A run passes when its last line is ``BENCH PASS``. It fails on
+any mismatch, which it reports with the expected and actual value and the
+cycle, and on a watchdog. All twelve runs together must finish in under 40
+seconds, because gate simulation and mutants repeat them.
+
+A line ``FIGURE NAME VALUE`` becomes the sign-off figure ``bench_NAME``, and the
+top's goals hold four of them to the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Figure
+     - Findings
+   * - ``+test=workload +case=workload``
+     - Every engine loaded, ``rep_ready`` high, a header offered every cycle.
+       Every replica is checked. Its activity gives the power figure.
+     - ``replicas_per_cycle``, at least 7.8 over the steady window
+     - DR-4
+   * - ``+test=latency +case=latency``
+     - Cycles from the edge where a header is taken at the west port to the
+       edge where its first replica is valid at the east port, and the
+       interval between replicas of a lone flow.
+     - ``first_replica_cycles`` at most 15 (planned 10), ``loop_cycles`` at
+       most 3
+     -
+   * - ``+test=mbist``
+     - BIST over all 32 macros, every state "passed". Afterwards
+       ``hdr_ready`` stays low until ``CTRL.ENABLE`` is set, and the tables
+       must be rewritten.
+     - ``bist_cycles`` below 20,000 (planned about 5,130)
+     - DR-7, DR-15, DR-17
+   * - ``+test=mbist`` with ``+bist_fault``, ``+bist_fault_addr`` and
+       ``+bist_fault_bit``
+     - A read fault planted in one macro model. Exactly that macro reads
+       "failed", and its first failing address over APB equals the planted
+       one.
+     -
+     - DR-8, DR-17
+   * - ``+test=backpressure``
+     - ``rep_ready`` low for 1, 2 and 100 cycles on one engine and on all,
+       then random ``rep_ready`` with random ``hdr_valid`` gaps. No replica
+       lost or repeated, order kept.
+     -
+     - DR-1
+   * - ``+test=fairness``
+     - ``rep_ready`` on one engine high one cycle in 3, then one in 6, with at
+       least three flows waiting there. Each iteration starts within the
+       plan's bound of ``3N + 3`` cycles.
+     -
+     - R2-1
+   * - ``+test=core_reset``
+     - ``rst_n`` low for its minimum of 8 cycles in mid-traffic. No stale
+       replica afterwards, ``hdr_ready`` low until the enable is set, counters
+       zero, an APB access and a header right after the reset. Also a core
+       reset in each phase of an APB read and write, which must end with
+       PSLVERR or a correct access, never wrong data with OKAY.
+     -
+     - DR-5, DR-6, DR-7
+   * - ``+test=apb_reset``
+     - ``presetn`` low for its minimum of 4 ``pclk`` cycles in mid-access
+       and in mid-traffic, traffic going on, and the first access after it.
+       Both resets together from a random state.
+     -
+     - DR-6
+   * - ``+test=tables``
+     - APB reads and table writes during full-rate traffic, with the outcome
+       of the Forwarder interface (Table writes and traffic). Every PSLVERR
+       case, including a table write during BIST. Every macro reads "not run"
+       before any BIST.
+     -
+     - DR-10, DR-16
+   * - ``+test=bist_traffic``
+     - BIST started in mid-traffic: flushed headers counted as drops, formed
+       replicas delivered, no replica with March data. A start one cycle after
+       a header is accepted leaves no replica of it after BIST. With
+       ``rep_ready`` held low on one engine, the wait shows in ``STATUS`` and
+       ``ABORT`` ends it.
+     -
+     - DR-8, R2-2
+   * - ``+test=directed``
+     - The cases ``basic``, ``miss``, ``order``, ``drops`` and ``variants`` to
+       ``variants3`` in turn, with a core reset between them.
+     -
+     - DR-2, DR-3, DR-7
+   * - ``+test=stress +case=stress``
+     - Random ``hdr_valid`` gaps, random ``rep_ready``, table rewrites and
+       counter reads during traffic.
+     -
+     -
+
+Project scripts
+---------------
+
+These checks are the project's own. Each reports its progress and fails when
+it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it checks
+     - When
+     - Findings
+   * - scan shift simulation
+     - Shifts a pattern through each of the 65 chains of the stitched netlists
+       in ``shift`` mode and checks that it comes out intact after exactly the
+       chain's length, at most 800 flip-flops.
+     - ``make signoff``
+     -
+   * - four-state reset check
+     - A short Icarus simulation from an all-unknown start. After both resets at
+       their minimum length, no control output (``hdr_ready``, ``rep_valid``,
+       ``pready``, ``pslverr``) is unknown.
+     - ``make signoff``
+     - DR-5
+   * - flat timing
+     - OpenSTA on the top's netlist with all eight engines' netlists, each
+       level's extracted parasitics and the SDC of each mode, at SS and FF.
+       It checks the engine budgets of the plan across the boundary,
+       ``rep_ready`` into the pop logic above all.
+     - ``make signoff``
+     - DR-1, DR-12
+   * - floorplan and scan check
+     - Utilization, keep-outs, pin sides, macro and engine orientation, channel
+       widths, routing layers, SLVT share, and the number and length of the
+       chains.
+     - CI (``make floorplan-check``)
+     - DR-11, DR-14
+   * - top floorplan track count
+     - Wires against tracks at every height of the vertical channel and in
+       each horizontal channel, for each orientation of column B.
+     - top floorplan
+     - DR-9, R2-3
+
+Sign-off command
+----------------
+
+``signoff`` runs once for each level, the engine first, from
+signoff/bier_engine.toml and signoff/bier_fwd.toml. The engine is tested where
+it stands, by the top's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+     - What it judges here
+     - Findings
+   * - function
+     - ``bench``, ``mutants``, ``coverage``, ``gatesim``
+     - Every run on the RTL. Mutants caught by the runs. Line and branch
+       coverage from RTL freeze on. Every run on the synthesized and final
+       netlists from three random starts and from all ones, with the project's
+       macro models.
+     - DR-1 to DR-8, DR-10, DR-15 to DR-17, R2-1, R2-2
+   * - logic
+     - ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``
+     - Cell count against the plan, equivalence of the final netlist, no
+       latch or loop but the clock gates and lockup latches, and a listed
+       scheme for every crossing between ``clk`` and ``pclk``.
+     - DR-6
+   * - timing
+     - ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - Setup and hold in ``func``, ``shift`` and ``mbist`` at SS and FF with
+       extracted parasitics and 5% OCV, port budgets from the mean clock
+       arrival, and a written reason for every exception.
+     - DR-1, DR-12
+   * - layout
+     - ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``,
+       ``power``, ``ir``
+     - Legal placement with taps, macros on the grid, every supply pin
+       connected, a clean route, power on the workload run and the static
+       drop within 0.5% in the engine and 2.5% in the top.
+     - DR-9, DR-13, DR-14, R2-3
+   * - decks
+     - ``drc``, ``lvs``
+     - The kit's DRC and LVS on each level's GDS.
+     -
+   * - project
+     - ``lock``, ``levels``, ``goals``, ``record``
+     - The locked limits, the engine's own pass under the top, and the goals
+       for replicas a cycle, first-replica latency, loop interval and BIST
+       cycles.
+     - DR-4, DR-15
+
+CI runs on every landing: the model's checks, ``signoff run --only
+lock,design,bench`` (with ``mutants`` once the testbench passes and
+``coverage`` from RTL freeze), the engine's flow through global placement,
+``signoff run --early`` on both levels and the floorplan and scan check. ``make
+signoff`` rebuilds both levels from a clean checkout to GDS and runs the whole
+command and the project's scripts. It takes hours and runs outside CI.
