@@ -47,20 +47,25 @@ synchronous reset.
      - The APB half of the handshake and the APB read data register.
      - All core state, tables and forwarding.
 
-While ``rst_n`` is low and for the two synchronizer cycles after it rises,
-``hdr_ready`` and every ``rep_valid`` are low. Forwarding stays off after a core
+From the third cycle after ``rst_n`` falls until two cycles after it rises
+(the synchronizer's delay), ``hdr_ready`` and every ``rep_valid`` are low. Forwarding stays off after a core
 reset until software sets ``CTRL.ENABLE``. While ``presetn`` is low, ``pready``
 is low and ``psel`` is ignored.
 
 A core reset drops every header and replica inside the forwarder, without
-counting them. The eight engines leave reset in the same cycle, one cycle after
-the top's core logic.
+counting them. The eight engines leave reset in the same cycle, two cycles after
+the top's core logic (one register in the top and one in the engine), so the
+engines take ``hdr_`` and ``tbl_`` transfers from the second cycle after their
+``rst_n`` rises. Forwarding stays off until software sets ``CTRL.ENABLE``, which
+comes much later.
 
-A reset of either domain alone leaves the APB handshake idle. A core reset
-shorter than three ``pclk`` cycles may not be seen by the APB side. An APB
-access in flight across such a reset is then completed after the reset ends,
-because the core half does not acknowledge while in reset and the request is
-still held.
+A reset of either domain alone leaves the APB handshake idle. An APB access
+whose request is already up when a core reset starts ends with ``pslverr`` and
+no effect: the core half answers a request that is still up when it leaves
+reset with an error, and the APB half ends the access once it has seen the
+core in reset for four ``pclk`` cycles in a row. An access sampled while the
+core is in reset, or in about the first three ``pclk`` cycles after ``rst_n``
+rises, ends with ``pslverr`` at once. Software repeats such an access.
 
 Top ports
 ---------
@@ -297,6 +302,13 @@ A transfer ends with ``pslverr`` high, and with no effect, when:
 * it sets ``CTRL.ENABLE`` while BIST is waiting or running,
 * it starts BIST while BIST is waiting or running, or writes an illegal table
   select.
+
+A write of ``BIST_CTRL`` with both ``START`` and ``ABORT`` set starts BIST when
+it is idle, and ends with ``pslverr`` and no abort when it is busy.
+
+A transfer is taken when ``psel`` is high while the slave is idle, so
+``penable`` and ``paddr[1:0]`` are not read. ``pready`` never rises in the
+setup phase, because the handshake takes several cycles.
 
 Reads have no side effects, and table writes are idempotent. An access cut by a
 core reset can therefore be repeated after the reset. The staging registers
@@ -605,6 +617,10 @@ Engine timing rules
 
 * The top sends a header to an engine only with a credit. Its credit count for
   each engine starts at the header queue depth after a core reset.
+* ``stat_idle`` is low in reset, and also while a drop pulse is owed.
+* A replica queue entry is one of the queue's ``QUEUE_DEPTH`` slots; the output
+  register is not counted. A slot is freed when its replica moves to the output
+  register, and can be reserved again in that cycle.
 * ``hdr_credit`` is a single-cycle pulse. An engine owes at most one credit for
   each header it was sent, and returns them at most one a cycle.
 * ``rep_valid`` and ``rep_data`` change only after a transfer, or when the
