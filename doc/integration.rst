@@ -142,12 +142,12 @@ k`` is macro ``k`` of engine ``e`` (instance ``u_engine_e``), and its result is
      - ``u_port/u_macro``
      - port and label
 
-Chain ``k`` (0 to 63) runs on ``clk`` from ``scan_in[k]`` through segment
+Chain ``k`` (0 to 71) runs on ``clk`` from ``scan_in[k]`` through segment
 ``k`` of ``u_engine_0`` to ``u_engine_7`` in turn, each segment ending on a
 lockup latch, and then through a segment of top flip-flops to
-``scan_out[k]``. Chain 64 holds the ``pclk`` flip-flops of the top. The planned
-lengths are 67 or 68 flip-flops in each engine segment and about 116 in each
-top segment, about 660 in all, and about 90 in chain 64. The lengths of the
+``scan_out[k]``. Chain 72 holds the ``pclk`` flip-flops of the top. The planned
+lengths are about 82 flip-flops in each engine segment and about 103 in each
+top segment, about 760 in all, and about 90 in chain 72. The lengths of the
 stitched chains are to be measured by the scan shift simulation.
 
 Known limits

@@ -182,14 +182,14 @@ Top ports
      - south
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
-     - 65
+     - 73
      - in
      - none
      - south
-     - chain inputs; chains 0 to 63 are ``clk`` chains, chain 64 is the
+     - chain inputs; chains 0 to 71 are ``clk`` chains, chain 72 is the
        ``pclk`` chain
    * - ``scan_out``
-     - 65
+     - 73
      - out
      - none
      - south
@@ -602,12 +602,12 @@ and enters the replica queue's pop logic directly.
      - west
      - scan enable, clock gates' test enable
    * - ``scan_in``
-     - 64
+     - 72
      - in
      - west
      - chain segment inputs
    * - ``scan_out``
-     - 64
+     - 72
      - out
      - east
      - chain segment outputs
@@ -636,9 +636,9 @@ Engine timing rules
 Scan
 ----
 
-Chains hold at most 800 flip-flops. Chain ``k`` (0 to 63) runs from
+Chains hold at most 800 flip-flops. Chain ``k`` (0 to 71) runs from
 ``scan_in[k]`` through segment ``k`` of engines 0 to 7 in turn and then
 through a segment of top ``clk`` flip-flops to ``scan_out[k]``. Each engine
-segment ends on a lockup latch. Chain 64 holds the ``pclk`` flip-flops. The
+segment ends on a lockup latch. Chain 72 holds the ``pclk`` flip-flops. The
 chains are stitched in the flow; in the RTL the engine's ``scan_out`` is tied
 low and the top's ``scan_out`` carries engine 7's.

@@ -223,10 +223,12 @@ entry is held for four cycles. One replica a cycle then needs four entries.
    * - 4, with a free count that updates a cycle after the pop
      - 4/5 = 0.8
 
-The loop thus sets a floor of 4. The scan limit sets a ceiling (see Scan
-chains), and the value is chosen after the first synthesis within that range.
-At depth 4, eight engines give 8 replicas a cycle, and the workload run must
-show at least 7.8.
+The loop thus sets a floor of 4. The value is chosen after the first synthesis
+to come nearest the planned 24,000 cells an engine. The engine's first
+synthesis gave 16,378 cells at depth 4 and about 19,000 at depth 6, so the
+depth is 6. Scan, repair and the clock tree then add cells toward the planned
+figure. Eight engines give 8 replicas a cycle, and the workload run must show
+at least 7.8.
 
 Flip-flops
 ~~~~~~~~~~
@@ -288,38 +290,39 @@ most of the top's other cells. SLVT cells are limited to 32% of each level,
 Scan chains
 ~~~~~~~~~~~
 
-There are 64 ``clk`` chains and one ``pclk`` chain. Chain ``k`` runs through
+There are 72 ``clk`` chains and one ``pclk`` chain. Chain ``k`` runs through
 segment ``k`` of every engine in turn, each ending on a lockup latch, and then
-through a segment of top flip-flops. Chain 64 holds the ``pclk`` flip-flops.
+through a segment of top flip-flops. Chain 72 holds the ``pclk`` flip-flops.
+
+The first synthesis of the engine at depth 4 gave 4,545 flip-flops, and a
+trial synthesis at depth 6 gave 5,869. With 64 chains, depth 6 would need
+segments of 92 and chains of 8 x 92 + 116 = 852, over the limit of 800, so the
+chain count follows the depth rather than the other way round.
 
 .. list-table::
    :header-rows: 1
 
    * - Depth
      - Engine flip-flops
+     - Chains
      - Engine segment
      - Top segment
      - Chain length (derived)
    * - 4
-     - about 4,300
-     - 67 or 68
+     - 4,545
+     - 64
+     - 72
      - 116
-     - 8 x 68 + 116 = 660
-   * - 5
-     - about 4,940
-     - 78
-     - 116
-     - 740
+     - 8 x 72 + 116 = 692
    * - 6
-     - about 5,580
-     - 88
-     - 116
-     - 820, over 800
+     - 5,869
+     - 72
+     - 82
+     - 103
+     - 8 x 82 + 103 = 759
 
-The chain limit of 800 flip-flops allows at most 85 flip-flops in each engine
-segment, about 5,440 in an engine, so the planned counts admit a depth of 4 or
-5 but not 6. The ``pclk`` chain holds about 90. At the 5 ns shift clock, loading
-a chain of 660 takes 3.3 us.
+The ``pclk`` chain holds about 90. At the 5 ns shift clock, loading a chain of
+760 takes 3.8 us.
 
 Clocks and resets
 -----------------

@@ -23,8 +23,8 @@ package bier_pkg;
 
   // forwarder size
   localparam int ENGINES = 8;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int SCAN_CHAINS = 64;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int SCAN_CHAINS = 72;
 
   // table selects on the tbl_ bus
   localparam logic [2:0] TBL_MAP = 3'd0;

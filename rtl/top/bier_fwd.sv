@@ -22,7 +22,7 @@ module bier_fwd
   output logic                     pready,
   output logic                     pslverr,
   input  logic                     scan_en,
-  // scan_in[64] starts the pclk chain, which the flow stitches
+  // scan_in[SCAN_CHAINS] starts the pclk chain, which the flow stitches
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS:0]     scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
