@@ -51,7 +51,7 @@ and keeps M8 and M9 for its own power mesh.
    * - south
      - ``clk``, ``rst_n``, APB (``pclk``, ``presetn``, ``paddr``, ``psel``,
        ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
-       ``pslverr``), ``scan_en``, ``scan_in[64:0]``, ``scan_out[64:0]``
+       ``pslverr``), ``scan_en``, ``scan_in[72:0]``, ``scan_out[72:0]``
      - 216
 
 Every output comes from a flip-flop. Headers and ``rep_ready`` must be valid

@@ -179,7 +179,7 @@ it cannot run.
      - When
      - Findings
    * - scan shift simulation
-     - Shifts a pattern through each of the 65 chains of the stitched netlists
+     - Shifts a pattern through each of the 73 chains of the stitched netlists
        in ``shift`` mode and checks that it comes out intact after exactly the
        chain's length, at most 800 flip-flops.
      - ``make signoff``
