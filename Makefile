@@ -1,0 +1,49 @@
+# Worksop-BFR forwarder
+
+SHELL := /bin/bash
+THREADS ?= 6
+export THREADS
+
+.PHONY: all ci cases model-test bench signoff-quick early floorplan-check signoff clean
+
+all: engine-place top-place
+
+include flow/engine.mk
+include flow/top.mk
+
+# regenerate the reference model's test cases
+cases:
+	python3 model/gen_cases.py tests/cases
+
+model-test:
+	python3 -m pytest -q model
+
+# sign-off of the function at both levels, the engine first
+bench:
+	signoff run signoff/bier_engine.toml --only lock,design,bench,mutants --out build/signoff/bier_engine.function
+	signoff run signoff/bier_fwd.toml --only lock,design,bench,mutants --out build/signoff/bier_fwd.function
+
+# constraints and taps before routing, on what CI placed or synthesized
+early: engine-gpl top-synth
+	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
+	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
+
+ci: model-test bench early floorplan-check
+
+# the whole sign-off: both levels to GDS, then each level's run and the project's own checks
+signoff: engine-final top-final
+	signoff run signoff/bier_engine.toml --out build/signoff/bier_engine
+	signoff run signoff/bier_fwd.toml --out build/signoff/bier_fwd
+
+clean:
+	rm -rf build/bier_engine build/bier_fwd build/signoff
+
+# the floorplan check, on the placed engine and on a copy with planted faults
+floorplan-check: engine-gpl
+	CHECK_LEVEL=bier_engine CHECK_ODB=build/bier_engine/3_gpl.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	mkdir -p build/check
+	CHECK_ODB=build/bier_engine/3_gpl.odb BAD_ODB=build/check/bad_floorplan.odb openroad -exit -no_init -no_splash scripts/plant_floorplan_fault.tcl
+	! CHECK_LEVEL=bier_engine CHECK_ODB=build/check/bad_floorplan.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/check/bad_floorplan.log 2>&1
+	grep -q "macro u_map.u_macro is R0, planned R180" build/check/bad_floorplan.log
+	grep -q "pin hdr_valid on east" build/check/bad_floorplan.log
+	@echo "floorplan check: caught both planted faults"

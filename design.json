@@ -1,0 +1,94 @@
+{
+  "top": "bier_fwd",
+  "files": [
+    "rtl/bier_pkg.sv",
+    "rtl/lib/bier_clock_gate.sv",
+    "rtl/lib/bier_reset_sync.sv",
+    "rtl/lib/bier_sram_map.sv",
+    "rtl/lib/bier_sram_mask.sv",
+    "rtl/lib/bier_sram_port.sv",
+    "rtl/lib/bier_sync.sv",
+    "rtl/engine/bier_bist.sv",
+    "rtl/engine/bier_engine.sv",
+    "rtl/engine/bier_find_first.sv",
+    "rtl/engine/bier_header_queue.sv",
+    "rtl/engine/bier_intake.sv",
+    "rtl/engine/bier_loop.sv",
+    "rtl/engine/bier_pulse_counter.sv",
+    "rtl/engine/bier_replica_queue.sv",
+    "rtl/engine/bier_table_write.sv",
+    "rtl/top/bier_apb_core.sv",
+    "rtl/top/bier_apb_slave.sv",
+    "rtl/top/bier_bist_control.sv",
+    "rtl/top/bier_dispatch.sv",
+    "rtl/top/bier_east_port.sv",
+    "rtl/top/bier_event_counter.sv",
+    "rtl/top/bier_fwd.sv",
+    "rtl/top/bier_hash.sv",
+    "rtl/top/bier_registers.sv",
+    "rtl/top/bier_west_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bier_fwd_tb",
+    "files": [
+      "tb/bier_tb_pkg.sv",
+      "tb/bier_fwd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=workload +pclk_ns=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/forwarder.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "bier_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bier_fwd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_replicas_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
