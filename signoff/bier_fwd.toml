@@ -1,0 +1,61 @@
+# Forwarder top sign-off
+include = "signoff/bier_fwd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/bier_fwd/1_synth.v"
+odb = "build/bier_fwd/6_final.odb"
+gds = "build/bier_fwd/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bier_fwd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bier_fwd_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bier_fwd_mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# the hardened engine, from its own run
+[[macro]]
+name = "bier_engine"
+lef = "build/bier_engine/bier_engine.lef"
+gds = "build/bier_engine/6_final.gds"
+lib = { slow = "build/bier_engine/bier_engine_ss.lib", fast = "build/bier_engine/bier_engine_ff.lib", typical = "build/bier_engine/bier_engine_tt.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after synthesis; the RTL declares the ports and wires engine to engine only"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_core.acknowledge", "u_apb_core.core_alive"]
+reason = "four-phase handshake levels and the core's reset state, each through bier_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_data", "u_apb_core.response_data", "u_apb_core.response_error"]
+reason = "held by the handshake: read only after the synchronized request or acknowledge"
