@@ -49,8 +49,9 @@ synchronous reset.
 
 From the third cycle after ``rst_n`` falls until two cycles after it rises
 (the synchronizer's delay), ``hdr_ready`` and every ``rep_valid`` are low. Forwarding stays off after a core
-reset until software sets ``CTRL.ENABLE``. While ``presetn`` is low, ``pready``
-is low and ``psel`` is ignored.
+reset until software sets ``CTRL.ENABLE``. From the third ``pclk`` cycle after
+``presetn`` falls until it rises again, ``pready`` is low and ``psel`` is
+ignored.
 
 A core reset drops every header and replica inside the forwarder, without
 counting them. The eight engines leave reset in the same cycle, two cycles after

@@ -118,13 +118,15 @@ module bier_registers
   end
 
   // Stage the table word
+  // The staging registers have no reset, so that a TBL_WRITE cut by a core reset and repeated
+  // after it still broadcasts the word that software staged.
   for (genvar w = 0; w < 4; w++) begin : g_staging
     assign staging_load[w] = write_done & hit_tbl_data & (hold_address[1:0] == 2'(w));
 
     bier_clock_gate u_staging_gate (
       .clk(clk),
       .enable(staging_load[w]),
-      .reset(~rst_n),
+      .reset(1'b0),
       .test_enable(scan_en),
       .gclk(staging_clk[w])
     );
@@ -132,11 +134,7 @@ module bier_registers
     logic [31:0] word;
 
     always_ff @(posedge staging_clk[w]) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= hold_data;
-      end
+      word <= hold_data;
     end
 
     assign staging[w] = word;
