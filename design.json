@@ -65,8 +65,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload +pclk_ns=10"
-    ]
+      "+test=workload +case=workload +pclk_ns=1",
+      "+test=latency +case=latency",
+      "+test=mbist +case=basic",
+      "+test=mbist +case=basic +bist_fault=u_engine_3.u_mask_high.u_macro +bist_fault_addr=77 +bist_fault_bit=5",
+      "+test=backpressure +case=workload +pclk_ns=1",
+      "+test=fairness +case=workload +pclk_ns=1",
+      "+test=core_reset +case=workload",
+      "+test=apb_reset +case=workload +pclk_ns=1",
+      "+test=tables +case=workload +pclk_ns=1",
+      "+test=bist_traffic +case=workload +pclk_ns=1",
+      "+test=directed +pclk_ns=1",
+      "+test=stress +case=stress +pclk_ns=1 +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/forwarder.py",

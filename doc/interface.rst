@@ -48,8 +48,8 @@ synchronous reset.
      - All core state, tables and forwarding.
 
 From the third cycle after ``rst_n`` falls until two cycles after it rises
-(the synchronizer's delay), ``hdr_ready`` and every ``rep_valid`` are low. Forwarding stays off after a core
-reset until software sets ``CTRL.ENABLE``. From the third ``pclk`` cycle after
+(the synchronizer's delay), ``hdr_ready`` and every ``rep_valid`` are low.
+Forwarding stays off after a core reset until software sets ``CTRL.ENABLE``. From the third ``pclk`` cycle after
 ``presetn`` falls until it rises again, ``pready`` is low and ``psel`` is
 ignored.
 
@@ -61,12 +61,14 @@ engines take ``hdr_`` and ``tbl_`` transfers from the second cycle after their
 comes much later.
 
 A reset of either domain alone leaves the APB handshake idle. An APB access
-whose request is already up when a core reset starts ends with ``pslverr`` and
-no effect: the core half answers a request that is still up when it leaves
-reset with an error, and the APB half ends the access once it has seen the
-core in reset for four ``pclk`` cycles in a row. An access sampled while the
-core is in reset, or in about the first three ``pclk`` cycles after ``rst_n``
-rises, ends with ``pslverr`` at once. Software repeats such an access.
+that a core reset cuts ends either with OKAY, when the core had finished it and
+its acknowledge was already on the way, or with ``pslverr``. The core half
+answers a request that is still up when it leaves reset with an error, and the
+APB half ends the access once it has seen the core in reset for four ``pclk``
+cycles in a row. A write that ends with ``pslverr`` this way may or may not
+have taken effect, and software repeats it. An access sampled while the core
+is in reset, or within four ``pclk`` and four ``clk`` cycles after ``rst_n``
+rises, ends with ``pslverr`` at once and has no effect.
 
 Top ports
 ---------
@@ -295,9 +297,8 @@ stable by the handshake and have no reset. An access takes about eight
 A transfer ends with ``pslverr`` high, and with no effect, when:
 
 * the address is not in the table below,
-* it writes a read-only register,
-* the core is in reset when the access is sampled, or while the APB side waits
-  for the acknowledge,
+* it writes a read-only register or reads a write-only one,
+* the core is in reset when the access is sampled,
 * it is a table write (``TBL_WRITE`` or ``VARIANTS``) while BIST is waiting or
   running,
 * it sets ``CTRL.ENABLE`` while BIST is waiting or running,
@@ -340,7 +341,7 @@ Register map
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x40
      - bit 0 ``ENABLE``; bit 1 ``BIST_WAIT``: BIST waits for the forwarder to
        drain; bit 2 ``BIST_RUN``: March running; bit 3 ``BIST_DONE``: the last
        BIST ran to its end; bit 4 ``BIST_FAIL``: a macro failed in the last
