@@ -36,3 +36,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after synthesis; the RTL declares the ports only"
+
+# Port budgets, derived from the top's registers one wire away (constraints/bier_engine_ports.sdc)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["hdr_valid", "hdr_data*", "hdr_hash*", "tbl_*", "bist_enable", "bist_flush", "bist_addr*", "bist_write", "bist_compare", "bist_background*", "rst_n", "scan_en"]
+input_ns = [0.0, 0.491]
+
+[[timing.port]]
+name = "rep_ready"
+input_ns = [0.0, 0.238]
+
+[[timing.port]]
+name = ["rep_valid", "rep_data*"]
+output_ns = [0.0, 0.178]
+
+[[timing.port]]
+name = ["hdr_credit", "bist_fail*", "stat_*", "scan_out*"]
+output_ns = [0.0, 0.431]

@@ -1,0 +1,115 @@
+# Engine partition flow
+
+SHELL := /bin/bash
+THREADS ?= 6
+
+ENGINE := bier_engine
+ENGINE_DIR := build/$(ENGINE)
+ENGINE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+ENGINE_RTL := rtl/bier_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_CELLS := $(sort $(wildcard flow/cells/*.sv))
+ENGINE_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+ENGINE_MACRO_LIBS := $(foreach macro,$(ENGINE_MACROS),$(ENGINE_PLATFORM)/lib/NLDM/$(macro).lib)
+ENGINE_MACRO_LEFS := $(foreach macro,$(ENGINE_MACROS),$(ENGINE_PLATFORM)/lef/$(macro).lef)
+ENGINE_SDC_FUNC := constraints/bier_engine_func.sdc
+ENGINE_SDC := $(ENGINE_SDC_FUNC) constraints/bier_engine_shift.sdc constraints/bier_engine_mbist.sdc
+ENGINE_SETUP := flow/engine/setup.tcl
+
+# views for the top: the abstract from the floorplan, timing from the placed engine
+ENGINE_LEF := $(ENGINE_DIR)/bier_engine.lef
+ENGINE_LIB_SS := $(ENGINE_DIR)/bier_engine_ss.lib
+ENGINE_LIB_FF := $(ENGINE_DIR)/bier_engine_ff.lib
+
+ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
+  openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-views engine-ci-gpl engine-always
+
+engine-synth: $(ENGINE_DIR)/1_synth.v
+engine-floorplan: $(ENGINE_DIR)/2_floorplan.odb
+engine-pdn: $(ENGINE_DIR)/3_pdn.odb
+engine-gpl: $(ENGINE_DIR)/3_gpl.odb
+engine-place: $(ENGINE_DIR)/4_place.odb
+engine-views: $(ENGINE_LEF) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF)
+
+# Each stamp is rewritten only when the content of its stage's inputs changes.
+engine-always:
+
+$(ENGINE_DIR)/synth.stamp: engine-always
+	@flow/stamp.sh $@ $(ENGINE_RTL) $(ENGINE_CELLS) $(ENGINE_MACRO_LIBS) flow/synth.tcl -- \
+	  LEVEL=$(ENGINE)
+
+$(ENGINE_DIR)/floorplan.stamp: engine-always | $(ENGINE_DIR)/1_synth.v
+	@flow/stamp.sh $@ $(ENGINE_DIR)/1_synth.v $(ENGINE_SETUP) flow/engine/floorplan.tcl flow/engine/pins.tcl \
+	  $(ENGINE_MACRO_LEFS)
+
+$(ENGINE_DIR)/pdn.stamp: engine-always | $(ENGINE_DIR)/2_floorplan.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SETUP) flow/engine/pdn.tcl
+
+$(ENGINE_DIR)/gpl.stamp: engine-always | $(ENGINE_DIR)/3_pdn.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SETUP) flow/engine/global_place.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/place.stamp: engine-always | $(ENGINE_DIR)/3_gpl.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/3_gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/lef.stamp: engine-always | $(ENGINE_DIR)/3_pdn.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SETUP) flow/engine/views.tcl
+
+$(ENGINE_DIR)/timing_views.stamp: engine-always | $(ENGINE_DIR)/4_place.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/views.tcl $(ENGINE_SDC)
+
+# synthesis
+$(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/synth.stamp
+	@echo "== engine synthesis"
+	set -o pipefail; LEVEL=$(ENGINE) RTL_FILES="$(ENGINE_RTL)" MACRO_LIBS="$(ENGINE_MACRO_LIBS)" \
+	  OUT_DIR=$(ENGINE_DIR) THREADS=$(THREADS) yosys -q -l $(ENGINE_DIR)/1_synth.log -c flow/synth.tcl
+	@sed -n '/Number of cells\|cells$$\|Chip area\|sequential/p' $(ENGINE_DIR)/reports/synth_stat.txt
+
+# floorplan, power grid, global placement and placement
+$(ENGINE_DIR)/2_floorplan.odb: $(ENGINE_DIR)/floorplan.stamp
+	@echo "== engine floorplan"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/floorplan.tcl 2>&1 | tee $(ENGINE_DIR)/2_floorplan.log
+
+$(ENGINE_DIR)/3_pdn.odb: $(ENGINE_DIR)/pdn.stamp
+	@echo "== engine power grid"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/pdn.tcl 2>&1 | tee $(ENGINE_DIR)/3_pdn.log
+
+$(ENGINE_DIR)/3_gpl.odb: $(ENGINE_DIR)/gpl.stamp
+	@echo "== engine global placement"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/global_place.tcl 2>&1 | tee $(ENGINE_DIR)/3_gpl.log
+
+$(ENGINE_DIR)/4_place.odb: $(ENGINE_DIR)/place.stamp
+	@echo "== engine placement"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/place.tcl 2>&1 | tee $(ENGINE_DIR)/4_place.log
+
+# The abstract comes from the power grid's floorplan, so that the top can start before the
+# engine is placed. Each timing view is written in a session of its own: with two corners
+# loaded, the fast view takes the slow clock-to-output.
+$(ENGINE_LEF): $(ENGINE_DIR)/lef.stamp
+	@echo "== engine abstract"
+	set -o pipefail; VIEW=lef $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_lef.log
+
+$(ENGINE_LIB_SS) $(ENGINE_LIB_FF) &: $(ENGINE_DIR)/timing_views.stamp
+	@echo "== engine timing views"
+	set -o pipefail; VIEW=ss CORNERS=ss $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_ss.log
+	set -o pipefail; VIEW=ff CORNERS=ff $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_ff.log
+
+# CI: through global placement, every mode's constraints checked on the placed netlist
+engine-ci-gpl: $(ENGINE_DIR)/3_gpl.odb
+	@echo "== engine constraints by mode"
+	set -o pipefail; for sdc in $(ENGINE_SDC); do \
+	  SDC=$$sdc CORNERS=ss $(ENGINE_OPENROAD) flow/engine/check_modes.tcl 2>&1 | tee $(ENGINE_DIR)/ci_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+
+# short names when this file is run on its own
+ifeq ($(firstword $(MAKEFILE_LIST)),flow/engine.mk)
+.PHONY: synth floorplan pdn gpl place views ci-gpl
+synth: engine-synth
+floorplan: engine-floorplan
+pdn: engine-pdn
+gpl: engine-gpl
+place: engine-place
+views: engine-views
+ci-gpl: engine-ci-gpl
+endif
