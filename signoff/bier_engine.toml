@@ -58,3 +58,14 @@ output_ns = [0.0, 0.178]
 [[timing.port]]
 name = ["hdr_credit", "bist_fail*", "stat_*", "scan_out*"]
 output_ns = [0.0, 0.431]
+
+# scan_in comes from the previous engine's lockup latch, which opens on the falling edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [2.5, 2.966]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.444, 0.910]
