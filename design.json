@@ -70,7 +70,7 @@
       "+test=mbist +case=basic",
       "+test=mbist +case=basic +bist_fault=u_engine_3.u_mask_high.u_macro +bist_fault_addr=77 +bist_fault_bit=5",
       "+test=backpressure +case=workload +pclk_ns=1",
-      "+test=fairness +case=workload +pclk_ns=1",
+      "+test=fairness +case=flows +pclk_ns=1",
       "+test=core_reset +case=workload",
       "+test=apb_reset +case=workload +pclk_ns=1",
       "+test=tables +case=workload +pclk_ns=1",

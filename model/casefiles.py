@@ -71,8 +71,8 @@ def meta_words(writes, headers, forwarder, outcomes):
 
 def write_case(directory, name, writes, headers):
     for index, header in enumerate(headers):
-        if header.handle != index:
-            raise ValueError(f"{name}: header {index} carries handle {header.handle}")
+        if header.handle & 0xFFFF != index:
+            raise ValueError(f"{name}: header {index} carries handle {header.handle:08x}")
     if len(headers) >= 1 << 16:
         raise ValueError(f"{name}: too many headers for a 16-bit index")
 

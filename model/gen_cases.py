@@ -30,6 +30,7 @@ class CaseBuilder:
         self.map_entries = {}
         self.entries = {}
         self.headers = []
+        self.tags = random.Random(f"{SEED:x}/{name}/tags")
         self.entropies = set()
         self.port_words = set()
         self.unused_staged_bits = False
@@ -108,8 +109,10 @@ class CaseBuilder:
             return entropy
 
     def header(self, positions, entropy, set_id):
+        # Put a random tag above the header index so that every handle bit toggles.
         bits = positions if isinstance(positions, int) else bits_of(positions)
-        self.headers.append(Header(bits, entropy, set_id, len(self.headers)))
+        handle = self.tags.getrandbits(16) << 16 | len(self.headers)
+        self.headers.append(Header(bits, entropy, set_id, handle))
 
 
 def spread_positions(builder, count, edges=(0, 127, 128, 255)):
@@ -313,6 +316,80 @@ def variants_case(name, rotation):
     return case
 
 
+def sweep_case():
+    case = CaseBuilder("sweep")
+
+    # give bit 0 a neighbor of its own and spread bits 1 to 255 over the other 15
+    case.assign(0, 0, 0, 0)
+    case.neighbor_entry(0, 0, 0, [0])
+    masks = {neighbor: [] for neighbor in range(1, NEIGHBORS)}
+    for bit in range(1, BITS):
+        neighbor = 1 + (bit - 1) % (NEIGHBORS - 1)
+        case.assign(0, 0, bit, neighbor)
+        masks[neighbor].append(bit)
+    for neighbor, mask in masks.items():
+        case.neighbor_entry(0, 0, neighbor, mask)
+
+    # Make every position the first bit of a header, and the next bit after clearing bit 0,
+    # in every engine. The engines take turns so that the dispatch never waits on one.
+    lists = []
+    for engine in range(ENGINES):
+        headers = []
+        for bit in range(BITS):
+            headers.append(([bit], case.entropy(engine=engine)))
+            if bit > 0:
+                headers.append(([0, bit], case.entropy(engine=engine)))
+        lists.append(headers)
+    for number in range(len(lists[0])):
+        for engine in range(ENGINES):
+            bits, entropy = lists[engine][number]
+            case.header(bits, entropy, 0)
+    return case
+
+
+def flows_case():
+    case = CaseBuilder("flows")
+
+    # map bit b to neighbor p(b mod 16), masks exactly the mapped bits, in set 0
+    permutation = list(range(NEIGHBORS))
+    case.random.shuffle(permutation)
+    masks = {neighbor: [] for neighbor in range(NEIGHBORS)}
+    for bit in range(BITS):
+        case.assign(0, 0, bit, permutation[bit % NEIGHBORS])
+        masks[permutation[bit % NEIGHBORS]].append(bit)
+    for neighbor in range(NEIGHBORS):
+        case.neighbor_entry(0, 0, neighbor, masks[neighbor])
+
+    # Give each engine four flows sent in bursts of one to four headers of 8 to 16 replicas,
+    # with a drop (set above 3 or zero BitString) after about one header in four.
+    residues = list(range(NEIGHBORS))
+    lists = []
+    for engine in range(ENGINES):
+        flows = [case.entropy(engine=engine) for _ in range(4)]
+        headers = []
+        while len(headers) < 48:
+            entropy = case.random.choice(flows)
+            for _ in range(case.random.randint(1, 4)):
+                chosen = case.random.sample(residues, case.random.randint(8, 16))
+                bits = [residue + NEIGHBORS * case.random.randrange(BITS // NEIGHBORS) for residue in chosen]
+                headers.append((bits, entropy, 0))
+                if case.random.random() < 0.25:
+                    if case.random.random() < 0.5:
+                        headers.append((bits, case.random.choice(flows), case.random.choice([4, 7, 2048, 4095])))
+                    else:
+                        headers.append((0, case.random.choice(flows), 0))
+        lists.append(headers)
+
+    # let the engines take turns in shuffled rounds
+    while any(lists):
+        engines = [engine for engine in range(ENGINES) if lists[engine]]
+        case.random.shuffle(engines)
+        for engine in engines:
+            bits, entropy, set_id = lists[engine].pop(0)
+            case.header(bits, entropy, set_id)
+    return case
+
+
 def stress_case():
     case = CaseBuilder("stress")
     case.unused_staged_bits = True
@@ -366,6 +443,18 @@ def check(name, outcomes):
         require(replicas == [16, 16], "latency: headers without 16 replicas")
     if name == "miss":
         require(outcomes[0].misses == 1 and replicas[0] == 1, "miss: first case is not one miss and one replica")
+    if name == "sweep":
+        require(replicas == [1 if outcome.header.bits & (outcome.header.bits - 1) == 0 else 2
+                             for outcome in outcomes], "sweep: a header without one replica a bit")
+        require(len({outcome.engine for outcome in outcomes}) == ENGINES, "sweep: an engine gets no header")
+    if name == "flows":
+        for engine in range(ENGINES):
+            good = [outcome for outcome in outcomes if outcome.engine == engine and not outcome.dropped]
+            require(len({outcome.header.entropy for outcome in good}) >= 3, f"flows: engine {engine} has under three flows")
+            require(any(outcome.dropped for outcome in outcomes if outcome.engine == engine),
+                    f"flows: engine {engine} gets no drop")
+        require(all(8 <= count <= 16 for outcome, count in zip(outcomes, replicas) if not outcome.dropped),
+                "flows: a header outside 8 to 16 replicas")
     if name.startswith("variants"):
         variants = {(outcome.header.set_id, outcome.variant) for outcome in outcomes}
         require(len(variants) == 10, f"{name}: not every variant of every set used")
@@ -381,7 +470,7 @@ def main():
     builders = [basic_case, workload_case, latency_case, order_case, miss_case, drops_case,
                 lambda: variants_case("variants", 0), lambda: variants_case("variants1", 1),
                 lambda: variants_case("variants2", 2), lambda: variants_case("variants3", 3),
-                stress_case]
+                stress_case, sweep_case, flows_case]
     for build in builders:
         case = build()
         writes = case.writes()

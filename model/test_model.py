@@ -16,7 +16,7 @@ from forwarder import (SELECT_MAP, SELECT_MASK_HIGH, SELECT_MASK_LOW, SELECT_POR
 MODEL = Path(__file__).resolve().parent
 CASES = MODEL.parent / "tests" / "cases"
 CASE_NAMES = ["basic", "workload", "latency", "order", "miss", "drops", "variants", "variants1",
-              "variants2", "variants3", "stress"]
+              "variants2", "variants3", "stress", "sweep", "flows"]
 
 
 def load_entry(forwarder, address, mask_positions, port, label):
@@ -218,7 +218,7 @@ def test_case_files_replay(name):
 
     forwarder, outcomes = run_case(writes, headers)
 
-    assert [header.handle for header in headers] == list(range(len(headers)))
+    assert [header.handle & 0xFFFF for header in headers] == list(range(len(headers)))
     assert meta == meta_words(writes, headers, forwarder, outcomes)
     assert meta[5] == 1 and meta[6] == 0 and meta[7] == 0
     assert [f"{value:088x}" for value in replicas] == replica_lines(outcomes)

@@ -281,8 +281,8 @@ module bier_fwd_tb;
     end
     drops = 0;
     for (int i = 0; i < n_headers; i++) begin
-      if (headers[i][319:288] != 32'(i)) begin
-        fail($sformatf("case %s: header %0d carries handle %h", name, i, headers[i][319:288]));
+      if (headers[i][303:288] != 16'(i)) begin
+        fail($sformatf("case %s: header %0d carries handle %h, whose low half is not its index", name, i, headers[i][319:288]));
         return;
       end
       rep_first[i] = 0;
@@ -301,7 +301,7 @@ module bier_fwd_tb;
         fail($sformatf("case %s: expected replica %0d names header %0d out of order", name, k, header_index));
         return;
       end
-      if (replicas[k][319:288] != 32'(header_index)) begin
+      if (replicas[k][319:288] != headers[header_index][319:288]) begin
         fail($sformatf("case %s: expected replica %0d of header %0d carries handle %h", name, k, header_index, replicas[k][319:288]));
         return;
       end
@@ -339,6 +339,11 @@ module bier_fwd_tb;
   longint sb_gap [int unsigned];
   longint sb_finish [int unsigned];
   int unsigned flow_last [int unsigned];
+  longint sb_ahead [int unsigned];
+  longint sb_first_moment [int unsigned];
+  longint sb_last_moment [int unsigned];
+  longint sb_moment_gap [int unsigned];
+  longint engine_pending [ENGINES];
   int unsigned phase_handles [$];
   int outstanding = 0;
 
@@ -361,6 +366,13 @@ module bier_fwd_tb;
 
   function automatic int index_of(int unsigned handle);
     return int'(handle[15:0]);
+  endfunction
+
+  // Give each pass its own handles: the case's tag, scrambled by the pass number, over the index.
+  function automatic int unsigned pass_handle(int pass, int index);
+    logic [15:0] tag;
+    tag = headers[index][319:304] ^ 16'(pass * 40503);
+    return {tag, 16'(index)};
   endfunction
 
   function automatic logic [319:0] header_of(int unsigned handle);
@@ -391,6 +403,8 @@ module bier_fwd_tb;
     end
     sb_state[handle] = LIVE;
     outstanding++;
+    sb_ahead[handle] = engine_pending[engine_of(headers[index])];
+    engine_pending[engine_of(headers[index])] += rep_count[index];
     if (flow_last.exists(32'(entropy))) begin
       sb_prev[handle] = flow_last[32'(entropy)];
     end
@@ -454,10 +468,19 @@ module bier_fwd_tb;
       end
       sb_first[handle] = since;
       sb_gap[handle] = 0;
-    end else if (since - sb_last[handle] > sb_gap[handle]) begin
-      sb_gap[handle] = since - sb_last[handle];
+      sb_first_moment[handle] = moment;
+      sb_moment_gap[handle] = 0;
+    end else begin
+      if (since - sb_last[handle] > sb_gap[handle]) begin
+        sb_gap[handle] = since - sb_last[handle];
+      end
+      if (moment - sb_last_moment[handle] > sb_moment_gap[handle]) begin
+        sb_moment_gap[handle] = moment - sb_last_moment[handle];
+      end
     end
     sb_last[handle] = since;
+    sb_last_moment[handle] = moment;
+    engine_pending[int'(expected[335:320])]--;
     sb_next[handle] = k + 1;
     if (k + 1 == rep_first[index] + rep_count[index]) begin
       sb_state[handle] = DONE;
@@ -475,6 +498,9 @@ module bier_fwd_tb;
     end
     outstanding = 0;
     flow_last.delete();
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_pending[e] = 0;
+    end
   endfunction
 
   function automatic void report_unfinished(string what);
@@ -845,10 +871,8 @@ module bier_fwd_tb;
   // Traffic
 
   task automatic queue_pass(int first, int count);
-    int unsigned base;
-    base = 32'(epoch) << 16;
     for (int i = first; i < first + count; i++) begin
-      send_queue.push_back(base | 32'(i));
+      send_queue.push_back(pass_handle(epoch, i));
     end
     epoch++;
     if (first == 0 && count == n_headers) begin
@@ -1108,7 +1132,7 @@ module bier_fwd_tb;
     measured = 0;
     misses_before = 32'(expected_misses);
     for (int i = 0; i < count; i++) begin
-      handle = (32'(epoch) << 16) | 32'(i);
+      handle = pass_handle(epoch, i);
       send_queue.push_back(handle);
       wait_quiet(3000, $sformatf("latency header %0d", i));
       repeat (8) @(negedge clk);
@@ -1233,7 +1257,7 @@ module bier_fwd_tb;
       probes = 0;
       for (int i = 0; i < limited(n_headers) && probes < 8; i++) begin
         if (rep_count[i] > 0) begin
-          send_queue.push_back((32'(epoch) << 16) | 32'(i));
+          send_queue.push_back(pass_handle(epoch, i));
           probes++;
           probe_expected += rep_count[i];
         end
@@ -1336,30 +1360,36 @@ module bier_fwd_tb;
     set_ready_all(READY_HIGH, 100, 1, 0);
   endtask
 
-  // Fairness bound. With rep_ready high one cycle in N, a refused context starts its next
-  // iteration within 3N + 3 cycles (Forwarder plan, Replica reservation and fairness), so each
-  // lookup of a header in a context ends within that time. A header h taken at the west port
-  // has ahead of it at most TOP_HEADER_STAGES + QUEUE_DEPTH_MAX + CONTEXTS older headers for its
-  // engine, and at most CONTEXTS younger ones that took contexts while h waited for its flow.
-  // Each has at most P lookups (its replicas and the case's misses, or its BitString population). A
-  // header for another engine waits behind the same ones in the top. The replica queue and the
-  // east skid buffer add at most QUEUE_DEPTH_MAX + 3 replicas. So every header finishes within
-  //   (TOP_HEADER_STAGES + QUEUE_DEPTH_MAX + 2 * CONTEXTS + 1) * P * (3N + 3)
-  //   + (QUEUE_DEPTH_MAX + 3) * N + LATENCY_LIMIT
-  // cycles of being taken, while a context starved by the loop's phase never finishes.
+  // Fairness bounds, with rep_ready high one cycle in N on every engine. Each replica queue is
+  // then full and frees one entry every N cycles. A context refused an entry is served before
+  // any context refused after it, so at most two contexts are ahead of it and it gets at least
+  // one of every three freed entries. The queue and the east skid buffer keep that order, so
+  // two replicas of one header leave at most three transfers, 3N cycles, apart. A context
+  // decides only in its own F cycle, one in three, which adds up to 3 cycles:
+  //   gap <= 3N + 3
+  //
+  // A header h waits for its first replica while an older header of its engine is in a
+  // context, because a younger header takes a context only while h's flow is busy with an
+  // older one. The older headers of h's engine owe A replicas when h is taken, and each sends
+  // one within every gap. Each of the TOP_HEADER_STAGES headers ahead of h in the top can wait
+  // for a credit, which returns when some context of its engine ends a header of at most P
+  // replicas. Then h waits for its own first entry (one gap) and for the queue and the skid
+  // buffer ahead of it, plus the latency without contention:
+  //   first <= (A + TOP_HEADER_STAGES * P + 1) * (3N + 3) + (QUEUE_DEPTH_MAX + 3) * N + LATENCY_LIMIT
   task automatic test_fairness();
     int count;
-    int slow;
-    int flows;
-    int most_flows;
-    int population;
-    longint bound;
-    longint longest;
-    longint took;
+    int flows [ENGINES];
+    int fewest;
+    longint gap_bound;
+    longint first_bound;
+    longint widest;
+    longint slowest;
+    longint first_wait;
     int unsigned handle;
-    logic [19:0] seen [$];
+    logic [19:0] seen [ENGINES][$];
     expect_check("replicas");
     expect_check("counters");
+    expect_check("drops at full rate");
     expect_check("fairness 3");
     expect_check("fairness 6");
     expect_check("three flows waiting");
@@ -1368,98 +1398,94 @@ module bier_fwd_tb;
     resync_counters();
     count = limited(n_headers);
 
-    // pick the engine with the most flows
-    most_flows = 0;
-    slow = 0;
-    for (int e = 0; e < ENGINES; e++) begin
-      seen.delete();
-      for (int i = 0; i < count; i++) begin
-        if (rep_count[i] > 0 && engine_of(headers[i]) == e) begin
-          bit known;
-          known = 1'b0;
-          foreach (seen[j]) begin
-            known |= seen[j] == headers[i][275:256];
-          end
-          if (!known) begin
-            seen.push_back(headers[i][275:256]);
-          end
-        end
-      end
-      if (seen.size() > most_flows) begin
-        most_flows = seen.size();
-        slow = e;
-      end
-    end
-    if (most_flows < 3) begin
-      fail($sformatf("fairness: case %s has at most %0d flows on one engine in its first %0d headers, three are needed", case_name,
-                     most_flows, count));
-      return;
-    end
-    // bound each header's lookups by its replicas plus every miss of the case
-    population = 0;
-    for (int i = 0; i < count; i++) begin
-      int lookups;
-      lookups = popcount(headers[i][255:0]);
-      if (rep_count[i] + case_misses < lookups) begin
-        lookups = rep_count[i] + case_misses;
-      end
-      if (rep_count[i] > 0 && lookups > population) begin
-        population = lookups;
-      end
-    end
+    // run the case at full rate first, its drops meeting headers that enter contexts
+    phase($sformatf("%0d headers with drops among them, rep_ready high", count));
+    set_ready_all(READY_HIGH, 100, 1, 0);
+    run_pass(0, count, "drops at full rate");
+    mark_check("drops at full rate");
 
     for (int round = 0; round < 2; round++) begin
       int period;
       period = round == 0 ? 3 : 6;
-      bound = longint'(TOP_HEADER_STAGES + QUEUE_DEPTH_MAX + 2 * CONTEXTS + 1) * population * (3 * period + 3) +
-              longint'(QUEUE_DEPTH_MAX + 3) * period + LATENCY_LIMIT;
-      phase($sformatf("fairness: rep_ready on engine %0d high one cycle in %0d, %0d flows there, bound %0d cycles", slow, period,
-                      most_flows, bound));
-      set_ready_all(READY_HIGH, 100, 1, 0);
-      ready_mode[slow] = READY_PERIODIC;
-      ready_period[slow] = period;
-      ready_low[slow] = period - 1;
+      gap_bound = 3 * period + 3;
+      phase($sformatf("fairness: rep_ready on every engine high one cycle in %0d, gap bound %0d cycles", period, gap_bound));
+      set_ready_all(READY_PERIODIC, 100, period, period - 1);
       phase_handles.delete();
       queue_pass(0, count);
 
-      // count the flows waiting on the slow engine a while into the pass
-      repeat (40 * period) @(negedge clk);
-      seen.delete();
-      foreach (phase_handles[i]) begin
-        handle = phase_handles[i];
-        if (sb_state[handle] == LIVE && engine_of(headers[index_of(handle)]) == slow) begin
-          bit known;
-          known = 1'b0;
-          foreach (seen[j]) begin
-            known |= seen[j] == headers[index_of(handle)][275:256];
+      // count the flows in flight on each engine now and then
+      for (int e = 0; e < ENGINES; e++) begin
+        flows[e] = 0;
+      end
+      for (int sample = 0; sample < 8; sample++) begin
+        repeat (20 * period) @(negedge clk);
+        for (int e = 0; e < ENGINES; e++) begin
+          seen[e].delete();
+        end
+        foreach (phase_handles[i]) begin
+          handle = phase_handles[i];
+          if (sb_state[handle] == LIVE) begin
+            int e;
+            bit known;
+            e = engine_of(headers[index_of(handle)]);
+            known = 1'b0;
+            foreach (seen[e][j]) begin
+              known |= seen[e][j] == headers[index_of(handle)][275:256];
+            end
+            if (!known) begin
+              seen[e].push_back(headers[index_of(handle)][275:256]);
+            end
           end
-          if (!known) begin
-            seen.push_back(headers[index_of(handle)][275:256]);
+        end
+        for (int e = 0; e < ENGINES; e++) begin
+          if (seen[e].size() > flows[e]) begin
+            flows[e] = seen[e].size();
           end
         end
       end
-      $display("fairness: %0d flows in flight on engine %0d", seen.size(), slow);
-      if (seen.size() >= 3) begin
+      fewest = flows[0];
+      for (int e = 1; e < ENGINES; e++) begin
+        if (flows[e] < fewest) begin
+          fewest = flows[e];
+        end
+      end
+      $display("fairness one in %0d: at least %0d flows in flight at once on every engine", period, fewest);
+      if (fewest < 3) begin
+        fail($sformatf("fairness one in %0d: some engine never had three flows in flight", period));
+      end else begin
         mark_check("three flows waiting");
       end
 
-      wait_quiet(bound + longint'(count) * population * period, "fairness");
-      longest = 0;
+      wait_quiet(longint'(count) * max_replicas * gap_bound, "fairness");
+      widest = 0;
+      slowest = 0;
       foreach (phase_handles[i]) begin
         handle = phase_handles[i];
-        if (sb_state[handle] == DONE) begin
-          took = sb_finish[handle] - sb_take[handle];
-          if (took > longest) begin
-            longest = took;
-          end
-          if (took > bound) begin
-            fail($sformatf("fairness one in %0d: header %h took %0d cycles from the west port to its last replica, bound %0d", period,
-                           handle, took, bound));
-          end
+        if (sb_state[handle] != DONE || rep_count[index_of(handle)] == 0) begin
+          continue;
+        end
+        if (sb_moment_gap[handle] > widest) begin
+          widest = sb_moment_gap[handle];
+        end
+        if (sb_moment_gap[handle] > gap_bound) begin
+          fail($sformatf("fairness one in %0d: header %h sent two replicas %0d cycles apart, bound %0d", period, handle,
+                         sb_moment_gap[handle], gap_bound));
+        end
+        first_wait = sb_first_moment[handle] - sb_take[handle];
+        first_bound = (sb_ahead[handle] + longint'(TOP_HEADER_STAGES) * max_replicas + 1) * gap_bound +
+                      longint'(QUEUE_DEPTH_MAX + 3) * period + LATENCY_LIMIT;
+        if (first_wait > slowest) begin
+          slowest = first_wait;
+        end
+        if (first_wait > first_bound) begin
+          fail($sformatf("fairness one in %0d: header %h sent its first replica %0d cycles after it was taken, bound %0d (%0d replicas ahead)",
+                         period, handle, first_wait, first_bound, sb_ahead[handle]));
         end
       end
-      $display("fairness one in %0d: the longest header took %0d cycles, bound %0d", period, longest, bound);
+      $display("fairness one in %0d: widest gap %0d cycles (bound %0d), longest wait for a first replica %0d cycles", period, widest,
+               gap_bound, slowest);
       mark_check($sformatf("fairness %0d", period));
+      set_ready_all(READY_HIGH, 100, 1, 0);
       wait_idle("fairness");
       check_counters("fairness");
     end
@@ -1876,6 +1902,7 @@ module bier_fwd_tb;
     expect_check("no replica in March");
     expect_check("BIST wait shown");
     expect_check("abort in wait");
+    expect_check("IDLE with a stuck port");
     start_up();
     configure();
     resync_counters();
@@ -1949,6 +1976,14 @@ module bier_fwd_tb;
       end
     end
     repeat (200) @(negedge clk);
+
+    // check IDLE while the stuck engine holds queued headers behind busy contexts
+    read_status(status);
+    if (status[ST_IDLE] || outstanding == 0) begin
+      fail($sformatf("STATUS %h with rep_ready[%0d] held low and %0d headers in flight, expected IDLE clear", status, stuck,
+                     outstanding));
+    end
+    mark_check("IDLE with a stuck port");
     bist_start();
     source_hold = 1'b1;
     send_queue.delete();
@@ -2130,7 +2165,7 @@ module bier_fwd_tb;
       end else if (test_name == "stress") begin
         case_list = "stress";
       end else if (test_name == "directed") begin
-        case_list = "basic,miss,order,drops,variants,variants1,variants2,variants3";
+        case_list = "basic,miss,order,drops,variants,variants1,variants2,variants3,sweep";
       end else begin
         case_list = "workload";
       end
