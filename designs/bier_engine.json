@@ -37,6 +37,7 @@
       "rtl/top/bier_apb_core.sv",
       "rtl/top/bier_apb_slave.sv",
       "rtl/top/bier_bist_control.sv",
+      "rtl/top/bier_broadcast_stage.sv",
       "rtl/top/bier_dispatch.sv",
       "rtl/top/bier_east_port.sv",
       "rtl/top/bier_event_counter.sv",

@@ -26,9 +26,10 @@ module bier_bist_control
   output logic [BIST_MACROS-1:0][7:0] macro_fail_address
 );
 
-  // Results come back three cycles after a compare at the engine port and are
-  // registered here once more, so the compare address is kept four cycles.
-  localparam int RESULT_DELAY = 4;
+  // Commands pass a repeater register beside each engine, results come back three cycles
+  // after a compare at the engine port and are registered here once more, so the compare
+  // address is kept five cycles.
+  localparam int RESULT_DELAY = 5;
 
   typedef enum logic [1:0] {
     OFF,

@@ -12,7 +12,7 @@ module bier_registers
   input  logic [31:0]                      hold_data,
   output logic [31:0]                      read_data,
   output logic                             access_error,
-  output logic                             forward_enable_next,
+  output logic                             forward_enable,
   output logic                             bist_start,
   output logic                             bist_abort,
   input  logic                             bist_waiting,
@@ -62,7 +62,7 @@ module bier_registers
   logic               write_refused;
   logic               write_done;
   logic               broadcast;
-  logic               forward_enable;
+  logic               forward_enable_next;
   logic [7:0]         variants;
   logic [3:0][31:0]   staging;
   logic [3:0]         staging_load;
