@@ -20,11 +20,11 @@ model-test:
 
 # sign-off of the function at both levels, the engine first
 bench:
-	signoff run signoff/bier_engine.toml --only lock,design,bench,mutants --out build/signoff/bier_engine.function
-	signoff run signoff/bier_fwd.toml --only lock,design,bench,mutants --out build/signoff/bier_fwd.function
+	signoff run signoff/bier_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bier_engine.function
+	signoff run signoff/bier_fwd.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bier_fwd.function
 
 # constraints and taps before routing, on what CI placed or synthesized
-early: engine-gpl top-synth
+early: engine-gpl engine-views top-synth
 	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
 	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
 

@@ -20,6 +20,7 @@ ENGINE_SETUP := flow/engine/setup.tcl
 ENGINE_LEF := $(ENGINE_DIR)/bier_engine.lef
 ENGINE_LIB_SS := $(ENGINE_DIR)/bier_engine_ss.lib
 ENGINE_LIB_FF := $(ENGINE_DIR)/bier_engine_ff.lib
+ENGINE_LIB_TT := $(ENGINE_DIR)/bier_engine_tt.lib
 
 ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -31,7 +32,7 @@ engine-floorplan: $(ENGINE_DIR)/2_floorplan.odb
 engine-pdn: $(ENGINE_DIR)/3_pdn.odb
 engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 engine-place: $(ENGINE_DIR)/4_place.odb
-engine-views: $(ENGINE_LEF) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF)
+engine-views: $(ENGINE_LEF) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
 
 # Each stamp is rewritten only when the content of its stage's inputs changes.
 engine-always:
@@ -90,10 +91,11 @@ $(ENGINE_LEF): $(ENGINE_DIR)/lef.stamp
 	@echo "== engine abstract"
 	set -o pipefail; VIEW=lef $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_lef.log
 
-$(ENGINE_LIB_SS) $(ENGINE_LIB_FF) &: $(ENGINE_DIR)/timing_views.stamp
+$(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT) &: $(ENGINE_DIR)/timing_views.stamp
 	@echo "== engine timing views"
 	set -o pipefail; VIEW=ss CORNERS=ss $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_ss.log
 	set -o pipefail; VIEW=ff CORNERS=ff $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_ff.log
+	set -o pipefail; VIEW=tt CORNERS=tt $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_tt.log
 
 # CI: through global placement, every mode's constraints checked on the placed netlist
 engine-ci-gpl: $(ENGINE_DIR)/3_gpl.odb

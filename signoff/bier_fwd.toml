@@ -59,3 +59,29 @@ reason = "four-phase handshake levels and the core's reset state, each through b
 scheme = "qualified"
 from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_data", "u_apb_core.response_data", "u_apb_core.response_error"]
 reason = "held by the handshake: read only after the synchronized request or acknowledge"
+
+# Budgets that the specification leaves to the project: scan ports in every mode, and the
+# stream and APB ports while shifting, at the same figures as in function
+[[timing.port]]
+name = ["hdr_*", "rep_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
