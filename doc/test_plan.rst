@@ -60,6 +60,14 @@ in that folder gives the file formats and each case's counts.
    * - ``stress``
      - all sets and variants, short and long BitStrings, misses and drops
      -
+   * - ``sweep``
+     - every bit position of every engine as a header's lowest bit, and as the
+       next bit after a clear
+     -
+   * - ``flows``
+     - four flows on every engine in bursts of same-flow headers, with drops
+       after about one header in four
+     - DR-3, R2-1
 
 ``make model-test`` runs the model's own checks under pytest. They include the
 CRC of two entropies worked by hand, the case of DR-2, a drop, ``mod 3`` near
@@ -120,9 +128,11 @@ top's goals hold four of them to the specification.
      -
      - DR-1
    * - ``+test=fairness``
-     - ``rep_ready`` on one engine high one cycle in 3, then one in 6, with at
-       least three flows waiting there. Each iteration starts within the
-       plan's bound of ``3N + 3`` cycles.
+     - The ``flows`` case at full rate, then ``rep_ready`` on every engine high
+       one cycle in 3, then one in 6, with at least three flows in flight on
+       each. Two replicas of one header are never more than ``3N + 3`` cycles
+       apart, and each header's first replica waits within a bound derived in
+       the testbench.
      -
      - R2-1
    * - ``+test=core_reset``
@@ -148,15 +158,18 @@ top's goals hold four of them to the specification.
      - DR-10, DR-16
    * - ``+test=bist_traffic``
      - BIST started in mid-traffic: flushed headers counted as drops, formed
-       replicas delivered, no replica with March data. A start one cycle after
-       a header is accepted leaves no replica of it after BIST. With
+       replicas delivered, no replica with March data. Headers stream until
+       the START write completes (the last was taken four cycles before it),
+       and none leaves a replica after BIST; the exact core cycle of START
+       cannot be chosen from the ports. ``STATUS.IDLE`` reads 0 while an
+       engine holds headers behind a low ``rep_ready``. With
        ``rep_ready`` held low on one engine, the wait shows in ``STATUS`` and
        ``ABORT`` ends it.
      -
      - DR-8, R2-2
    * - ``+test=directed``
-     - The cases ``basic``, ``miss``, ``order``, ``drops`` and ``variants`` to
-       ``variants3`` in turn, with a core reset between them.
+     - The cases ``basic``, ``miss``, ``order``, ``drops``, ``variants`` to
+       ``variants3`` and ``sweep`` in turn, with a core reset between them.
      -
      - DR-2, DR-3, DR-7
    * - ``+test=stress +case=stress``

@@ -1,0 +1,153 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, in the order they
+were made. Timing is at SS for setup and FF for hold, with 5% OCV and 27 ps of
+setup uncertainty, ideal clocks before the clock tree. The SRAMs have only a
+typical view, so every figure on a path through one is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - E1, depth 4
+     - engine
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,378
+     - 6,143
+   * - E2, depth 6
+     - engine
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,098
+     - 6,771
+   * - E3
+     - engine
+     - placement
+     - 0 (worst +64.6)
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 20,199
+     - 3,443 cells, 13,734 core
+   * - T1
+     - top
+     - placement
+     - -522.7 (-138.7 before repair)
+     - -53,555
+     - not read
+     - not routed
+     - not routed
+     - about 25,500
+     - not read
+   * - T2
+     - top
+     - placement
+     - -34.0
+     - -60.4
+     - -9.6
+     - not routed
+     - not routed
+     - 25,534
+     - 4,527 cells
+
+T2 predates the broadcast repeaters (run T1's fix), whose synthesis gives
+23,321 cells and 8,503 flip-flops; the top has not been placed with them in a
+recorded run yet.
+
+E1 and E2: queue depth
+----------------------
+
+The first synthesis of the engine at the planned depth of 4 gave 16,378 cells
+and 4,545 flip-flops, well below the planned 24,000 cells. Depth 6, the largest
+that the specification accepts, gave 20,098 cells and 5,869 flip-flops, so the
+depth was set to 6 (rtl/bier_pkg.sv). At 64 chains the engine segments would
+then hold 92 flip-flops and the chains 852, over the limit of 800, so the core
+chains were raised to 72 (82 an engine segment).
+
+E3: engine placement
+--------------------
+
+The engine was placed on its floorplan at 53.0% starting utilization (core
+101.74 x 135.0 um). Setup repair found nothing to fix and no SLVT cell was
+used. The worst path runs from the contexts' entropy registers through the
+six-slot flow compare and the oldest-eligible select to the M stage's header
+register, 15 cells deep, with about 125 ps in the select's fan-out
+(runs/bier_engine_place_worst_path.txt). The three loop paths have +88.6 ps
+(find-first to the map address), +110.7 ps (mask output through the clear) and
++170 ps (map output to the mask address).
+
+::
+
+   setup at SS  WNS      0.0 ps  TNS        0.0 ps
+                worst slack     64.6 ps
+   hold at FF   WNS     -5.2 ps  TNS      -28.0 ps
+   cells 20199 (taps and end caps aside), 3443.0 um2
+   SLVT 0 cells, 0.0%
+   utilization 53.9% (cells, taps and macros over the core)
+
+Hold misses on the SRAM write-data pins are left to the clock-tree stage,
+which has not been run.
+
+T1 and T2: top placement and the broadcast buses
+------------------------------------------------
+
+The first top placement missed by 138.7 ps before repair, and repair made it
+worse (-522.7 ps) by stringing rebuffer cells along the nets. Every failing
+endpoint was an engine input of the ``tbl_`` or ``bist_`` buses at
+``u_engine_3`` and ``u_engine_4``, driven by one register each across the die:
+
+::
+
+   u_engine_3/bist_enable (bier_engine)  752.76  891.51 -138.75 (VIOLATED)
+   u_engine_3/tbl_select[2] (bier_engine)  779.27  909.90 -130.63 (VIOLATED)
+   u_engine_3/tbl_data[122] (bier_engine)  785.69  907.17 -121.48 (VIOLATED)
+   hdr_ready$_SDFF_PN0_/D (SDFHx3_ASAP7_75t_L)  837.51  927.85  -90.33 (VIOLATED)
+
+The floorplan and placement changes of T2 brought the miss to -34.0 ps, still
+on ``tbl_data`` into the same two engines. The RTL fix is a repeater register
+for the table and BIST broadcast beside each engine
+(rtl/top/bier_broadcast_stage.sv), which adds a cycle to table writes and to
+BIST commands. The BIST controller's result delay went from 4 to 5 cycles, and
+the bench then measured 5,129 BIST cycles instead of 5,128. ``hdr_ready`` now
+follows the registered forwarding enable. The top has not yet been placed
+with these changes in a recorded run.
+
+Vertical channel
+----------------
+
+The top's floorplan script counts, at every height of the 12 um vertical
+channel, the wires that must run in it for each allowed orientation of the
+column-B engines (runs/bier_fwd_channel_tracks.txt). With the chosen
+orientations the peak is 494 wires against 770 vertical tracks on M3, M5 and
+M7. No global route of the top has been run, so review finding DR-9 is still
+open.
+
+Function
+--------
+
+``signoff run --only lock,design,bench,mutants`` at both levels, after the
+tests for the surviving mutants were added: the top caught 26 of 30 mutants
+over all modules and 19 of 20 in control logic, the engine 29 of 30 and 19 of
+20. The survivors left are in the same-flow bits of the header queue, the
+queue's empty flag, the owed-credit counter's settled flag and two fairness
+rank cases, none shown by a test so far and none proved redundant.
