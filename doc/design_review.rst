@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the Worksop-BFR block implementation
-specification by reviewers who had no part in it. Each finding below was shown
+specification by reading only. Each finding below was shown
 with a concrete failing case, and the plan was then changed as the fix column
 says. Findings DR-1 to DR-17 come from the first review of the architecture.
 R2-1 to R2-3 come from a second review of the changed plan.
@@ -10,8 +10,9 @@ R2-1 to R2-3 come from a second review of the changed plan.
 A finding is serious when the design as first planned would fail its
 specification, and minor when it would fail a check or lose margin. The last
 column names the bench run of the test plan or the flow run that shows the fix
-works. It reads "planned" until that run has passed, and its result is then
-recorded in runs/.
+works. It reads "passed" where that run has passed on the current RTL (the
+bench runs, at queue depth 6, through ``make bench``), "partly" where part of
+it has run, and "open" where nothing has run yet. Figures are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ recorded in runs/.
        enters the engine's pop logic directly, with its own budget. Headers
        cross on credits. A two-entry west skid buffer keeps ``hdr_ready`` on
        a flip-flop.
-     - bench run ``+test=backpressure`` (planned)
+     - bench run ``+test=backpressure`` (passed)
    * - DR-2
      - BitString {0, 2}, where bit 0 maps to neighbor 0 with mask {1, 2}.
        Clearing ``mask | lowest`` empties the BitString, and bit 2 is never
@@ -41,7 +42,7 @@ recorded in runs/.
      - If the mask holds the lowest bit, send ``bits & mask`` and clear the
        mask. Otherwise send nothing, clear only the lowest bit and count a
        miss.
-     - bench run ``+test=directed``, case ``miss`` (planned)
+     - bench run ``+test=directed``, case ``miss`` (passed)
    * - DR-3
      - H1 of flow E runs six iterations. H2 of flow E may not start, and H3
        and H4 of other flows wait behind it, so two contexts idle for 18
@@ -50,7 +51,7 @@ recorded in runs/.
      - A context takes the oldest waiting header whose entropy matches no
        context and no older waiting header. Queue entries keep their
        find-first result and contexts their entropy.
-     - bench run ``+test=directed``, case ``order`` (planned)
+     - bench run ``+test=directed``, case ``order`` (passed)
    * - DR-4
      - A replica queue entry is held four cycles from F to the pop. At depth 3
        an engine gives 0.75 replicas a cycle, at depth 2 0.5, and at depth 4
@@ -59,7 +60,7 @@ recorded in runs/.
      - Depth 4 or more, and a pop frees its entry for a reservation in the same
        cycle.
      - bench run ``+test=workload``, figure ``replicas_per_cycle`` at least
-       7.8 at the depth used (planned)
+       7.8 at the depth used (passed: 8.00 at depth 6)
    * - DR-5
      - A core reset while a context holds bits {40, 200}. The clock gate's
        enable falls with the reset, the bank keeps its bits, and after the
@@ -68,7 +69,8 @@ recorded in runs/.
      - The clock-gate wrapper opens on the functional enable or the local
        reset.
      - bench run ``+test=core_reset``, four-state reset check, gate
-       simulation from random starts (planned)
+       simulation from random starts (partly: the bench run passed; the
+       four-state check and gate simulation wait for a final netlist)
    * - DR-6
      - An APB read of a failing address is loaded and acknowledged, then a core
        reset clears the held data, and the read completes with PRDATA 0 and
@@ -79,7 +81,7 @@ recorded in runs/.
        cut access may be repeated. An access while the core is in reset ends
        with PSLVERR.
      - bench runs ``+test=core_reset`` (a reset in each phase of a read and a
-       write) and ``+test=apb_reset`` (planned)
+       write) and ``+test=apb_reset`` (passed)
    * - DR-7
      - After power-on, a core reset or BIST, ``hdr_ready`` rises and headers
        use random tables. A variant count of 0 or above 4 gives ``hash mod 0``
@@ -90,7 +92,7 @@ recorded in runs/.
        until software sets it.
      - bench runs ``+test=core_reset`` and ``+test=mbist`` (no header before
        the enable), ``+test=directed``, cases ``variants`` to ``variants3``
-       (planned)
+       (passed)
    * - DR-8
      - The last header has just entered a context, the queues look empty, BIST
        starts, and the context sends a replica with March data. With
@@ -102,7 +104,7 @@ recorded in runs/.
        engine idle and every east skid buffer empty, shows the wait over APB
        and can be aborted.
      - bench run ``+test=bist_traffic`` (start in traffic, stuck ``rep_ready``
-       and abort), ``+test=mbist`` with a planted fault (planned)
+       and abort), ``+test=mbist`` with a planted fault (passed)
    * - DR-9
      - Beside a column-A engine's top edge the vertical channel carries column
        B's inputs (about 489 wires), that engine's replica jog (322) and
@@ -111,14 +113,15 @@ recorded in runs/.
      - The inputs of column B leave the vertical channel beside column A's
        replica exits. See R2-3 for how.
      - top floorplan track count, top global route with no overflow and its
-       congestion map (planned)
+       congestion map (partly: the track count gives a peak of 494 wires on
+       770 tracks; no global route yet)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.
      - minor
      - Map writes use the skipped M cycle, mask and port writes the cycle
        after it.
-     - bench run ``+test=tables`` (planned)
+     - bench run ``+test=tables`` (passed)
    * - DR-11
      - A mirrored column-A engine sends its replicas into the channel below,
        which then carries two replica buses, 644 wires on about 440 tracks on
@@ -126,48 +129,50 @@ recorded in runs/.
      - minor
      - Column A is unrotated. Only column B's orientation is chosen by
        wirelength.
-     - floorplan check in CI (planned)
+     - floorplan check in CI (passed)
    * - DR-12
      - With find-first beside the mask outputs and the map address at the far
        end of the column, about 105 um of wire lay on the find-first path.
      - minor
      - Masks below the map in both columns, so the long wire moves to the map
        output to mask address path.
-     - engine placement timing at SS, sign-off slack (planned)
+     - engine placement timing at SS, sign-off slack (partly: placed with +88.6
+       ps on find-first and +170 ps on the map-to-mask path; no sign-off run)
    * - DR-13
      - At about 1.3 W/mm2 the top's share of 2.2% had no margin, and the
        engine's 0.8% was several times what it needs.
      - minor
      - 0.5% in the engine and 2.5% in the top, with bumps modeled as feed
        points on the straps under each bump.
-     - sign-off ir check at both levels (planned)
+     - sign-off ir check at both levels (open)
    * - DR-14
      - With a stock M6 pitch, the engine's supply pins do not land on one top
        strap pattern in every row and in mirrored copies.
      - minor
      - M7 straps over the engines, and an engine M6 pin pitch that repeats
        with the rows and is symmetric about the middle.
-     - sign-off grid check at the top (planned)
+     - sign-off grid check at the top (partly: the engine's M6 pins are checked
+       symmetric in its power-grid stage; the top's grid is not judged yet)
    * - DR-15
      - March C- with the usual eight backgrounds for 128-bit words takes 20,480
        cycles, over the limit.
      - minor
      - Two backgrounds, solid and checkerboard, 5,120 operations.
      - bench run ``+test=mbist``, figure ``bist_cycles`` below 20,000
-       (planned)
+       (passed: 5,129 cycles)
    * - DR-16
      - A table write while BIST owns the macros is lost with OKAY, and a
        pass/fail bit reads its reset value when BIST never ran.
      - minor
      - PSLVERR for table writes during BIST, and a state for each macro (not
        run, running, passed, failed).
-     - bench run ``+test=tables`` (planned)
+     - bench run ``+test=tables`` (passed)
    * - DR-17
      - The kit's SRAM models OR each write into the old word, so every
        simulation that uses them fails March at the first address.
      - minor
      - The project's own models of the three macros, used by every simulation.
-     - bench run ``+test=mbist`` on those models, gate simulation (planned)
+     - bench run ``+test=mbist`` on those models, gate simulation (partly: the bench passed; no gate simulation yet)
    * - R2-1
      - ``rep_ready`` high one cycle in three (or six). Each pop frees an entry
        in the F cycle of the same context, which takes it, and the other two
@@ -175,7 +180,7 @@ recorded in runs/.
      - serious
      - Hold the next free entry for the context refused longest.
      - bench run ``+test=fairness`` with ``rep_ready`` periods of 3 and 6
-       (planned)
+       (passed, on every engine at once, gaps at most 3N + 3)
    * - R2-2
      - BIST starts while an accepted header is still in the top's west skid,
        hash or dispatch stage. It reaches the loop after BIST has taken the
@@ -185,7 +190,8 @@ recorded in runs/.
        are empty, every credit has returned and every ``stat_idle`` is high,
        and hold the enable clear until BIST ends.
      - bench run ``+test=bist_traffic``, start one cycle after a header is
-       accepted (planned)
+       accepted (passed for a header taken four cycles before START; the
+       exact cycle cannot be chosen from the ports)
    * - R2-3
      - M7 over the engines does not relieve the vertical channel. Its 770
        tracks already include M7, the engines block M1 to M6 and M8 is power,
@@ -198,4 +204,5 @@ recorded in runs/.
        count in the plan (Floorplan, Top) keeps the broadcast ``tbl_`` and
        ``bist_`` buses in the vertical channel as one trunk, because all
        inputs together would fill 126% of a horizontal channel.
-     - top floorplan track count, top global route (planned)
+     - top floorplan track count, top global route (partly: track count done;
+       no global route yet)
