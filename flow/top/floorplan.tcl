@@ -126,62 +126,16 @@ set column_b [lrange $chain 4 7]
 # Cut the rows under the engines
 cut_rows -halo_width_x 1.08 -halo_width_y 0.54
 
-# Keep the channels plain
-# No row, and so no rail or cell, stays in a channel between engines, which leaves every track there
-# to the buses.
+# Keep the channels for wires and repeaters
+# A soft blockage keeps the placer's logic out of each channel, while repair buffers may still be
+# legalized there. Without rows in the channels, the buffers that repair put on the buses to
+# column B were legalized up to 111 um away, in the strips.
 set channel_left [expr {$margin + $west + $engine_width}]
 set channel_right [expr {$channel_left + $channel_x}]
 set columns_right [expr {$margin + $west + $columns_width}]
-set gaps {}
-lappend gaps [list $channel_left [row_y 0] $channel_right [expr {[row_y 0] + $middle_height}]]
+create_blockage -region [list $channel_left [row_y 0] $channel_right [expr {[row_y 0] + $middle_height}]] -soft
 for {set row 1} {$row < 4} {incr row} {
-  lappend gaps [list [lindex $column_x 0] [expr {[row_y $row] - $channel_y}] $columns_right [row_y $row]]
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set low [microns [$box yMin]]
-  set high [microns [$box yMax]]
-  set pieces [list [list [microns [$box xMin]] [microns [$box xMax]]]]
-  foreach gap $gaps {
-    lassign $gap gap_left gap_bottom gap_right gap_top
-    if {$high <= $gap_bottom + 1e-3 || $low >= $gap_top - 1e-3} {
-      continue
-    }
-    set kept {}
-    foreach piece $pieces {
-      lassign $piece left right
-      if {$right <= $gap_left || $left >= $gap_right} {
-        lappend kept $piece
-        continue
-      }
-      if {$left < $gap_left} {
-        lappend kept [list $left $gap_left]
-      }
-      if {$right > $gap_right} {
-        lappend kept [list $gap_right $right]
-      }
-    }
-    set pieces $kept
-  }
-  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [microns [$box xMin]] [microns [$box xMax]]]} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set site_dbu [$site getWidth]
-  odb::dbRow_destroy $row
-  set part 0
-  foreach piece $pieces {
-    lassign $piece left right
-    set first [expr {int(ceil($left * $dbu / $site_dbu - 1e-6))}]
-    set last [expr {int(floor($right * $dbu / $site_dbu + 1e-6))}]
-    if {$last - $first >= 20} {
-      odb::dbRow_create $block ${name}_$part $site [expr {$first * $site_dbu}] [$box yMin] $orient HORIZONTAL \
-        [expr {$last - $first}] $site_dbu
-      incr part
-    }
-  }
+  create_blockage -region [list [lindex $column_x 0] [expr {[row_y $row] - $channel_y}] $columns_right [row_y $row]] -soft
 }
 
 # Place the pins

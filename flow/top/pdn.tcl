@@ -14,8 +14,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps in the strips
-# M1 and M2 rails follow the rows, and M5 to M7 straps carry them up to the M8 and M9 mesh. The
-# channels have no rows, so they get no rails.
+# M1 and M2 rails follow the rows, and M5 to M7 straps carry them up to the M8 and M9 mesh.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

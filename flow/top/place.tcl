@@ -190,23 +190,31 @@ puts "place: chain $chains of [llength [dict get $domain pclk]] pclk flops stitc
 global_connect
 
 # Repair slew, load and fanout
+# The func mode holds scan_en by case analysis, and repair leaves a constant net alone, so the
+# enable is freed while its tree is built.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 report_checks -corner ss -path_delay max -group_path_count 20 -format end > $reports/4_place_before_repair.rpt
 
 # Spread the new buffers
-# Repair puts buffers on the nets' Steiner trees, many of them over the engines or in the plain
-# channels, where no row is. The legalizer alone moved such buffers up to 111 um, into other strips,
-# and broke the chains it had built. An incremental global placement first pushes them to the
-# nearest free rows.
+# Repair puts buffers on the nets' Steiner trees, many of them over the engines, where no row is.
+# An incremental global placement pushes them to the nearest free rows before legalization.
 global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
 
-# Repair setup at SS, legalize, and repair again what legalization moved
+# Repair setup at SS, legalize, and repair twice more what legalization moved
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
+repair_timing -setup -setup_margin 10
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring

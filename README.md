@@ -30,7 +30,7 @@ every miss is listed in `signoff/pending`.
 | Top setup at SS, placed | within 44 ps of 888 ps | -34.0 ps, before the repeaters | runs T2 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
 | SLVT share | at most 32% | engine 0.0%, top 0.8% | runs E3, T2 |
-| Scan chains | at most 800 flops | 72 chains, 656 engine flops each, top segment pending | floorplan check |
+| Scan chains | at most 800 flops | 72 chains of 8 x 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | engine and top placement, stitched by location |
 | Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, engine 29 and 19 | `make bench` |
 | Static IR drop | 0.5% engine, 2.5% top | not run | none |
 | Hold at FF | no miss | engine -5.2 ps before the clock tree | runs E3 |
@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both
+It took 25 minutes in a clean clone on this machine. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both
 levels, the engine's flow through global placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected supply), the engine's
 timing views, `signoff run --early` on both levels, and the floorplan and scan check with its
