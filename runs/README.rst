@@ -70,9 +70,19 @@ typical view, so every figure on a path through one is an estimate.
      - 25,534
      - 4,527 cells
 
-T2 predates the broadcast repeaters (run T1's fix), whose synthesis gives
-23,321 cells and 8,503 flip-flops; the top has not been placed with them in a
-recorded run yet.
+   * - T3
+     - top
+     - placement
+     - -44.4
+     - -82.8
+     - -9.6
+     - not routed
+     - not routed
+     - 27,770
+     - 5,014 cells
+
+T2 predates the broadcast repeaters (run T1's fix). T3 is the first placement
+with them (23,321 cells and 8,503 flip-flops at synthesis, 37 SLVT cells).
 
 E1 and E2: queue depth
 ----------------------
@@ -129,8 +139,28 @@ for the table and BIST broadcast beside each engine
 (rtl/top/bier_broadcast_stage.sv), which adds a cycle to table writes and to
 BIST commands. The BIST controller's result delay went from 4 to 5 cycles, and
 the bench then measured 5,129 BIST cycles instead of 5,128. ``hdr_ready`` now
-follows the registered forwarding enable. The top has not yet been placed
-with these changes in a recorded run.
+follows the registered forwarding enable.
+
+T3 placed the top with the repeaters. The broadcast paths now meet, and the
+worst path is the synchronized core reset, one register whose buffer tree
+crosses the die to the replica counter's event registers and back
+(runs/bier_fwd_place_worst_path.txt):
+
+::
+
+   worst slack max -44.4
+   worst slack min -9.6
+   tns max -82.8
+
+   core_rst_n$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)          43.4
+   place11201/Y (BUFx24_ASAP7_75t_SL)                  539.5
+   _31950_/Y (AND3x1_ASAP7_75t_SL)                      622.7
+   u_rep_counter.events_q[4]$_SDFF_PN0_/D               858.8  -44.4 (VIOLATED)
+
+This is at the edge of the aim of -44 ps. The next fix is a registered reset
+tree in the top (a copy of the reset register for each region), which has not
+been made. The hold misses before the clock tree (-9.6 ps) are left to that
+stage.
 
 Vertical channel
 ----------------

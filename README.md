@@ -8,9 +8,10 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_place.png" width="240" alt="placed engine partition">
+<img src="runs/bier_fwd_place.png" width="120" alt="placed top with its eight engines">
 
 The placed engine (run E3): mask low and map on the west, mask high and port table on the
-east, datapath between.
+east, datapath between. The placed top (run T3): column A on the west, column B on the east.
 
 **Status: not signed off.** Both levels are synthesized and placed on their designed
 floorplans. Clock trees, routing, GDS and the whole sign-off run are the next work, and
@@ -25,11 +26,11 @@ every miss is listed in `signoff/pending`.
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,199 placed | runs E3 |
-| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized | top synthesis with broadcast repeaters |
+| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 27,770 placed | runs T3 |
 | Engine setup at SS, placed | within 44 ps of 888 ps | +64.6 ps | runs E3 |
-| Top setup at SS, placed | within 44 ps of 888 ps | -34.0 ps, before the repeaters | runs T2 |
+| Top setup at SS, placed | within 44 ps of 888 ps | -44.4 ps, on the core reset's fan-out | runs T3 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 0.0%, top 0.8% | runs E3, T2 |
+| SLVT share | at most 32% | engine 0.0%, top 0.1% | runs E3, T3 |
 | Scan chains | at most 800 flops | 72 chains of 8 x 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | engine and top placement, stitched by location |
 | Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, engine 29 and 19 | `make bench` |
 | Static IR drop | 0.5% engine, 2.5% top | not run | none |
@@ -82,7 +83,8 @@ Each stage is redone only when the content of its inputs changes.
 
 - Scan shift simulation, the four-state reset check on the final netlist, flat timing, IR
   drop and the BIST run on the final netlist wait for routed databases.
-- The top has not been placed in a recorded run since the broadcast repeaters went in.
+- The top's worst placed path is the core reset's fan-out (-44.4 ps); a registered reset tree is the
+  planned fix.
 - No global route of the top yet, so the vertical channel (review finding DR-9) is open.
 - The throughput figure comes from balanced traffic (each engine once in every eight
   headers). With headers in random engine order, one shared dispatch register blocks behind
