@@ -670,30 +670,40 @@ Engine ports
 The engine's budgets follow from the top's context. Every engine port but
 ``clk`` and ``rep_ready`` is registered on the engine's side, so the engine
 needs little of the cycle there, and the top needs most of it for its long
-wires. The planned split is below. The placed top gives the real wire delays,
-and flat timing with both levels' parasitics checks the split.
+wires. Each budget is the top's clock-to-output of about 75 ps (or its setup of
+about 15 ps) plus a repeated wire of 0.65 ps/um at SS, over 640 um for the
+farthest engine and 250 um for the east skid buffers. The budgets below are in
+constraints/bier_engine_ports.sdc. They were derived before the top was placed.
+The placed top (runs, T3) has not yet been read back into them, and flat
+timing, which checks the split, has not been run.
 
 .. list-table::
    :header-rows: 1
 
    * - Engine ports
-     - Top's wire (derived)
-     - Top's part (planned)
+     - Top's wire
+     - Top's part (external delay)
      - Engine's part
-   * - inputs from the dispatch, ``tbl_`` and ``bist_`` drivers
-     - up to about 480 um, to column B's bottom engine
-     - 580 ps
-     - 281 ps, pin to input register
-   * - registered outputs (``hdr_credit``, ``rep_``, ``bist_fail``,
-       ``stat_``)
-     - about 150 um for column A's replicas, up to about 580 um for status
-       lines to the south strip
-     - 580 ps
-     - 281 ps, clock to pin
+   * - ``hdr_``, ``tbl_`` and ``bist_`` inputs, ``rst_n``, ``scan_en``
+     - up to 640 um
+     - 491 ps
+     - 370 ps, pin to input register
+   * - ``rep_valid``, ``rep_data``
+     - up to 250 um to the east skid buffers
+     - 178 ps
+     - 683 ps, clock to pin
+   * - ``hdr_credit``, ``bist_fail``, ``stat_``, ``scan_out``
+     - up to 640 um
+     - 431 ps
+     - 430 ps, clock to pin
    * - ``rep_ready``, used in the pop logic
-     - about 150 um from column A to the east strip
-     - 266 ps
-     - 595 ps, through the pop to the queue and output register enables
+     - up to 250 um from the east skid buffers
+     - 238 ps
+     - 623 ps, through the pop to the queue and output register enables
+
+The broadcast ``tbl_`` and ``bist_`` buses pass a repeater register beside each
+engine in the top, since one register could not reach all eight engines in a
+cycle (runs, T1).
 
 If the status lines miss their part, the top can register them once more,
 because only the counters and the BIST controller read them.

@@ -144,11 +144,8 @@ for {set row 1} {$row < 4} {incr row} {
 # the last engine. East edge: each engine's replica stream within the band of its row.
 set pin_pitch 0.192
 proc pin_at {name layer x y} {
-  if {$layer eq "M5"} {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.4}
-  } else {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.4 0.024}
-  }
+  set size [expr {$layer eq "M5" ? {0.024 0.4} : {0.4 0.024}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 proc bus {name width} {
   set names {}
