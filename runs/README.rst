@@ -81,6 +81,22 @@ typical view, so every figure on a path through one is an estimate.
      - 27,770
      - 5,014 cells
 
+   * - T4
+     - top
+     - global route
+     - +14.4 at placement
+     - 0 at placement
+     - -9.6
+     - 70,864 (80% on M2 and M4)
+     - not routed
+     - 27,767
+     - 5,003 cells
+
+T4 is recorded in runs/bier_fwd_place.rst and runs/bier_fwd_route_congestion.txt:
+rows under soft blockages in the channels, so that repair buffers stay near
+their nets, and ``scan_en`` left free during repair. Its global route stopped
+after ten rounds with overflow, so review finding DR-9 is still open.
+
 T2 predates the broadcast repeaters (run T1's fix). T3 is the first placement
 with them (23,321 cells and 8,503 flip-flops at synthesis, 37 SLVT cells).
 

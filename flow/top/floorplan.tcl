@@ -71,8 +71,10 @@ proc snap {value grid} {
 set channel_x [expr {floor(12.0 / $site_width) * $site_width}]
 
 # Engine rows repeat at a multiple of 2.16 um, where the rows (0.27 um) meet the M4 tracks
-# (0.048 um) that the engine pins are aligned to, so that every copy in either orientation lands
-# on track and on a row. The horizontal channels take what is left below 12 um.
+# (0.048 um) that the engine pins are aligned to, so that every unrotated copy lands on track and
+# on a row. A mirrored copy does so only if the engine's height is a multiple of 2.16 um too;
+# otherwise place_macro moves it onto the tracks, off the rows. The horizontal channels take what
+# is left below 12 um.
 set engine_pitch [expr {floor(($engine_height + 12.0 - $row_height) / 2.16) * 2.16}]
 set channel_y [expr {$engine_pitch - $engine_height}]
 set west 24.0
@@ -143,9 +145,14 @@ for {set row 1} {$row < 4} {incr row} {
 # below engine 0, APB, the clocks and resets below the vertical channel, the chain outputs below
 # the last engine. East edge: each engine's replica stream within the band of its row.
 set pin_pitch 0.192
+# A pin is placed by its centre, so it is moved in by half its length to stay inside the die.
 proc pin_at {name layer x y} {
-  set size [expr {$layer eq "M5" ? {0.024 0.4} : {0.4 0.024}}]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+  if {$layer eq "M5"} {
+    place_pin -pin_name $name -layer $layer -location [list $x 0.2] -pin_size {0.024 0.4}
+  } else {
+    set x [expr {$x == 0 ? 0.2 : $x - 0.2}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.4 0.024}
+  }
 }
 proc bus {name width} {
   set names {}

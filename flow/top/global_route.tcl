@@ -11,8 +11,9 @@ read_constraints $::env(SDC_FUNC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Stop after ten rounds of rip-up and keep the overflow in the report, so that a congested
-# placement still shows where it is congested.
+# Stop after ten rounds of rip-up and keep the overflow that is left, so that a congested placement
+# still shows where it is congested. Each round past the tenth took several minutes, and 22 rounds
+# did not end the overflow.
 global_route -congestion_report_file $reports/5_route_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
 # Timing with global-route parasitics

@@ -28,7 +28,7 @@ every miss is listed in `signoff/pending`.
 | Engine cells | about 24,000 (ceiling 48,000) | 20,199 placed | runs E3 |
 | Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 27,770 placed | runs T3 |
 | Engine setup at SS, placed | within 44 ps of 888 ps | +64.6 ps | runs E3 |
-| Top setup at SS, placed | within 44 ps of 888 ps | -44.4 ps, on the core reset's fan-out | runs T3 |
+| Top setup at SS, placed | within 44 ps of 888 ps | +14.4 ps | runs T4 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
 | SLVT share | at most 32% | engine 0.0%, top 0.1% | runs E3, T3 |
 | Scan chains | at most 800 flops | 72 chains of 8 x 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | engine and top placement, stitched by location |
@@ -83,8 +83,8 @@ Each stage is redone only when the content of its inputs changes.
 
 - Scan shift simulation, the four-state reset check on the final netlist, flat timing, IR
   drop and the BIST run on the final netlist wait for routed databases.
-- The top's worst placed path is the core reset's fan-out (-44.4 ps); a registered reset tree is the
-  planned fix.
+- The top's global route (run T4) ends with 70,864 overflow, mostly over the engines and at the south
+  end of the vertical channel.
 - No global route of the top yet, so the vertical channel (review finding DR-9) is open.
 - The throughput figure comes from balanced traffic (each engine once in every eight
   headers). With headers in random engine order, one shared dispatch register blocks behind
