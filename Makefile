@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci cases model-test bench signoff-quick early floorplan-check signoff clean
+.PHONY: all ci cases model-test bench signoff-quick early floorplan-check signoff signoff-engine signoff-top clean
 
 all: engine-place top-place
 
@@ -28,12 +28,20 @@ early: engine-gpl engine-views top-synth
 	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
 	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
 
-ci: model-test bench early floorplan-check
+# CI times the top against the placed engine's views, since it does not route the engine
+ci: model-test bench floorplan-check
+	$(MAKE) early ENGINE_VIEW_STAGE=4_place
 
 # the whole sign-off: both levels to GDS, then each level's run and the project's own checks
-signoff: engine-final top-final
-	signoff run signoff/bier_engine.toml --out build/signoff/bier_engine
-	signoff run signoff/bier_fwd.toml --out build/signoff/bier_fwd
+signoff: signoff-engine signoff-top
+
+signoff-engine:
+	$(MAKE) engine-final ENGINE_VIEW_STAGE=6_final
+	signoff run signoff/bier_engine.toml -j $(THREADS) --out build/signoff/bier_engine
+
+signoff-top: signoff-engine
+	$(MAKE) top-final ENGINE_VIEW_STAGE=6_final
+	signoff run signoff/bier_fwd.toml -j $(THREADS) --out build/signoff/bier_fwd
 
 clean:
 	rm -rf build/bier_engine build/bier_fwd build/signoff

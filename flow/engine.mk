@@ -25,13 +25,20 @@ ENGINE_LIB_TT := $(ENGINE_DIR)/bier_engine_tt.lib
 ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-views engine-ci-gpl engine-always
+.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-final \
+  engine-views engine-ci-gpl engine-always
+
+# The timing views come from the routed engine unless a target asks for the placed one (CI)
+ENGINE_VIEW_STAGE ?= 4_place
 
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.odb
 engine-pdn: $(ENGINE_DIR)/3_pdn.odb
 engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 engine-place: $(ENGINE_DIR)/4_place.odb
+engine-cts: $(ENGINE_DIR)/5_cts.odb
+engine-route: $(ENGINE_DIR)/6_route.odb
+engine-final: $(ENGINE_DIR)/6_final.gds engine-views
 engine-views: $(ENGINE_LEF) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
 
 # Each stamp is rewritten only when the content of its stage's inputs changes.
@@ -54,11 +61,24 @@ $(ENGINE_DIR)/gpl.stamp: engine-always | $(ENGINE_DIR)/3_pdn.odb
 $(ENGINE_DIR)/place.stamp: engine-always | $(ENGINE_DIR)/3_gpl.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/3_gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl $(ENGINE_SDC)
 
+$(ENGINE_DIR)/cts.stamp: engine-always | $(ENGINE_DIR)/4_place.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/cts.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/route.stamp: engine-always | $(ENGINE_DIR)/5_cts.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/route.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/finish.stamp: engine-always | $(ENGINE_DIR)/6_route.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_route.odb $(ENGINE_SETUP) flow/engine/finish.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/gds.stamp: engine-always | $(ENGINE_DIR)/6_final.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_final.def flow/stream.py
+
 $(ENGINE_DIR)/lef.stamp: engine-always | $(ENGINE_DIR)/3_pdn.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SETUP) flow/engine/views.tcl
 
-$(ENGINE_DIR)/timing_views.stamp: engine-always | $(ENGINE_DIR)/4_place.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/views.tcl $(ENGINE_SDC)
+$(ENGINE_DIR)/timing_views.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SETUP) flow/engine/views.tcl $(ENGINE_SDC) -- \
+	  VIEW_STAGE=$(ENGINE_VIEW_STAGE)
 
 # synthesis
 $(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/synth.stamp
@@ -84,6 +104,30 @@ $(ENGINE_DIR)/4_place.odb: $(ENGINE_DIR)/place.stamp
 	@echo "== engine placement"
 	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/place.tcl 2>&1 | tee $(ENGINE_DIR)/4_place.log
 
+# clock tree, routing, fill and the GDS
+$(ENGINE_DIR)/5_cts.odb: $(ENGINE_DIR)/cts.stamp
+	@echo "== engine clock tree"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/cts.tcl 2>&1 | tee $(ENGINE_DIR)/5_cts.log
+
+$(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/route.stamp
+	@echo "== engine routing"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
+
+$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/finish.stamp
+	@echo "== engine fill and final database"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/finish.tcl 2>&1 | tee $(ENGINE_DIR)/6_final.log
+
+ENGINE_GDS_LEFS := $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ENGINE_MACRO_LEFS)
+ENGINE_GDS_CELLS := $(foreach vt,R L SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of the fakeram macros, so their cells stay empty.
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/gds.stamp
+	@echo "== engine GDS"
+	set -o pipefail; klayout -zz -r flow/stream.py -rd def_file=$(ENGINE_DIR)/6_final.def -rd top=$(ENGINE) \
+	  -rd lefs="$(ENGINE_GDS_LEFS)" -rd gds="$(ENGINE_GDS_CELLS)" -rd allow_empty='fakeram.*' \
+	  -rd out=$@ 2>&1 | tee $(ENGINE_DIR)/6_gds.log
+
 # The abstract comes from the power grid's floorplan, so that the top can start before the
 # engine is placed. Each timing view is written in a session of its own: with two corners
 # loaded, the fast view takes the slow clock-to-output.
@@ -93,9 +137,10 @@ $(ENGINE_LEF): $(ENGINE_DIR)/lef.stamp
 
 $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT) &: $(ENGINE_DIR)/timing_views.stamp
 	@echo "== engine timing views"
-	set -o pipefail; VIEW=ss CORNERS=ss $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_ss.log
-	set -o pipefail; VIEW=ff CORNERS=ff $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_ff.log
-	set -o pipefail; VIEW=tt CORNERS=tt $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_tt.log
+	set -o pipefail; for view in ss ff tt; do \
+	  VIEW=$$view CORNERS=$$view VIEW_STAGE=$(ENGINE_VIEW_STAGE) $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 \
+	    | tee $(ENGINE_DIR)/views_$$view.log || exit 1; \
+	done
 
 # CI: through global placement, every mode's constraints checked on the placed netlist
 engine-ci-gpl: $(ENGINE_DIR)/3_gpl.odb

@@ -69,3 +69,8 @@ input_ns = [2.5, 2.966]
 name = "scan_in*"
 modes = ["func", "mbist"]
 input_ns = [0.444, 0.910]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain segment ends on a lockup latch that opens on the falling edge, so the next engine's segment gets half a period of hold"

@@ -45,6 +45,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after synthesis; the RTL declares the ports and wires engine to engine only"
 
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned, and the slave takes a transfer on psel while idle and raises pready only in its access phase (Forwarder interface, APB)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]

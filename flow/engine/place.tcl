@@ -15,7 +15,12 @@ puts "place: before repair [format %.1f [expr {[sta::worst_slack_scene ss max] *
 
 # port buffers, then slew, capacitance and fan-out
 buffer_ports -inputs -outputs
+
+# Free scan_en while repair builds its buffer tree. Under the functional case analysis repair
+# leaves the constant net alone, and every SE pin would hang on the port.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 puts "place: after repair_design [format %.1f [expr {[sta::worst_slack_scene ss max] * 1e12}]] ps at SS"
 
