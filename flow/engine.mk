@@ -64,8 +64,11 @@ $(ENGINE_DIR)/place.stamp: engine-always | $(ENGINE_DIR)/3_gpl.odb
 $(ENGINE_DIR)/cts.stamp: engine-always | $(ENGINE_DIR)/4_place.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/cts.tcl $(ENGINE_SDC)
 
-$(ENGINE_DIR)/route.stamp: engine-always | $(ENGINE_DIR)/5_cts.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/route.tcl $(ENGINE_SDC)
+$(ENGINE_DIR)/grt.stamp: engine-always | $(ENGINE_DIR)/5_cts.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/global_route.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/route.stamp: engine-always | $(ENGINE_DIR)/6_grt.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_grt.odb $(ENGINE_SETUP) flow/engine/route.tcl
 
 $(ENGINE_DIR)/finish.stamp: engine-always | $(ENGINE_DIR)/6_route.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_route.odb $(ENGINE_SETUP) flow/engine/finish.tcl $(ENGINE_SDC)
@@ -109,8 +112,12 @@ $(ENGINE_DIR)/5_cts.odb: $(ENGINE_DIR)/cts.stamp
 	@echo "== engine clock tree"
 	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/cts.tcl 2>&1 | tee $(ENGINE_DIR)/5_cts.log
 
+$(ENGINE_DIR)/6_grt.odb: $(ENGINE_DIR)/grt.stamp
+	@echo "== engine global route"
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/global_route.tcl 2>&1 | tee $(ENGINE_DIR)/6_grt.log
+
 $(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/route.stamp
-	@echo "== engine routing"
+	@echo "== engine detailed route"
 	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
 
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/finish.stamp

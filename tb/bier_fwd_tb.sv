@@ -203,13 +203,17 @@ module bier_fwd_tb;
   int case_misses = 0;
   int rep_first [0:MAX_HEADERS-1];
   int rep_count [0:MAX_HEADERS-1];
+  int header_misses [0:MAX_HEADERS-1];
+  logic [255:0] rep_union [0:MAX_HEADERS-1];
   int max_replicas = 0;
+  int max_misses = 0;
 
   task automatic load_case(string name);
     string base;
     int header_index;
     int last_index;
     int drops;
+    int misses;
     base = {case_dir, "/", name};
     case_name = name;
     case_ok = 1'b0;
@@ -287,6 +291,7 @@ module bier_fwd_tb;
       end
       rep_first[i] = 0;
       rep_count[i] = 0;
+      rep_union[i] = '0;
       drops += int'(dropped_by_rule(headers[i]));
     end
     if (drops != int'(meta[3])) begin
@@ -318,10 +323,32 @@ module bier_fwd_tb;
         rep_first[header_index] = k;
       end
       rep_count[header_index]++;
+      rep_union[header_index] |= replicas[k][255:0];
       if (rep_count[header_index] > max_replicas) begin
         max_replicas = rep_count[header_index];
       end
       last_index = header_index;
+    end
+
+    // A miss clears only its own bit, and a hit clears the bits it sends, so the header bits
+    // that no replica carries are the misses.
+    misses = 0;
+    max_misses = 0;
+    for (int i = 0; i < n_headers; i++) begin
+      header_misses[i] = dropped_by_rule(headers[i]) ? 0 : popcount(headers[i][255:0]) - popcount(rep_union[i]);
+      if ((rep_union[i] & ~headers[i][255:0]) != '0) begin
+        fail($sformatf("case %s: replicas of header %0d carry bits that the header lacks", name, i));
+        return;
+      end
+      misses += header_misses[i];
+      if (header_misses[i] > max_misses) begin
+        max_misses = header_misses[i];
+      end
+    end
+    if (misses != case_misses) begin
+      fail($sformatf("case %s: expected MISS_COUNT is %0d, but the header bits that no replica carries number %0d", name,
+                     case_misses, misses));
+      return;
     end
     case_ok = 1'b1;
     $display("case %s: %0d table writes, %0d headers, %0d replicas, %0d drops, %0d misses", name, n_tables, n_headers, n_replicas,
@@ -836,7 +863,8 @@ module bier_fwd_tb;
   // Wait out the pclk cycles after a core reset in which an access ends with PSLVERR.
   task automatic core_reset_settled(int length);
     core_reset(length);
-    repeat (6) @(negedge pclk);
+    wait_core_settled();
+    repeat (2) @(negedge pclk);
   endtask
 
   bit preset_in_traffic = 1'b0;
@@ -865,7 +893,17 @@ module bier_fwd_tb;
     @(negedge pclk);
     presetn = 1'b1;
     repeat (4) @(negedge pclk);
+    wait_core_settled();
     monitor_armed = 1'b1;
+  endtask
+
+  // Wait out the window after rst_n rises in which an access ends with PSLVERR: 70 clk cycles,
+  // then four pclk cycles for the APB half to see the core's alive flag.
+  task automatic wait_core_settled();
+    while (cycle < rst_rise_cycle + 70) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge pclk);
   endtask
 
   // Traffic
@@ -1376,10 +1414,14 @@ module bier_fwd_tb;
   // replicas. Then h waits for its own first entry (one gap) and for the queue and the skid
   // buffer ahead of it, plus the latency without contention:
   //   first <= (A + TOP_HEADER_STAGES * P + 1) * (3N + 3) + (QUEUE_DEPTH_MAX + 3) * N + LATENCY_LIMIT
-  task automatic test_fairness();
-    int count;
+  // One round over the loaded case with rep_ready on every engine high one cycle in period.
+  // Only headers whose every lookup hits are judged, because a miss takes a loop iteration
+  // that the east port does not show. The first-replica bound counts replicas ahead, so it is
+  // judged only on a case without misses.
+  task automatic fairness_round(int period, int count, bit sample_flows, bit judge_first);
     int flows [ENGINES];
     int fewest;
+    int judged;
     longint gap_bound;
     longint first_bound;
     longint widest;
@@ -1387,33 +1429,15 @@ module bier_fwd_tb;
     longint first_wait;
     int unsigned handle;
     logic [19:0] seen [ENGINES][$];
-    expect_check("replicas");
-    expect_check("counters");
-    expect_check("drops at full rate");
-    expect_check("fairness 3");
-    expect_check("fairness 6");
-    expect_check("three flows waiting");
-    start_up();
-    configure();
-    resync_counters();
-    count = limited(n_headers);
+    gap_bound = 3 * period + 3;
+    phase($sformatf("fairness on case %s: rep_ready on every engine high one cycle in %0d, gap bound %0d cycles", case_name,
+                    period, gap_bound));
+    set_ready_all(READY_PERIODIC, 100, period, period - 1);
+    phase_handles.delete();
+    queue_pass(0, count);
 
-    // run the case at full rate first, its drops meeting headers that enter contexts
-    phase($sformatf("%0d headers with drops among them, rep_ready high", count));
-    set_ready_all(READY_HIGH, 100, 1, 0);
-    run_pass(0, count, "drops at full rate");
-    mark_check("drops at full rate");
-
-    for (int round = 0; round < 2; round++) begin
-      int period;
-      period = round == 0 ? 3 : 6;
-      gap_bound = 3 * period + 3;
-      phase($sformatf("fairness: rep_ready on every engine high one cycle in %0d, gap bound %0d cycles", period, gap_bound));
-      set_ready_all(READY_PERIODIC, 100, period, period - 1);
-      phase_handles.delete();
-      queue_pass(0, count);
-
-      // count the flows in flight on each engine now and then
+    // count the flows in flight on each engine now and then
+    if (sample_flows) begin
       for (int e = 0; e < ENGINES; e++) begin
         flows[e] = 0;
       end
@@ -1455,48 +1479,95 @@ module bier_fwd_tb;
       end else begin
         mark_check("three flows waiting");
       end
+    end
 
-      wait_quiet(longint'(count) * max_replicas * gap_bound, "fairness");
-      widest = 0;
-      slowest = 0;
-      foreach (phase_handles[i]) begin
-        handle = phase_handles[i];
-        if (sb_state[handle] != DONE || rep_count[index_of(handle)] == 0) begin
-          continue;
-        end
-        if (sb_moment_gap[handle] > widest) begin
-          widest = sb_moment_gap[handle];
-        end
-        if (sb_moment_gap[handle] > gap_bound) begin
-          fail($sformatf("fairness one in %0d: header %h sent two replicas %0d cycles apart, bound %0d", period, handle,
-                         sb_moment_gap[handle], gap_bound));
-        end
-        first_wait = sb_first_moment[handle] - sb_take[handle];
-        first_bound = (sb_ahead[handle] + longint'(TOP_HEADER_STAGES) * max_replicas + 1) * gap_bound +
-                      longint'(QUEUE_DEPTH_MAX + 3) * period + LATENCY_LIMIT;
-        if (first_wait > slowest) begin
-          slowest = first_wait;
-        end
-        if (first_wait > first_bound) begin
-          fail($sformatf("fairness one in %0d: header %h sent its first replica %0d cycles after it was taken, bound %0d (%0d replicas ahead)",
-                         period, handle, first_wait, first_bound, sb_ahead[handle]));
-        end
+    wait_quiet(longint'(count) * (max_replicas + max_misses) * gap_bound, "fairness");
+    widest = 0;
+    slowest = 0;
+    judged = 0;
+    foreach (phase_handles[i]) begin
+      handle = phase_handles[i];
+      if (sb_state[handle] != DONE || rep_count[index_of(handle)] == 0 || header_misses[index_of(handle)] > 0) begin
+        continue;
       end
-      $display("fairness one in %0d: widest gap %0d cycles (bound %0d), longest wait for a first replica %0d cycles", period, widest,
-               gap_bound, slowest);
-      mark_check($sformatf("fairness %0d", period));
-      set_ready_all(READY_HIGH, 100, 1, 0);
-      wait_idle("fairness");
-      check_counters("fairness");
+      judged++;
+      if (sb_moment_gap[handle] > widest) begin
+        widest = sb_moment_gap[handle];
+      end
+      if (sb_moment_gap[handle] > gap_bound) begin
+        fail($sformatf("fairness one in %0d: header %h sent two replicas %0d cycles apart, bound %0d", period, handle,
+                       sb_moment_gap[handle], gap_bound));
+      end
+      if (!judge_first) begin
+        continue;
+      end
+      first_wait = sb_first_moment[handle] - sb_take[handle];
+      first_bound = (sb_ahead[handle] + longint'(TOP_HEADER_STAGES) * max_replicas + 1) * gap_bound +
+                    longint'(QUEUE_DEPTH_MAX + 3) * period + LATENCY_LIMIT;
+      if (first_wait > slowest) begin
+        slowest = first_wait;
+      end
+      if (first_wait > first_bound) begin
+        fail($sformatf("fairness one in %0d: header %h sent its first replica %0d cycles after it was taken, bound %0d (%0d replicas ahead)",
+                       period, handle, first_wait, first_bound, sb_ahead[handle]));
+      end
+    end
+    $display("fairness one in %0d: %0d headers without misses judged, widest gap %0d cycles (bound %0d), longest wait for a first replica %0d cycles",
+             period, judged, widest, gap_bound, slowest);
+    if (judged == 0) begin
+      fail($sformatf("fairness one in %0d: no header without misses to judge", period));
+    end else begin
+      mark_check($sformatf("fairness %0d on %s", period, case_name));
     end
     set_ready_all(READY_HIGH, 100, 1, 0);
+    wait_idle("fairness");
+    check_counters("fairness");
+  endtask
+
+  // Periods that are not multiples of three matter: with one free entry every 3k cycles the
+  // same slot of the context rotation always meets it, which hides a wrong wait order.
+  int fairness_periods [5] = '{3, 4, 5, 6, 7};
+
+  task automatic test_fairness();
+    int count;
+    expect_check("replicas");
+    expect_check("counters");
+    expect_check("drops at full rate");
+    expect_check("three flows waiting");
+    foreach (fairness_periods[p]) begin
+      expect_check($sformatf("fairness %0d on %s", fairness_periods[p], case_list));
+    end
+    expect_check("fairness 4 on lossy");
+    start_up();
+    configure();
+    resync_counters();
+    count = limited(n_headers);
+
+    // run the case at full rate first, its drops meeting headers that enter contexts
+    phase($sformatf("%0d headers with drops among them, rep_ready high", count));
+    set_ready_all(READY_HIGH, 100, 1, 0);
+    run_pass(0, count, "drops at full rate");
+    mark_check("drops at full rate");
+
+    foreach (fairness_periods[p]) begin
+      fairness_round(fairness_periods[p], count, 1'b1, 1'b1);
+    end
+
+    // Misses return their replica entries a cycle after K, so a context can be served while
+    // one refused before it still waits. Judge the headers that only hit among others that miss.
+    load_case("lossy");
+    if (!case_ok) begin
+      finish_bench();
+    end
+    configure();
+    resync_counters();
+    fairness_round(4, n_headers, 1'b0, 1'b0);
     mark_check("replicas");
   endtask
 
   // First access after a reset: either PSLVERR or the right data. The interface lets an access
-  // end with PSLVERR in about the first three pclk cycles after rst_n rises. Software repeats it,
-  // and the bench takes a repeat sampled four pclk and four clk cycles after the rise to be past
-  // that window, so it must end OKAY.
+  // end with PSLVERR within 70 clk and four pclk cycles after rst_n rises. Software repeats it,
+  // and a repeat sampled after that window must end OKAY.
   task automatic first_access_after_reset(bit allow_error, string what);
     logic [31:0] data;
     bit error;
@@ -1511,7 +1582,7 @@ module bier_fwd_tb;
     end else if (!error && data != ID_VALUE) begin
       fail($sformatf("%s: the first access read ID as %h with OKAY, expected %h", what, data, ID_VALUE));
     end
-    while ($realtime < rst_rise_time + 4.0 * (pclk_period + clk_period)) begin
+    while ($realtime < rst_rise_time + 70.0 * clk_period + 4.0 * pclk_period) begin
       @(negedge pclk);
     end
     start = $realtime;
@@ -1553,7 +1624,7 @@ module bier_fwd_tb;
         core_reset(length);
       end
     join
-    repeat (6) @(negedge pclk);
+    wait_core_settled();
     if (!done) begin
       fail($sformatf("APB %s cut by a core reset at %0.1f ns did not complete", access_kind(write), offset));
     end else if (!write && !error && data != ID_VALUE) begin
@@ -1625,7 +1696,7 @@ module bier_fwd_tb;
         end
       end
     join
-    repeat (4) @(negedge pclk);
+    wait_core_settled();
     reg_expect(REG_ID, ID_VALUE, '1, "ID after a long core reset");
     mark_check("access in a long reset");
 

@@ -27,11 +27,12 @@ puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins held off the tree"
 # Build the tree
 set buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $buffers -sink_clustering_enable \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 
-# Hang each SRAM on the nearest leaf net of the free-running clock
-# A leaf net drives flop clock pins, and its buffers lead back to the clk port through no clock
-# gate. Each SRAM takes the leaf whose driver is nearest its pin.
+# Give each SRAM a leaf buffer of the free-running clock
+# A leaf buffer drives flop clock pins and leads back to the clk port through no clock gate.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the same net as the
+# nearest such leaf, so that it sees a leaf's latency without loading that leaf.
 proc clock_root {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -76,6 +77,7 @@ if {![llength $leaves]} {
   error "cts: no leaf buffer of the register tree found"
 }
 puts "cts: [llength $leaves] leaf buffers"
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 foreach {iterm net} $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -88,9 +90,19 @@ foreach {iterm net} $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts "cts: [[$iterm getInst] getName] on [[[$best findITerm Y] getNet] getName], [format %.1f [microns $best_distance]] um away"
+  set sram [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$sram"]
+  set leaf_net [odb::dbNet_create $block "clknet_sram_$sram"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation [expr {$x - [$leaf_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $sram on its own leaf beside [$best getName], [format %.1f [microns $best_distance]] um away"
 }
+global_connect
+detailed_placement
 
 # Time with the tree
 # The port budgets follow the registers' mean clock arrival, which the SDC reads once the tree
@@ -104,18 +116,27 @@ report_clock_latency -include_internal_latency > $reports_dir/5_cts_latency.txt
 puts "cts: before repair [format %.1f [expr {[sta::worst_slack_scene ss max] * 1e12}]] ps setup at SS, \
 [format %.1f [expr {[sta::worst_slack_scene ff min] * 1e12}]] ps hold at FF"
 
+report_checks -scenes ff -path_delay min -path_group clk -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $reports_dir/5_cts_hold_before_repair.txt
+write_db $build_dir/5_cts_tree.odb
+
 # Free scan_en for repair
-# The shift paths get their hold buffers only while the enable is not a constant. Its setup
-# is no concern of the functional clock: it settles between shift and capture, and both the
-# shift and the functional mode of sign-off hold it by case analysis.
+# The shift paths get their hold buffers only while the enable is not a constant. Its own
+# timing to the SE pins is no concern of either clock: it settles between shift and capture,
+# and both the shift and the functional mode of sign-off hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 # Repair setup at SS, then hold at FF with a margin for flat timing
-# Flat timing reads hold inside a block a few ps worse than the block alone.
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+
+# Win back setup by sizing and Vt, keeping the hold buffers
+# The SRAMs want 50 ps of hold at every corner, and the buffers that give it at FF cost three
+# times as much at SS on the loop's address paths.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

@@ -31,6 +31,214 @@ foreach inst [$block getInsts] {
 puts "place: [llength $flops] flops swapped for scan flops"
 global_connect
 
+# Find the columns, rows and channels from the engines
+# No track crosses an engine on M2 to M6, and M7 runs only north to south, so a net that joins the
+# two sides of a column must turn in a channel or a strip. Every group below is placed where its
+# nets reach their engine pins through a channel, not across an engine.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend engines $inst
+  }
+}
+set core [$block getCoreArea]
+set column_a [tcl::mathfunc::min {*}[lmap inst $engines {[$inst getBBox] xMin}]]
+set column_b [tcl::mathfunc::max {*}[lmap inst $engines {[$inst getBBox] xMin}]]
+set engine_box [[lindex $engines 0] getBBox]
+set engine_width [expr {[$engine_box xMax] - [$engine_box xMin]}]
+set engine_height [expr {[$engine_box yMax] - [$engine_box yMin]}]
+set rows [lsort -integer -unique [lmap inst $engines {[$inst getBBox] yMin}]]
+set row_pitch [expr {[lindex $rows 1] - [lindex $rows 0]}]
+set channel_height [expr {$row_pitch - $engine_height}]
+set channel_left [expr {$column_a + $engine_width}]
+set channel_right $column_b
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Make a placement region holding the given instances
+proc place_in {name box insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  lappend ::region_boxes $box
+  puts "place: region $name holds [llength $insts] cells in [lmap value $box {microns $value}] um"
+}
+# Cells of one module instance: its flops, and the inverters on their outputs, since a flop with
+# only QN drives each output through an inverter of a generated name. Flops named after the
+# module's inputs belong to their driver. Netlist names keep the backslashes of their escaped
+# brackets.
+proc module_cells {prefix} {
+  set length [string length $prefix]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string equal -length $length $prefix $name] && ![string match in_* [string range $name $length end]]} {
+      dict set found $inst 1
+    }
+  }
+  foreach inst [dict keys $found] {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[regexp {^INV} [[$load getMaster] getName]]} {
+        dict set found $load 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set region_boxes {}
+
+# Broadcast stages beside the table and BIST pins
+# Those pins lie in the lowest third of each engine's west face. Column A's stage stands in the west
+# strip beside them, and column B's in the vertical channel, so that only the stage's inputs cross
+# a channel.
+set stage_band [um 48.0]
+foreach inst $engines {
+  set index [string range [$inst getName] [string length u_engine_] end]
+  set box [$inst getBBox]
+  if {[$box xMin] == $column_a} {
+    set region [list [expr {$column_a - [um 12.0]}] [$box yMin] $column_a [expr {[$box yMin] + $stage_band}]]
+  } else {
+    set region [list $channel_left [$box yMin] $channel_right [expr {[$box yMin] + $stage_band}]]
+  }
+  set cells [module_cells "g_broadcast\[$index\].u_stage."]
+  dict set stage_cells [$inst getName] $cells
+  place_in stage_$index $region $cells
+}
+
+# Column A's east skid buffers in the channel that its replica bus crosses
+# The bus rises in the vertical channel to the channel above its engine and runs east in it, so
+# its skid entries stand there, in the eastern two thirds of that channel's column-B half. The
+# top engine's bus runs in the north strip.
+foreach inst $engines {
+  set box [$inst getBBox]
+  if {[$box xMin] != $column_a} {
+    continue
+  }
+  set index [string range [$inst getName] [string length u_engine_] end]
+  set top [expr {min([$box yMax] + $channel_height, [$core yMax])}]
+  set region [list [expr {$column_b + $engine_width / 3}] [$box yMax] [expr {$column_b + $engine_width}] $top]
+  place_in east_$index $region [module_cells "g_east\[$index\].u_east_port."]
+}
+
+# Branch buffers for column B's west pins
+# Each net that joins a column-B engine's west face to the west strip gets a buffer of its own at
+# the mouth of the channel below that engine, in the west strip, or in the south strip below the
+# vertical channel for the lowest row. The buffer's net then crosses column A in that channel and
+# rises in the vertical channel to its pin. Repair may size the buffer but must not touch its net,
+# or it would put its own buffers on the straight line across the engine. Nets from the broadcast
+# stage beside the engine, scan links between engines and the clock are left alone.
+set branch_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set branches 0
+foreach inst $engines {
+  set box [$inst getBBox]
+  if {[$box xMin] != $column_b} {
+    continue
+  }
+  set index [string range [$inst getName] [string length u_engine_] end]
+  if {[$box yMin] == [lindex $rows 0]} {
+    set region [list [expr {$channel_left - [um 6.0]}] [expr {[$box yMin] - [um 14.0]}] \
+      [expr {$channel_right + [um 6.0]}] [$box yMin]]
+  } else {
+    set region [list [expr {$column_a - [um 12.0]}] [expr {[$box yMin] - $channel_height - [um 12.0]}] \
+      $column_a [$box yMin]]
+  }
+  set stage [dict get $stage_cells [$inst getName]]
+  set buffers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x
+    if {$x > [$box xMin] + [um 1.0]} {
+      continue
+    }
+    set outside 0
+    set staged 0
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        incr outside
+      }
+      if {[$other isOutputSignal] && [$other getInst] in $stage} {
+        set staged 1
+      }
+    }
+    incr outside [llength [$net getBTerms]]
+    if {$outside == 0 || $staged} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $branch_master branch_${index}_$branches]
+    set branch [odb::dbNet_create $block branch_net_${index}_$branches]
+    $iterm disconnect
+    $iterm connect $branch
+    if {[$iterm isOutputSignal]} {
+      [$buffer findITerm A] connect $branch
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+    }
+    $branch setDoNotTouch 1
+    lappend buffers $buffer
+    incr branches
+  }
+  place_in branch_$index $region $buffers
+}
+puts "place: $branches branch buffers for column B"
+global_connect
+
+# Open the soft blockages over the regions
+# A region inside a channel's soft blockage would have no room for its cells in the global
+# placer. Each blockage that a region crosses is cut along the channel into the parts beside it.
+proc cut_blockage {blockage} {
+  set box [$blockage getBBox]
+  set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  foreach region $::region_boxes {
+    lassign $region rx0 ry0 rx1 ry1
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$rx1 <= $x0 || $rx0 >= $x1 || $ry1 <= $y0 || $ry0 >= $y1} {
+        lappend kept $piece
+      } elseif {$rx0 <= $x0 && $rx1 >= $x1} {
+        if {$ry0 > $y0} { lappend kept [list $x0 $y0 $x1 $ry0] }
+        if {$ry1 < $y1} { lappend kept [list $x0 $ry1 $x1 $y1] }
+      } elseif {$ry0 <= $y0 && $ry1 >= $y1} {
+        if {$rx0 > $x0} { lappend kept [list $x0 $y0 $rx0 $y1] }
+        if {$rx1 < $x1} { lappend kept [list $rx1 $y0 $x1 $y1] }
+      } else {
+        error "place: region [lmap value $region {microns $value}] only partly covers a channel"
+      }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set pieces [cut_blockage $blockage]
+  if {$pieces eq [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+    continue
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    [odb::dbBlockage_create $block {*}$piece] setSoft
+  }
+}
+
 # Timing setup
 source $platform/setRC.tcl
 read_constraints $::env(SDC_FUNC)
@@ -119,6 +327,12 @@ proc stitch {name segment input_net} {
   set old [$port getNet]
   $port disconnect
   $port connect $previous
+
+  # Rename the net that the port leaves behind. Under the port's name, write_verilog would
+  # join it to the port again, in parallel with the segment's last flop.
+  if {[$old getName] eq $name} {
+    $old rename [regsub {^scan_out} $name scan_engine_out]
+  }
   return $old
 }
 proc port_net {name} {

@@ -23,10 +23,11 @@ module bier_apb_core (
     ANSWERED
   } state_t;
 
-  state_t state;
-  logic   request_sync;
-  logic   read_load;
-  logic   read_clk;
+  state_t     state;
+  logic [5:0] settle_count;
+  logic       request_sync;
+  logic       read_load;
+  logic       read_clk;
 
   // Synchronize the request
   bier_sync #(
@@ -39,11 +40,11 @@ module bier_apb_core (
     .q(request_sync)
   );
 
-  // Flag the end of a core reset to the APB side
+  // Flag the end of the settle window to the APB side
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_alive <= 1'b0;
-    end else begin
+    end else if (state == SETTLE_LAST) begin
       core_alive <= 1'b1;
     end
   end
@@ -57,12 +58,18 @@ module bier_apb_core (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SETTLE;
+      settle_count <= 6'd0;
       acknowledge <= 1'b0;
       response_error <= 1'b0;
     end else begin
       case (state)
+        // Wait out the APB half's own reset synchronizer, so that after both resets
+        // the core never takes a request from an APB half not yet reset.
         SETTLE: begin
-          state <= SETTLE_LAST;
+          settle_count <= settle_count + 6'd1;
+          if (&settle_count) begin
+            state <= SETTLE_LAST;
+          end
         end
         SETTLE_LAST: begin
           state <= CHECK;

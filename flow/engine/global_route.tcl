@@ -1,0 +1,38 @@
+# Engine global route and repair
+
+source flow/engine/setup.tcl
+read_db $build_dir/5_cts.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# Signals on M2 to M6, clocks from M4
+# The top owns M7 and above. A quarter of each layer is kept for the detailed router.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_report_file $reports_dir/6_grt_congestion.rpt -congestion_iterations 30 -verbose
+
+# Timing with global-route parasitics
+# Repair what the routes show, then route the changed nets again.
+estimate_parasitics -global_routing
+puts "route: global route [format %.1f [expr {[sta::worst_slack_scene ss max] * 1e12}]] ps setup at SS, \
+[format %.1f [expr {[sta::worst_slack_scene ff min] * 1e12}]] ps hold at FF"
+
+# Free scan_en for hold repair, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/6_grt_congestion_after_repair.rpt
+estimate_parasitics -global_routing
+puts "route: after repair [format %.1f [expr {[sta::worst_slack_scene ss max] * 1e12}]] ps setup at SS, \
+[format %.1f [expr {[sta::worst_slack_scene ff min] * 1e12}]] ps hold at FF"
+
+write_db $build_dir/6_grt.odb
+puts "route: wrote $build_dir/6_grt.odb"
