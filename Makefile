@@ -11,6 +11,7 @@ all: engine-place top-place
 include flow/engine.mk
 include flow/top.mk
 include flow/checks_sim.mk
+include flow/checks_flat.mk
 
 # regenerate the reference model's test cases
 cases:

@@ -22,14 +22,18 @@ ENGINE_LIB_SS := $(ENGINE_DIR)/bier_engine_ss.lib
 ENGINE_LIB_FF := $(ENGINE_DIR)/bier_engine_ff.lib
 ENGINE_LIB_TT := $(ENGINE_DIR)/bier_engine_tt.lib
 
-ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
-  openroad -no_init -no_splash -exit -threads $(THREADS)
+# Placement and repair repeat exactly only at one thread count, so it is pinned: eight for every
+# stage, twelve for detailed routing.
+ENGINE_THREADS := 8
+ENGINE_ROUTE_THREADS := 12
+ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(ENGINE_THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
+  openroad -no_init -no_splash -exit -threads $(ENGINE_THREADS)
 
 .PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-final \
   engine-views engine-ci-gpl engine-always
 
 # The timing views come from the routed engine unless a target asks for the placed one (CI)
-ENGINE_VIEW_STAGE ?= 4_place
+ENGINE_VIEW_STAGE ?= 6_grt
 
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.odb
@@ -118,7 +122,7 @@ $(ENGINE_DIR)/6_grt.odb: $(ENGINE_DIR)/grt.stamp
 
 $(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/route.stamp
 	@echo "== engine detailed route"
-	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
+	set -o pipefail; $(ENGINE_OPENROAD:$(ENGINE_THREADS)=$(ENGINE_ROUTE_THREADS)) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
 
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/finish.stamp
 	@echo "== engine fill and final database"

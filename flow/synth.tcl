@@ -103,6 +103,23 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
   }
 }
 
+# Keep the per-engine copies of the broadcast registers and of the engine resets. They hold
+# equal values, and merged into one they would drive all eight engines across the die.
+foreach module [split [string trim [tee -q -s result.string select -list-mod *]]] {
+  if {[string match bier_broadcast_stage* $module]} {
+    setattr -set keep 1 $module/t:\$*dff*
+    puts "synth: flops of $module kept"
+  }
+}
+if {$level eq "bier_fwd"} {
+  set copies [split [string trim [tee -q -s result.string select -list bier_fwd/w:engine_rst_n %ci1 bier_fwd/t:\$*dff* %i]]]
+  if {[llength $copies] != 8} {
+    error "synth: expected 8 engine reset registers, found [llength $copies]"
+  }
+  setattr -set keep 1 bier_fwd/w:engine_rst_n %ci1 bier_fwd/t:\$*dff* %i
+  puts "synth: engine reset copies kept"
+}
+
 # Synthesize flat, and keep adders as gates because the kit's adder cells are slow.
 synth -top $level -flatten -noabc
 opt -purge

@@ -6,7 +6,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Detailed route
 # The kit has no antenna diode cell, so antenna faults are mended by the router's layer hops only.
-detailed_route -output_drc $reports_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+# After a dozen rounds the last few markers no longer move, and each round costs two minutes.
+detailed_route -output_drc $reports_dir/6_route_drc.rpt -droute_end_iter 12 -verbose 1
 check_antennas -report_file $reports_dir/6_route_antennas.txt
 
 write_db $build_dir/6_route.odb

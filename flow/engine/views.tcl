@@ -34,6 +34,13 @@ if {$stage eq "6_final"} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
+} elseif {$stage eq "6_grt"} {
+  # The globally routed engine: its clock tree and wires estimated from the routes, close
+  # enough for the top's placement and tree while detailed routing runs
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
 } else {
   # The placed engine has no clock tree yet: the clock port and each clock gate drive their
   # registers without buffers. Keep those nets ideal, as the placement timed them. The gates'
