@@ -33,7 +33,7 @@ ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(EN
   engine-views engine-ci-gpl engine-always
 
 # The timing views come from the routed engine unless a target asks for the placed one (CI)
-ENGINE_VIEW_STAGE ?= 6_grt
+ENGINE_VIEW_STAGE ?= 6_final
 
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.odb
