@@ -390,6 +390,51 @@ def flows_case():
     return case
 
 
+def lossy_case():
+    case = CaseBuilder("lossy")
+
+    # Set 0 is the flows layout, where every lookup hits. Set 1 maps the residues to
+    # neighbors in another order, and half of its neighbors have empty masks, so that each of
+    # their bits is a miss.
+    permutation = list(range(NEIGHBORS))
+    case.random.shuffle(permutation)
+    lossy_order = list(range(NEIGHBORS))
+    case.random.shuffle(lossy_order)
+    empty = set(lossy_order[:NEIGHBORS // 2])
+    masks = {set_id: {neighbor: [] for neighbor in range(NEIGHBORS)} for set_id in (0, 1)}
+    for bit in range(BITS):
+        for set_id, order in ((0, permutation), (1, lossy_order)):
+            neighbor = order[bit % NEIGHBORS]
+            case.assign(set_id, 0, bit, neighbor)
+            if set_id == 0 or neighbor not in empty:
+                masks[set_id][neighbor].append(bit)
+    for set_id in (0, 1):
+        for neighbor in range(NEIGHBORS):
+            case.neighbor_entry(set_id, 0, neighbor, masks[set_id][neighbor])
+
+    # Give each engine four flows of long headers, about half of them in the lossy set, so
+    # that hits and misses meet in the contexts of every engine.
+    residues = list(range(NEIGHBORS))
+    lists = []
+    for engine in range(ENGINES):
+        flows = [case.entropy(engine=engine) for _ in range(4)]
+        headers = []
+        for _ in range(32):
+            chosen = case.random.sample(residues, case.random.randint(10, 16))
+            bits = [residue + NEIGHBORS * case.random.randrange(BITS // NEIGHBORS) for residue in chosen]
+            headers.append((bits, case.random.choice(flows), case.random.randrange(2)))
+        lists.append(headers)
+
+    # let the engines take turns in shuffled rounds
+    while any(lists):
+        engines = [engine for engine in range(ENGINES) if lists[engine]]
+        case.random.shuffle(engines)
+        for engine in engines:
+            bits, entropy, set_id = lists[engine].pop(0)
+            case.header(bits, entropy, set_id)
+    return case
+
+
 def stress_case():
     case = CaseBuilder("stress")
     case.unused_staged_bits = True
@@ -455,6 +500,12 @@ def check(name, outcomes):
                     f"flows: engine {engine} gets no drop")
         require(all(8 <= count <= 16 for outcome, count in zip(outcomes, replicas) if not outcome.dropped),
                 "flows: a header outside 8 to 16 replicas")
+    if name == "lossy":
+        for engine in range(ENGINES):
+            mine = [outcome for outcome in outcomes if outcome.engine == engine]
+            require(any(outcome.misses == 0 for outcome in mine) and any(outcome.misses > 0 for outcome in mine),
+                    f"lossy: engine {engine} lacks headers with and without misses")
+        require(all(count > 0 for count in replicas), "lossy: a header without a replica")
     if name.startswith("variants"):
         variants = {(outcome.header.set_id, outcome.variant) for outcome in outcomes}
         require(len(variants) == 10, f"{name}: not every variant of every set used")
@@ -470,7 +521,7 @@ def main():
     builders = [basic_case, workload_case, latency_case, order_case, miss_case, drops_case,
                 lambda: variants_case("variants", 0), lambda: variants_case("variants1", 1),
                 lambda: variants_case("variants2", 2), lambda: variants_case("variants3", 3),
-                stress_case, sweep_case, flows_case]
+                stress_case, sweep_case, flows_case, lossy_case]
     for build in builders:
         case = build()
         writes = case.writes()

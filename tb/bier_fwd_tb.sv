@@ -693,6 +693,7 @@ module bier_fwd_tb;
   bit apb_lock = 1'b0;
   int apb_timeout = 200;
   int apb_accesses = 0;
+  int apb_wait = 0;
 
   // One access, driven and sampled on falling pclk edges. done is clear when presetn cut it.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
@@ -732,6 +733,7 @@ module bier_fwd_tb;
     end
     psel = 1'b0;
     penable = 1'b0;
+    apb_wait = waited;
     apb_accesses++;
     apb_lock = 1'b0;
   endtask
@@ -1414,6 +1416,7 @@ module bier_fwd_tb;
   // replicas. Then h waits for its own first entry (one gap) and for the queue and the skid
   // buffer ahead of it, plus the latency without contention:
   //   first <= (A + TOP_HEADER_STAGES * P + 1) * (3N + 3) + (QUEUE_DEPTH_MAX + 3) * N + LATENCY_LIMIT
+
   // One round over the loaded case with rep_ready on every engine high one cycle in period.
   // Only headers whose every lookup hits are judged, because a miss takes a loop iteration
   // that the east port does not show. The first-replica bound counts replicas ahead, so it is
@@ -1527,6 +1530,7 @@ module bier_fwd_tb;
   // Periods that are not multiples of three matter: with one free entry every 3k cycles the
   // same slot of the context rotation always meets it, which hides a wrong wait order.
   int fairness_periods [5] = '{3, 4, 5, 6, 7};
+  int lossy_periods [2] = '{4, 5};
 
   task automatic test_fairness();
     int count;
@@ -1537,7 +1541,9 @@ module bier_fwd_tb;
     foreach (fairness_periods[p]) begin
       expect_check($sformatf("fairness %0d on %s", fairness_periods[p], case_list));
     end
-    expect_check("fairness 4 on lossy");
+    foreach (lossy_periods[p]) begin
+      expect_check($sformatf("fairness %0d on lossy", lossy_periods[p]));
+    end
     start_up();
     configure();
     resync_counters();
@@ -1553,15 +1559,17 @@ module bier_fwd_tb;
       fairness_round(fairness_periods[p], count, 1'b1, 1'b1);
     end
 
-    // Misses return their replica entries a cycle after K, so a context can be served while
-    // one refused before it still waits. Judge the headers that only hit among others that miss.
+    // A miss gives its reserved replica entry back without a transfer, so entries come free at
+    // uneven times. Judge the headers that only hit while other headers miss.
     load_case("lossy");
     if (!case_ok) begin
       finish_bench();
     end
     configure();
     resync_counters();
-    fairness_round(4, n_headers, 1'b0, 1'b0);
+    foreach (lossy_periods[p]) begin
+      fairness_round(lossy_periods[p], n_headers, 1'b0, 1'b0);
+    end
     mark_check("replicas");
   endtask
 
@@ -1659,6 +1667,8 @@ module bier_fwd_tb;
     expect_check("access in a long reset");
     expect_check("reset across access");
     expect_check("staging kept");
+    expect_check("refused in the settle window");
+    expect_check("reset across access, slow pclk");
     start_up();
     configure();
     resync_counters();
@@ -1722,6 +1732,47 @@ module bier_fwd_tb;
     end
     $display("accesses cut by a core reset: %0d ended OKAY, %0d ended PSLVERR", cut_okay, cut_refused);
     mark_check("reset across access");
+
+    // An access sampled about 30 ns after rst_n rises is inside the window of 70 clk cycles in
+    // which the interface refuses it at once, so pready must come in its first access cycle.
+    phase("APB write sampled in the window after a core reset");
+    begin
+      logic [31:0] old_value;
+      reg_read(REG_TBL_DATA0, old_value);
+      core_reset(CORE_RESET_CYCLES);
+      repeat (3) @(negedge pclk);
+      apb_access(1'b1, REG_TBL_DATA0, ~old_value, data, error, done);
+      if (!done || !error || apb_wait != 0) begin
+        fail($sformatf("APB write sampled in the window after a core reset ended %s after %0d wait cycles, expected PSLVERR at once",
+                       done ? response(error) : "without pready", apb_wait));
+      end
+      wait_core_settled();
+      reg_expect(REG_TBL_DATA0, old_value, '1, "TBL_DATA0 after a write refused in the settle window");
+      staged_known = 1'b0;
+      mark_check("refused in the settle window");
+    end
+
+    // At 10 ns the APB half gives up on a core in reset before the core ends its settle window.
+    // With a slower pclk the request is still up when the window ends, and the core must
+    // answer it with an error.
+    phase("core reset in each phase of an APB read and write, pclk slowed to 14 ns");
+    begin
+      real nominal;
+      int refused_before;
+      nominal = pclk_period;
+      refused_before = cut_refused;
+      pclk_period = 14.0;
+      for (int step = 0; step < 8; step++) begin
+        core_reset_across_access(step % 2 == 1, 0.35 * pclk_period * step, CORE_RESET_CYCLES, 32'h5100_0000 | 32'(step));
+      end
+      pclk_period = nominal;
+      repeat (2) @(negedge pclk);
+      if (cut_refused == refused_before) begin
+        fail("no access cut by a core reset at a 14 ns pclk ended with PSLVERR");
+      end else begin
+        mark_check("reset across access, slow pclk");
+      end
+    end
 
     phase("traffic after the reset sweep");
     write_tables(0, n_tables - 1, 1'b1);
