@@ -66,9 +66,11 @@ its acknowledge was already on the way, or with ``pslverr``. The core half
 answers a request that is still up when it leaves reset with an error, and the
 APB half ends the access once it has seen the core in reset for four ``pclk``
 cycles in a row. A write that ends with ``pslverr`` this way may or may not
-have taken effect, and software repeats it. An access sampled while the core
-is in reset, or within 70 ``clk`` and four ``pclk`` cycles after ``rst_n``
-rises, ends with ``pslverr`` at once and has no effect. The core half waits 64
+have taken effect, and software repeats it. An access sampled from the third
+``pclk`` cycle after ``rst_n`` falls until 70 ``clk`` and four ``pclk`` cycles
+after it rises ends with ``pslverr`` at once and has no effect. Earlier in a
+core reset the APB half has not yet seen it, and the access ends as one that
+the reset cuts. The core half waits 64
 ``clk`` cycles after its reset before it takes a request, longer than the APB
 half's reset synchronizer, so that after both resets at once (at power-on, from
 any state) it never takes a request that an APB half not yet reset left up.

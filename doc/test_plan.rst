@@ -129,10 +129,12 @@ top's goals hold four of them to the specification.
      - DR-1
    * - ``+test=fairness``
      - The ``flows`` case at full rate, then ``rep_ready`` on every engine high
-       one cycle in 3, then one in 6, with at least three flows in flight on
+       one cycle in 3, 4, 5, 6 and 7, with at least three flows in flight on
        each. Two replicas of one header are never more than ``3N + 3`` cycles
        apart, and each header's first replica waits within a bound derived in
-       the testbench.
+       the testbench. The ``lossy`` case, whose empty masks mix hits and
+       misses in every engine, runs at periods 4 and 5, judged on headers
+       without misses.
      -
      - R2-1
    * - ``+test=core_reset``
@@ -140,7 +142,10 @@ top's goals hold four of them to the specification.
        replica afterwards, ``hdr_ready`` low until the enable is set, counters
        zero, an APB access and a header right after the reset. Also a core
        reset in each phase of an APB read and write, which must end with
-       PSLVERR or a correct access, never wrong data with OKAY.
+       PSLVERR or a correct access, never wrong data with OKAY, swept again at
+       a 14 ns ``pclk``. A write sampled about 30 ns after ``rst_n`` rises,
+       inside the 64-cycle settle window, must end with PSLVERR in its first
+       access cycle and have no effect.
      -
      - DR-5, DR-6, DR-7
    * - ``+test=apb_reset``
