@@ -17,7 +17,30 @@ module fakeram_256x64 (
   int fault_bit;
   bit faulty;
 
+  // Netlist flows rename instances (escaped names, a "u_" prefix added to a flattened
+  // hierarchy), so each name is compared without backslashes, blanks and leading "u_".
+  function automatic string plain_path(string path);
+    string result;
+    bit start;
+    result = "";
+    start = 1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "\\" || path[i] == " ") begin
+        continue;
+      end
+      if (start && path[i] == "u" && i + 1 < path.len() && path[i + 1] == "_") begin
+        i++;
+        continue;
+      end
+      start = path[i] == ".";
+      result = {result, string'(path[i])};
+    end
+    return result;
+  endfunction
+
   function automatic bit path_ends_with(string path, string tail);
+    path = plain_path(path);
+    tail = plain_path(tail);
     if (tail.len() > path.len()) begin
       return 0;
     end
