@@ -12,6 +12,7 @@ include flow/engine.mk
 include flow/top.mk
 include flow/checks_sim.mk
 include flow/checks_flat.mk
+include flow/checks_measure.mk
 
 # regenerate the reference model's test cases
 cases:

@@ -29,8 +29,10 @@ proc set_driving_cell {args} {
 
 if {$stage eq "6_final"} {
   # The routed engine: extracted wires and its own clock tree
+  # Read the extracted wires back: extraction alone leaves the timer without them.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/${design}_$view.spef
+  read_spef $build_dir/${design}_$view.spef
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
