@@ -21,10 +21,10 @@ cases:
 model-test:
 	python3 -m pytest -q model
 
-# sign-off of the function at both levels, the engine first
+# sign-off of the function at both levels, the engine first, with coverage from the RTL freeze on
 bench:
-	signoff run signoff/bier_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bier_engine.function
-	signoff run signoff/bier_fwd.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bier_fwd.function
+	signoff run signoff/bier_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bier_engine.function
+	signoff run signoff/bier_fwd.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bier_fwd.function
 
 # constraints and taps before routing, on what CI placed or synthesized
 early: engine-gpl engine-views top-synth

@@ -92,6 +92,17 @@ typical view, so every figure on a path through one is an estimate.
      - 27,767
      - 5,003 cells
 
+   * - E4
+     - engine
+     - GDS
+     - +25.3 (placement estimates on the routed nets)
+     - 0
+     - +1.1
+     - 0
+     - 2 (router)
+     - 28,867
+     - see E4
+
 T4 is recorded in runs/bier_fwd_place.rst and runs/bier_fwd_route_congestion.txt:
 rows under soft blockages in the channels, so that repair buffers stay near
 their nets, and ``scan_en`` left free during repair. Its global route stopped
@@ -99,6 +110,75 @@ after ten rounds with overflow, so review finding DR-9 is still open.
 
 T2 predates the broadcast repeaters (run T1's fix). T3 is the first placement
 with them (23,321 cells and 8,503 flip-flops at synthesis, 37 SLVT cells).
+
+E4: engine clock tree, routing and GDS
+--------------------------------------
+
+The first clock tree hung the four SRAMs on the nearest leaf nets, which
+turned out to lie below clock gates (``u_loop.k_clock`` and the header queue's
+slot clocks). The leaf search now follows each buffer chain back to the ``clk``
+port and takes only leaves that pass no gate.
+
+The second tree asked for hold repair on 5,585 endpoints and stopped at the
+buffer limit (RSZ-0060) after 5,069 buffers. The paths showed three causes.
+``scan_en`` was free during repair, so every SE pin had a hold check against a
+port with no delay. Every QN to SI link carried a 10 ps margin on top of the
+8 ps uncertainty. Two SRAMs on one leaf slowed that leaf by 45 ps. The flow now
+sets a false path from ``scan_en`` for repair (sign-off holds it by case
+analysis in every mode), uses a 5 ps hold margin, and gives each SRAM a leaf
+buffer of its own beside its clock pin, fed from the nearest leaf's parent.
+
+The third tree needed 6,192 hold buffers (+5.8% area), most on scan links and
+on the SRAMs' 50 ps hold. The SRAM hold buffers sit on the loop's address
+paths, so setup fell to -102.1 ps at SS. A setup repair that keeps the buffers
+(sizing and Vt only) brought it back to -3.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Note
+   * - after the tree
+     - -56.0
+     - -40.3
+     - placement estimates
+   * - after tree repair
+     - -3.5
+     - +1.7
+     - 28,342 cells
+   * - global route
+     - -54.6
+     - -28.7
+     - no overflow
+   * - after route repair
+     - +0.2
+     - +4.0
+     - 523 more hold buffers
+   * - final database
+     - +25.3
+     - +1.1
+     - placement estimates on routed nets, 28,867 cells, SLVT 0.6%
+
+Detailed routing ended with two M4 spacing markers where the rdata[0] pins of
+the mask macros meet the obstruction of the macro stacked on them
+(``u_map`` above ``u_mask_low``, ``u_port`` above ``u_mask_high``). The router
+left them in every round after the fourth, so the run stops at twelve rounds.
+The fix is a wider gap between the stacked macros in the floorplan, which has
+not been run.
+
+The whole sign-off run of the engine on this database (``make signoff-engine``)
+left setup -12.2 ps at SS on one endpoint (``u_loop.k_position[1]`` to
+``u_replica_queue.count[2]``), hold -15.1 ps at FF on 51 endpoints, all from
+the ``tbl_`` input ports, one pin 0.2 ps over the slew limit, and the two
+routing markers. A timing ECO on the routed database (extracted wires, repair,
+``dbWire_destroy`` on the 3,932 nets whose cells changed, incremental global
+and detailed routing) crashed in detailed routing with a segmentation fault
+(exit 139) after its first round reported 639,289 markers. It was taken out of
+the flow, so these misses stand. The kit ships no layout of the fakeram macros, so their cells in
+the GDS are empty. The engine's clock insertion delay in its routed SS view is
+214 to 247 ps (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 E1 and E2: queue depth
 ----------------------

@@ -7,15 +7,19 @@ runs the mask-and-clear loop over its four SRAMs and sends one replica a cycle t
 east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, memory BIST
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
-<img src="runs/bier_engine_place.png" width="240" alt="placed engine partition">
+<img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
 <img src="runs/bier_fwd_place.png" width="120" alt="placed top with its eight engines">
 
-The placed engine (run E3): mask low and map on the west, mask high and port table on the
-east, datapath between. The placed top (run T3): column A on the west, column B on the east.
+The routed engine (run E4): mask low and map on the west, mask high and port table on the
+east, datapath between. The placed top (run T4): column A on the west, column B on the east.
 
-**Status: not signed off.** Both levels are synthesized and placed on their designed
-floorplans. Clock trees, routing, GDS and the whole sign-off run are the next work, and
-every miss is listed in `signoff/pending`.
+**Status: not signed off.** The engine is routed, has a GDS and has had its first whole
+sign-off run (run E4), which leaves small timing and routing misses. The top is placed; its
+clock tree, routing and GDS are not finished, so its whole sign-off run, flat timing and the
+own checks on its final netlist have not run. Every miss is listed in `signoff/pending`.
+
+RTL freeze is not declared: the top still needs a routed database, and the runs that the
+issue asks for before the freeze have not all been made.
 
 ## Targets and results
 
@@ -25,16 +29,18 @@ every miss is listed in `signoff/pending`.
 | First replica, west port register to east port register | at most 15 cycles | 9 | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,199 placed | runs E3 |
-| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 27,770 placed | runs T3 |
-| Engine setup at SS, placed | within 44 ps of 888 ps | +64.6 ps | runs E3 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 28,867 routed (6,715 of them hold buffers) | runs E4 |
+| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 27,767 placed (T4) | runs T4 |
+| Engine setup at SS | no miss | -12.2 ps on one endpoint | sign-off run E4 |
+| Engine hold at FF | no miss | -15.1 ps on 51 endpoints (`tbl_` inputs) | sign-off run E4 |
 | Top setup at SS, placed | within 44 ps of 888 ps | +14.4 ps | runs T4 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 0.0%, top 0.1% | runs E3, T3 |
-| Scan chains | at most 800 flops | 72 chains of 8 x 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | engine and top placement, stitched by location |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, engine 29 and 19 | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top | not run | none |
-| Hold at FF | no miss | engine -5.2 ps before the clock tree | runs E3 |
+| SLVT share | at most 32% | engine 0.6% (routed), top 0.2% (placed) | runs E4, `make check-slvt` |
+| Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | `make check-scan-shift` on the placed databases |
+| Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, engine 29 and 20 | `make bench` |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine 0.42% (VDD); top not run | sign-off run E4 |
+| Engine routing | no marker | 2 M4 spacing markers | sign-off run E4 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -57,9 +63,20 @@ planted-fault test. Other targets:
 | Target | What it does |
 |---|---|
 | `make engine-place`, `make top-place` | a level through placement, stage by stage in `build/` |
-| `make engine-views` | the engine's abstract LEF and timing views for the top |
+| `make engine-final` | the engine through its clock tree, global and detailed routing, fill, GDS and timing views |
+| `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
+| `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
+| `make signoff` | both levels to GDS and both whole sign-off runs; the top's back end is not finished, so this fails today |
+| `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
+| `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
+| `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
+| `make check-measure-faults` | each of those checks on a planted fault |
+| `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics; `check-flat-timing-fault` must stop on a missing input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | both levels to GDS and the whole sign-off; fails today, since routing is not written |
+
+The project's own checks stand in for what `signoff` does not measure: the scan shift
+simulation, the four-state check, flat timing, and the utilization, SLVT, clock and IR-split
+figures. None of them repeats a check that `signoff` makes.
 
 Each stage is redone only when the content of its inputs changes.
 
@@ -81,11 +98,16 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- Scan shift simulation, the four-state reset check on the final netlist, flat timing, IR
-  drop and the BIST run on the final netlist wait for routed databases.
-- The top's global route (run T4) ends with 70,864 overflow, mostly over the engines and at the south
-  end of the vertical channel.
-- No global route of the top yet, so the vertical channel (review finding DR-9) is open.
+- The top is placed but not routed. Its global route (run T4) overflowed, mostly where nets
+  must cross a column of engines at a height with no channel (review finding DR-9, open).
+- The engine's first whole sign-off run (E4) leaves setup -12.2 ps on one endpoint, hold
+  -15.1 ps at FF on 51 endpoints from the `tbl_` ports, one pin 0.2 ps over the slew limit
+  and two M4 spacing markers beside the stacked macros. A timing ECO on the routed database
+  crashed in detailed routing and is not in the flow.
+- Flat timing, the top's whole sign-off run, and the scan, four-state and BIST simulations on
+  the final netlists wait for the top's routed database.
+- The own IR analysis of the placed top, with the engine's drop added, read 3.10% on VSS,
+  over the 3% that the two levels share. It used default activity and no bump plan.
 - The throughput figure comes from balanced traffic (each engine once in every eight
   headers). With headers in random engine order, one shared dispatch register blocks behind
   a full engine, and a rough queueing estimate (not a simulation, and not kept in the
