@@ -69,8 +69,11 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
      - The clock-gate wrapper opens on the functional enable or the local
        reset.
      - bench run ``+test=core_reset``, four-state reset check, gate
-       simulation from random starts (partly: the bench run passed; the
-       four-state check and gate simulation wait for a final netlist)
+       simulation from random starts (partly: the bench run passed, and the
+       engine's gate simulation passed in sign-off run E4; the four-state
+       check passed on the RTL, and its first run on placed netlists found a
+       power-on fault, a request from an APB half not yet reset, now fixed by
+       the core's 64-cycle settle window; not run on the final netlists)
    * - DR-6
      - An APB read of a failing address is loaded and acknowledged, then a core
        reset clears the held data, and the read completes with PRDATA 0 and
@@ -137,14 +140,17 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
      - Masks below the map in both columns, so the long wire moves to the map
        output to mask address path.
      - engine placement timing at SS, sign-off slack (partly: placed with +88.6
-       ps on find-first and +170 ps on the map-to-mask path; no sign-off run)
+       ps on find-first and +170 ps on the map-to-mask path; the engine's
+       sign-off run E4 misses setup by 12.2 ps on one replica-queue path,
+       not on these two)
    * - DR-13
      - At about 1.3 W/mm2 the top's share of 2.2% had no margin, and the
        engine's 0.8% was several times what it needs.
      - minor
      - 0.5% in the engine and 2.5% in the top, with bumps modeled as feed
        points on the straps under each bump.
-     - sign-off ir check at both levels (open)
+     - sign-off ir check at both levels (partly: the engine's drop is 0.42%
+       in sign-off run E4; the top is not routed)
    * - DR-14
      - With a stock M6 pitch, the engine's supply pins do not land on one top
        strap pattern in every row and in mirrored copies.
@@ -152,7 +158,8 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
      - M7 straps over the engines, and an engine M6 pin pitch that repeats
        with the rows and is symmetric about the middle.
      - sign-off grid check at the top (partly: the engine's M6 pins are checked
-       symmetric in its power-grid stage; the top's grid is not judged yet)
+       symmetric in its power-grid stage and the engine's grid check passed
+       in sign-off run E4; the top's grid is not judged yet)
    * - DR-15
      - March C- with the usual eight backgrounds for 128-bit words takes 20,480
        cycles, over the limit.
@@ -172,7 +179,10 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        simulation that uses them fails March at the first address.
      - minor
      - The project's own models of the three macros, used by every simulation.
-     - bench run ``+test=mbist`` on those models, gate simulation (partly: the bench passed; no gate simulation yet)
+     - bench run ``+test=mbist`` on those models, gate simulation (partly:
+       the bench passed, and the project's BIST run on the placed netlists
+       found the planted fault; the top's gate simulation waits for its final
+       netlist)
    * - R2-1
      - ``rep_ready`` high one cycle in three (or six). Each pop frees an entry
        in the F cycle of the same context, which takes it, and the other two

@@ -176,7 +176,19 @@ routing markers. A timing ECO on the routed database (extracted wires, repair,
 ``dbWire_destroy`` on the 3,932 nets whose cells changed, incremental global
 and detailed routing) crashed in detailed routing with a segmentation fault
 (exit 139) after its first round reported 639,289 markers. It was taken out of
-the flow, so these misses stand. The kit ships no layout of the fakeram macros, so their cells in
+the flow, so these misses stand.
+
+In that first sign-off run, gate simulation also failed the BIST run with a
+planted fault: the sign-off flattener renames the macro instances
+(``u_u_mask_high.u_macro``), so the macro model never matched the fault's path
+and planted nothing. The models now compare paths without escapes and leading
+``u_``. The second whole run, on the same layout with the timing views read
+back with their extracted wires, gave SIGNOFF OPEN: 24 checks passed, and only
+routing, slack and electrical stay open, each on its pending row
+(runs/bier_engine_signoff.txt; figures in runs/signoff.csv, written by
+``signoff run --record``). Gate simulation, equivalence, LVS, DRC, IR drop
+(0.42% on VDD), power (28.7 mW in the workload run), crossings, coverage and
+mutants passed. The kit ships no layout of the fakeram macros, so their cells in
 the GDS are empty. The engine's clock insertion delay in its routed SS view is
 214 to 247 ps (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
