@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci cases model-test bench signoff-quick early floorplan-check signoff signoff-engine signoff-top clean
+.PHONY: all ci cases model-test bench signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top clean
 
 all: engine-place top-place
 
@@ -27,13 +27,15 @@ bench:
 	signoff run signoff/bier_fwd.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bier_fwd.function
 
 # constraints and taps before routing, on what CI placed or synthesized
-early: engine-gpl engine-views top-synth
+# CI times the top against the placed engine's views, since it does not route the engine.
+early:
+	$(MAKE) early-runs ENGINE_VIEW_STAGE=4_place
+
+early-runs: engine-gpl engine-views top-synth
 	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
 	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
 
-# CI times the top against the placed engine's views, since it does not route the engine
-ci: model-test bench floorplan-check
-	$(MAKE) early ENGINE_VIEW_STAGE=4_place
+ci: model-test bench early floorplan-check
 
 # the whole sign-off: both levels to GDS, then each level's run and the project's own checks
 signoff: signoff-engine signoff-top
