@@ -18,8 +18,15 @@ sign-off run (run E4), which leaves small timing and routing misses. The top is 
 clock tree, routing and GDS are not finished, so its whole sign-off run, flat timing and the
 own checks on its final netlist have not run. Every miss is listed in `signoff/pending`.
 
-RTL freeze is not declared: the top still needs a routed database, and the runs that the
-issue asks for before the freeze have not all been made.
+RTL freeze is not declared. The top has not been routed, and its congestion (review finding
+DR-9) comes from nets that must cross a column of engines, which may still need repeater
+registers in the RTL. The outlines that the freeze would fix, derived from 53% starting
+utilization:
+
+| Level | Die (um) | Die area (um2) | Core (um) |
+|---|---|---|---|
+| Engine | 102.816 x 135.54 | 13,936 | 101.736 x 135.0 |
+| Top | 266.0 x 618.6 | 164,548 | 261.684 x 614.250 |
 
 ## Targets and results
 
