@@ -61,10 +61,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It took 23 minutes in a clean clone on this machine, with coverage in the bench part. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both
-levels, the engine's flow through global placement (which stops on an unconstrained endpoint,
-a constraint that matches nothing, an illegal macro or an unconnected supply), the engine's
-timing views, `signoff run --early` on both levels, and the floorplan and scan check with its
+It took 23 minutes in a clean clone on this machine. It runs the reference model's tests,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
+through placement (global placement stops on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
+views, `signoff run --early` on both levels, and the floorplan and scan check with its
 planted-fault test. Other targets:
 
 | Target | What it does |
