@@ -111,6 +111,42 @@ after ten rounds with overflow, so review finding DR-9 is still open.
 T2 predates the broadcast repeaters (run T1's fix). T3 is the first placement
 with them (23,321 cells and 8,503 flip-flops at synthesis, 37 SLVT cells).
 
+T5 to T7: the top's global route diagnosed
+------------------------------------------
+
+These runs used TOP_THREADS=6. T5 rebuilt the top with run T4's flow on the
+placed engine's views (27,739 cells, setup +13.0 ps and hold -9.6 ps at
+placement). A three-round global route of it, in a scratch script with the
+flow's layers and adjustment, left 361,932 overflow (M4 192,899, M2 125,387,
+M6 37,469). Two causes showed.
+
+The global router blocks every routing layer over an instance whose master is
+a BLOCK, M7 included, although the engine's abstract obstructs only M1 to M6.
+Its resource table gave M7 1,364,942 tracks, against 4,075,453 with the same
+master typed CORE. Taking the obstructions off the master did not change the
+table. With the master typed CORE in a scratch run, the same placement routed
+in ten rounds to 43,736 overflow, against 70,864 in T4. The flow has not been
+changed for this.
+
+The guides also held 1,787 nets that ran through an engine's interior on M2 to
+M6. Each joins the two sides of an engine column at a height with no channel:
+column A's replica buffers in the vertical channel to east skid entries placed
+beside an engine (556 nets), west-strip cells to the west pins of column-B
+engines, whose broadcast stages the placer had put in the west strip (681),
+and header tree buffers that serve one engine of each column (440). No pattern
+route has a legal shape for such a net, and rip-up did not finish the detours
+of up to 67 um.
+
+T6 put the broadcast stages, the east skid entries and a branch buffer for each
+west-to-column-B net in placement regions beside their engines' pins. The
+global placer diverged at once (GPL-0304), with any one kind of region alone
+too. T7 placed every cell freely and then moved the same groups into their
+boxes, legalized and fixed them there. On the routed engine's views it gave
+32,177 cells, setup -244.2 ps and hold -65.0 ps at placement, far from T4, and
+its global route was still being judged when this record was written. None of
+T6 and T7 has been committed to the flow, which stays at T4's placement
+script with the scan_out rename. Review finding DR-9 stays open.
+
 E4: engine clock tree, routing and GDS
 --------------------------------------
 
