@@ -106,8 +106,10 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top is placed but not routed. Its global route (run T4) overflowed, mostly where nets
-  must cross a column of engines at a height with no channel (review finding DR-9, open).
+- The top is placed but not routed. Its global route (runs T4 and T5) overflowed where nets
+  must cross a column of engines at a height with no channel, and because the global router
+  blocks M7 over a hardened block although the engine's abstract leaves M7 free (review
+  finding DR-9, open; runs/README.rst, T5 to T7).
 - The engine's first whole sign-off run (E4) leaves setup -12.2 ps on one endpoint, hold
   -15.1 ps at FF on 51 endpoints from the `tbl_` ports, one pin 0.2 ps over the slew limit
   and two M4 spacing markers beside the stacked macros. A timing ECO on the routed database
