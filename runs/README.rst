@@ -142,8 +142,13 @@ west-to-column-B net in placement regions beside their engines' pins. The
 global placer diverged at once (GPL-0304), with any one kind of region alone
 too. T7 placed every cell freely and then moved the same groups into their
 boxes, legalized and fixed them there. On the routed engine's views it gave
-32,177 cells, setup -244.2 ps and hold -65.0 ps at placement, far from T4, and
-its global route was still being judged when this record was written. None of
+32,177 cells, setup -244.2 ps and hold -65.0 ps at placement, far from T4. Its
+three-round global route (scratch script, M2 and M3 at 0.25, M4 to M7 at 0.10,
+engine master typed CORE) left 211,109 overflow, 186,150 of it on M6. The nets
+across the middle of column A now kept to the channels, but 637 still crossed
+column B through an engine, 615 of them to column A's east port registers,
+which the boxes had left out. A placement that also holds those registers was
+running when this record was written. None of
 T6 and T7 has been committed to the flow, which stays at T4's placement
 script with the scan_out rename. Review finding DR-9 stays open.
 
