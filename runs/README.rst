@@ -147,8 +147,25 @@ three-round global route (scratch script, M2 and M3 at 0.25, M4 to M7 at 0.10,
 engine master typed CORE) left 211,109 overflow, 186,150 of it on M6. The nets
 across the middle of column A now kept to the channels, but 637 still crossed
 column B through an engine, 615 of them to column A's east port registers,
-which the boxes had left out. A placement that also holds those registers was
-running when this record was written. None of
+which the boxes had left out. A placement that also holds those registers (T8)
+was stopped in its first buffer repair after nearly two hours, with no
+figures.
+
+Even with every group boxed, each channel's column-A half would carry about
+490 to 520 nets against about 480 tracks (M4 and M6 full): a column-B header
+branch (331), that engine's broadcast inputs (155) and a scan link (64). The
+next fix proposed is to move the engine's ``tbl_``, ``bist_``, ``scan_in``,
+``scan_en`` and ``rst_n`` pins to its south edge and ``scan_out``,
+``bist_fail`` and ``stat_`` to its north edge on M5, so that a column-B
+engine's broadcast and scan wires drop from M7 into its edge instead of
+crossing a channel half (about 220 nets fewer in each). That changes the
+planned pin sides and needs a review entry; it has not been made.
+
+A first clock tree of the top, tried on T5's placement only, gave 398 to
+1,020 ps of latency at SS and 621 ps of skew: the tree builder put the 33 clock
+gates on a tree of their own and delayed the ungated registers by 270 ps to
+match. The top's clock tree, routing and GDS scripts are drafts that have not
+run as written and are not in the flow. None of
 T6 and T7 has been committed to the flow, which stays at T4's placement
 script with the scan_out rename. Review finding DR-9 stays open.
 
