@@ -5,7 +5,8 @@ The plan was reviewed against the Worksop-BFR block implementation
 specification by reading only. Each finding below was shown
 with a concrete failing case, and the plan was then changed as the fix column
 says. Findings DR-1 to DR-17 come from the first review of the architecture.
-R2-1 to R2-3 come from a second review of the changed plan.
+R2-1 to R2-3 come from a second review of the changed plan, and R3-1 from
+the top's global-route runs T5 to T8.
 
 A finding is serious when the design as first planned would fail its
 specification, and minor when it would fail a check or lose margin. The last
@@ -216,3 +217,15 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        inputs together would fill 126% of a horizontal channel.
      - top floorplan track count, top global route (partly: track count done;
        no global route yet)
+   * - R3-1
+     - Even with every top group placed beside its engine, each horizontal
+       channel's column-A half must carry a column-B header branch (331
+       wires), that engine's ``tbl_`` and ``bist_`` inputs (155) and a scan
+       link (64), about 490 to 520 wires on about 480 tracks.
+     - serious
+     - Move the engine's ``tbl_``, ``bist_``, ``scan_in``, ``scan_en`` and
+       ``rst_n`` pins to its south edge and ``scan_out``, ``bist_fail`` and
+       ``stat_`` to its north edge, on M5. Each broadcast stage stands in the
+       channel in front of its engine's pins and is fed on M7 over the
+       engines, and scan links run straight between rows.
+     - top floorplan track count, top global route with no overflow

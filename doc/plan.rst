@@ -441,15 +441,39 @@ The mask outputs (the upper 37 um of each mask) then lie just below the map
 address, so the find-first loop has short wires. The long wire, about 100 um, is
 on the map output to the mask address.
 
-The engine has 551 west pins (``hdr_``, ``tbl_``, ``bist_`` inputs,
-``scan_in``, ``scan_en``, ``rst_n``, ``clk`` and ``hdr_credit``) and 393 east
-pins (``rep_``, ``bist_fail``, ``stat_``, ``scan_out``), on M4 and M6. The
-top's channel count below fixes where they go:
+The engine has 960 signal pins on four edges:
 
-* The replica pins (``rep_valid``, ``rep_ready``, ``rep_data``) and
-  ``scan_out`` lie in the top 24 um of the east edge.
-* Every west pin lies between 24 um and 108 um from the bottom edge. This band
-  is symmetric about the middle, so it is the same in a mirrored copy.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - west
+     - ``hdr_valid``, ``hdr_data``, ``hdr_hash``, ``hdr_credit``, ``clk``
+     - 331
+     - M4
+   * - east
+     - ``rep_valid``, ``rep_ready``, ``rep_data``
+     - 322
+     - M4
+   * - south
+     - ``tbl_``, ``bist_`` inputs, ``scan_in``, ``scan_en``, ``rst_n``
+     - 228
+     - M5
+   * - north
+     - ``scan_out``, ``bist_fail``, ``stat_``
+     - 79
+     - M5
+
+Each BitString pin sits beside the mask output that it meets, and each replica
+field beside the output it comes from. The south and north pins lie between
+the macro columns, two M5 tracks apart, off the tracks of the engine's own M5
+straps and of the top's straps in front of either column. At the top, a wire
+over an engine can only run north or south on M7, so pins on these two edges
+take their wires straight down from a channel. On the west and east edges each
+of them would need a run across a channel half (review finding R3-1).
 
 The engine routes on M1 to M6. Its supply pins are on M6 at a pitch that
 repeats with the row pitch and is symmetric about the middle, so unrotated and

@@ -73,9 +73,11 @@ proc side_of {box} {
   return inside
 }
 if {$level eq "bier_engine"} {
+  # The broadcast, BIST, scan and reset inputs on the south edge and the scan, BIST and status
+  # outputs on the north edge, on M5 (review finding R3-1)
   set sides {
-    hdr_credit west hdr_* west tbl_* west bist_fail* east bist_* west scan_in* west scan_en west
-    clk west rst_n west rep_* east stat_* east scan_out* east
+    hdr_credit west hdr_* west tbl_* south bist_fail* north bist_* south scan_in* south scan_en south
+    clk west rst_n south rep_* east stat_* north scan_out* north
   }
   set signal_layers {M4 M5 M6}
 } else {

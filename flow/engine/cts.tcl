@@ -126,6 +126,7 @@ write_db $build_dir/5_cts_tree.odb
 # and both the shift and the functional mode of sign-off hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+port_hold_margin
 
 # Repair setup at SS, then hold at FF with a margin for flat timing
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.

@@ -37,7 +37,10 @@ set halo 0.54
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set mask_master [$db findMaster fakeram_256x128]
 set map_master [$db findMaster fakeram_256x64]
-set column_height [expr {[microns [$mask_master getHeight]] + [microns [$map_master getHeight]] + $halo}]
+# A gap of four rows between the stacked macros of a column: with none, the wire into a mask
+# macro's last read data pin broke M4 spacing to the macro above it (run E4).
+set stack_gap 1.08
+set column_height [expr {[microns [$mask_master getHeight]] + [microns [$map_master getHeight]] + $stack_gap + $halo}]
 set height [expr {max(sqrt($core_area * $aspect), $column_height)}]
 
 # An even number of rows, so that a copy mirrored top to bottom keeps VSS at the core's edges.
@@ -97,8 +100,8 @@ proc on_track {inst y} {
 set west_x [expr {$margin_x + $site_width * round(0.16 * $width / $site_width)}]
 set east_x [expr {$margin_x + $site_width * round(0.84 * $width / $site_width) - [microns [$mask_master getWidth]]}]
 set mask_y [on_track $mask_low $margin_y]
-set map_y [on_track $map [expr {$mask_y + [microns [$mask_master getHeight]]}]]
-set port_y [on_track $port [expr {$mask_y + [microns [$mask_master getHeight]]}]]
+set map_y [on_track $map [expr {$mask_y + [microns [$mask_master getHeight]] + $stack_gap}]]
+set port_y [on_track $port [expr {$mask_y + [microns [$mask_master getHeight]] + $stack_gap}]]
 place_macro -macro_name [$mask_low getName] -location [list $west_x $mask_y] -orientation R180 -exact
 place_macro -macro_name [$map getName] -location [list $west_x $map_y] -orientation R180 -exact
 place_macro -macro_name [$mask_high getName] -location [list $east_x $mask_y] -orientation MX -exact

@@ -25,8 +25,12 @@ puts "route: global route [format %.1f [expr {[sta::worst_slack_scene ss max] * 
 # Free scan_en for hold repair, as in the clock tree stage
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+port_hold_margin
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Detailed routing cost run E4 12 ps of setup and 0.2 ps of slew against this stage: repair with
+# margins of 15 ps and 10% of slew here.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_grt_congestion_after_repair.rpt

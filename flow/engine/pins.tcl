@@ -1,10 +1,15 @@
 # Engine pin plan
 
-# Inputs enter on the west edge and outputs leave on the east edge, at least two tracks apart.
-# Both edges take horizontal pins, so all sit on M4, as M5 runs north to south. Each BitString
-# bit sits beside the SRAM output that it meets in the loop, each table data bit beside the
-# write data pin that it reaches, and the replica fields beside the outputs they come from, so
-# that the buses cross the columns straight.
+# The header enters on the west edge and the replicas leave on the east edge, at least two tracks
+# apart. Both edges take horizontal pins, so those sit on M4, as M5 runs north to south. Each
+# BitString bit sits beside the SRAM output that it meets in the loop, each replica field beside
+# the output it comes from, so that the buses cross the columns straight.
+#
+# The broadcast, BIST, scan and reset inputs enter on the south edge, and the scan, BIST and
+# status outputs leave on the north edge, on M5 between the macro columns. At the top, a wire
+# over an engine can only run north or south on M7; pins on the south and north edges take those
+# wires straight down from the channel, where pins facing the vertical channel each needed a
+# horizontal run across a channel half (review finding R3-1).
 set pin_length 0.192
 set pin_width 0.024
 set last_track [expr {int(floor(($die_height - $m4_offset) / $m4_pitch)) - 2}]
@@ -89,20 +94,9 @@ for {set i 0} {$i < 128} {incr i} {
   put_pin "hdr_data\[[expr {$i + 128}]\]" west $y
 }
 
-# table data beside the mask write data
-for {set i 0} {$i < 128} {incr i} {
-  put_pin "tbl_data\[$i\]" west [pin_y $mask_low "wd_in\[$i\]"]
-}
-
-# table and BIST control below, beside the address pins
-lassign [span $mask_low wd_in*] write_low write_high
-set control [concat tbl_valid [bus tbl_select] [bus tbl_index] bist_enable bist_flush [bus bist_addr] \
-  bist_write bist_compare [bus bist_background]]
-spread $control west 0.5 [expr {$write_low - 0.5}]
-
-# header fields, reset and scan above the mask outputs
+# header fields above the mask outputs
 lassign [span $mask_low rd_out*] read_low read_high
-set header [concat hdr_valid [bus hdr_hash] [bus hdr_data 256 319] hdr_credit rst_n scan_en [bus scan_in]]
+set header [concat hdr_valid [bus hdr_hash] [bus hdr_data 256 319] hdr_credit]
 spread $header west [expr {$read_high + 0.5}] [expr {$die_height - 0.5}]
 
 # replica BitString beside the mask outputs
@@ -122,9 +116,72 @@ lassign [span $mask_high rd_out*] replica_low replica_high
 lassign [span $port rd_out*] port_low port_high
 spread [concat rep_valid rep_ready [bus rep_data 288 319]] east [expr {$replica_high + 0.5}] [expr {$port_low - 0.5}]
 
-# status, BIST results and scan below
-set status [concat [bus bist_fail] stat_idle stat_drop stat_miss [bus scan_out]]
-spread $status east 0.5 [expr {$replica_low - 0.5}]
+# Pins on the south and north edges: M5, on the M5 tracks of the engine, which the top's tracks
+# meet when the engine's corner is on a multiple of 0.048 um. Tracks under the M5 supply straps
+# (pdn.tcl: a pair 0.312 um wide every 20 rows from 0.3 um into the core) and next to them are
+# kept free, so that each pin's wire continues north on its own track. The top's M5 straps in
+# the channels run in step with column A's engine straps, and column B stands one engine and a
+# 12 um channel further east, so the straps in front of a column-B copy fall that distance
+# (modulo the strap pitch) earlier: those tracks are kept free as well (flow/top/pdn.tcl).
+set m5_offset 0.012
+set m5_pitch 0.048
+set strap_pitch [expr {20 * 0.27}]
+set strap_span 0.312
+set strap_first [expr {[microns [[$block getCoreArea] xMin]] + 0.3}]
+set top_channel 12.0
+set strap_phases [list $strap_first [expr {$strap_first - fmod($die_width + $top_channel, $strap_pitch)}]]
+# A phase is the centre of a pair's first strap, so the pair spans 0.06 um before it to 0.252 um
+# after it. The wide straps want more than the minimum spacing: run E5 broke it with a wire
+# 0.036 um from one, so 0.1 um is kept free on either side.
+proc under_strap {x} {
+  foreach phase $::strap_phases {
+    set into [expr {fmod($x - $phase + 100 * $::strap_pitch, $::strap_pitch)}]
+    if {$into > $::strap_pitch - 0.06 - 0.1 || $into < $::strap_span - 0.06 + 0.1} {
+      return 1
+    }
+  }
+  return 0
+}
+# free tracks between the macro columns, at least two tracks apart
+proc edge_tracks {} {
+  set low [expr {[microns [[$::mask_low getBBox] xMax]] + 1.0}]
+  set high [expr {[microns [[$::mask_high getBBox] xMin]] - 1.0}]
+  set tracks {}
+  set last -1.0
+  for {set x [expr {$::m5_offset + $::m5_pitch * ceil(($low - $::m5_offset) / $::m5_pitch)}]} {$x <= $high} \
+    {set x [expr {$x + $::m5_pitch}]} {
+    if {[under_strap $x] || $x - $last < 2 * $::m5_pitch - 1e-6} {
+      continue
+    }
+    lappend tracks [expr {round($x * 1000) / 1000.0}]
+    set last $x
+  }
+  return $tracks
+}
+# names in order, centred on the free tracks
+proc edge_pins {names edge} {
+  set tracks [edge_tracks]
+  if {[llength $names] > [llength $tracks]} {
+    error "pins: [llength $names] pins for [llength $tracks] free tracks on the $edge edge"
+  }
+  set first [expr {([llength $tracks] - [llength $names]) / 2}]
+  set y [expr {$edge eq "south" ? $::pin_length / 2 : $::die_height - $::pin_length / 2}]
+  foreach name $names x [lrange $tracks $first [expr {$first + [llength $names] - 1}]] {
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "pins: no port $name"
+    }
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list $::pin_width $::pin_length]
+  }
+}
+
+# south: reset, scan enable and chain inputs, BIST command, then the table write
+set south [concat rst_n scan_en [bus scan_in] bist_enable bist_flush [bus bist_addr] bist_write bist_compare \
+  [bus bist_background] tbl_valid [bus tbl_select] [bus tbl_index] [bus tbl_data]]
+edge_pins $south south
+
+# north: chain outputs, BIST results and status
+set north [concat [bus scan_out] [bus bist_fail] stat_idle stat_drop stat_miss]
+edge_pins $north north
 
 # every port placed
 set unplaced {}

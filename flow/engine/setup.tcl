@@ -114,3 +114,19 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 }
+
+# Flow-only hold margin on the input ports
+# Run E4 read hold at FF 20 ps worse at sign-off than after the global-route repair on paths from
+# the table ports: detailed routing lengthened some leaf clock wires by that much. Repair therefore
+# sees every data input's minimum delay 25 ps earlier than the SDC gives it. Sign-off and the
+# views read the SDC alone. scan_en is free in repair, and the chain inputs keep their half period.
+proc port_hold_margin {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|scan_en|scan_in\[\d+\])$} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay {*}$::core -min -25 $inputs
+  puts "constraints: repair sees [llength $inputs] data inputs 25 ps early for hold"
+}
