@@ -2,7 +2,10 @@
 
 TOP := bier_fwd
 TOP_DIR := build/$(TOP)
-TOP_THREADS ?= 4
+# Placement and repair repeat exactly only at one thread count, so it is pinned: six for every
+# stage, twelve for detailed routing.
+TOP_THREADS := 6
+TOP_ROUTE_THREADS := 12
 
 TOP_RTL := rtl/bier_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
   $(sort $(wildcard rtl/engine/*.sv))
@@ -15,18 +18,22 @@ TOP_SDC := $(TOP_SDC_FUNC) constraints/bier_fwd_shift.sdc constraints/bier_fwd_m
 TOP_ENGINE_LEF ?= build/bier_engine/bier_engine.lef
 TOP_ENGINE_LIB_SS ?= build/bier_engine/bier_engine_ss.lib
 TOP_ENGINE_LIB_FF ?= build/bier_engine/bier_engine_ff.lib
+TOP_ENGINE_GDS ?= build/bier_engine/6_final.gds
 
-TOP_OPENROAD = TOP_BUILD=$(TOP_DIR) THREADS=$(TOP_THREADS) ENGINE_LEF=$(TOP_ENGINE_LEF) \
+TOP_OPENROAD = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_DIR) THREADS=$(TOP_THREADS) ENGINE_LEF=$(TOP_ENGINE_LEF) \
   ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) SDC_FUNC=$(TOP_SDC_FUNC) \
   openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-route top-always
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-always
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
-top-route: $(TOP_DIR)/5_route.odb
+top-cts: $(TOP_DIR)/5_cts.odb
+top-grt: $(TOP_DIR)/5_grt.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # Each stamp is rewritten only when the content of its stage's inputs changes.
 top-always:
@@ -45,8 +52,22 @@ $(TOP_DIR)/place.stamp: top-always | $(TOP_DIR)/3_pdn.odb $(TOP_ENGINE_LIB_SS) $
 	@flow/stamp.sh $@ $(TOP_DIR)/3_pdn.odb $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF) flow/top/setup.tcl \
 	  flow/top/place.tcl $(TOP_SDC) -- THREADS=$(TOP_THREADS)
 
-$(TOP_DIR)/route.stamp: top-always | $(TOP_DIR)/4_place.odb
-	@flow/stamp.sh $@ $(TOP_DIR)/4_place.odb flow/top/setup.tcl flow/top/global_route.tcl $(TOP_SDC_FUNC)
+$(TOP_DIR)/cts.stamp: top-always | $(TOP_DIR)/4_place.odb
+	@flow/stamp.sh $@ $(TOP_DIR)/4_place.odb $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF) flow/top/setup.tcl \
+	  flow/top/cts.tcl $(TOP_SDC_FUNC)
+
+$(TOP_DIR)/grt.stamp: top-always | $(TOP_DIR)/5_cts.odb
+	@flow/stamp.sh $@ $(TOP_DIR)/5_cts.odb flow/top/setup.tcl flow/top/global_route.tcl $(TOP_SDC_FUNC)
+
+$(TOP_DIR)/route.stamp: top-always | $(TOP_DIR)/5_grt.odb
+	@flow/stamp.sh $@ $(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_grt.guide flow/top/setup.tcl flow/top/detail_route.tcl \
+	  -- THREADS=$(TOP_ROUTE_THREADS)
+
+$(TOP_DIR)/finish.stamp: top-always | $(TOP_DIR)/6_route.odb
+	@flow/stamp.sh $@ $(TOP_DIR)/6_route.odb flow/top/setup.tcl flow/top/finish.tcl $(TOP_SDC_FUNC)
+
+$(TOP_DIR)/gds.stamp: top-always | $(TOP_DIR)/6_final.odb $(TOP_ENGINE_GDS)
+	@flow/stamp.sh $@ $(TOP_DIR)/6_final.def $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) flow/stream.py
 
 # synthesis, with the engine as a black box
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
@@ -69,6 +90,31 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp
 	@echo "== top placement"
 	set -o pipefail; $(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/4_place.log
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
+# clock tree, routing, fill and GDS
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp
+	@echo "== top clock tree"
+	set -o pipefail; $(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
+
+$(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_grt.guide &: $(TOP_DIR)/grt.stamp
 	@echo "== top global route"
-	set -o pipefail; $(TOP_OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/5_route.log
+	set -o pipefail; $(TOP_OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_DIR)/5_grt.log
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
+	@echo "== top detailed route"
+	set -o pipefail; $(TOP_OPENROAD:$(TOP_THREADS)=$(TOP_ROUTE_THREADS)) flow/top/detail_route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def &: $(TOP_DIR)/finish.stamp
+	@echo "== top fill and final database"
+	set -o pipefail; $(TOP_OPENROAD) flow/top/finish.tcl 2>&1 | tee $(TOP_DIR)/6_final.log
+
+# The GDS merges the kit's cells and the engine's own GDS into the engine's abstract.
+TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_ENGINE_LEF)
+TOP_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(TOP_ENGINE_GDS)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
+	@echo "== top GDS"
+	set -o pipefail; klayout -zz -r flow/stream.py -rd def_file=$(TOP_DIR)/6_final.def -rd top=$(TOP) \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TOP_GDS_CELLS)" -rd allow_empty='fakeram.*' \
+	  -rd out=$@ 2>&1 | tee $(TOP_DIR)/6_gds.log

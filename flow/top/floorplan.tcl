@@ -68,7 +68,14 @@ set row_height 0.27
 proc snap {value grid} {
   return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
 }
-set channel_x [expr {floor(12.0 / $site_width) * $site_width}]
+# The engine's south and north pins sit on its own M5 tracks (pitch 0.048 um), so both columns
+# start on a multiple of 0.048 um, where the top's M5 tracks meet them: the west strip is a
+# multiple of 0.432 um (sites and tracks alike), and the vertical channel of 0.048 um.
+set m5_pitch 0.048
+set channel_x [expr {floor(12.0 / $m5_pitch) * $m5_pitch}]
+if {abs($engine_width / $m5_pitch - round($engine_width / $m5_pitch)) > 1e-6} {
+  error "floorplan: the engine's width $engine_width um is not a multiple of the M5 pitch"
+}
 
 # Engine rows repeat at a multiple of 2.16 um, where the rows (0.27 um) meet the M4 tracks
 # (0.048 um) that the engine pins are aligned to, so that every unrotated copy lands on track and
@@ -91,7 +98,7 @@ if {$needed > $strip_area} {
   set east [expr {$east * $scale}]
   set south [expr {$south * $scale}]
 }
-set west [snap $west $site_width]
+set west [snap $west 0.432]
 set east [snap $east $site_width]
 set south [snap $south 2.16]
 set north [expr {[snap [expr {$south + $middle_height + $north}] $row_height] - $south - $middle_height}]

@@ -1,28 +1,156 @@
 # Forwarder top global route
 
 source flow/top/setup.tcl
-read_db $build/4_place.odb
+read_db $build/5_cts.odb
+set block [ord::get_db_block]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
 
 # Signals on M2 to M7, clocks from M4
-# M8 and M9 carry only power. The layer adjustment keeps a quarter of each layer for the detailed
-# router, as the platform does.
+# M8 and M9 carry only power. The platform keeps a quarter of every layer for the detailed router.
+# That is kept on M2 and M3, where the cells' pins are reached. M4 to M7 carry the buses through
+# the channels as long straight runs, and there a tenth is kept, because a quarter leaves the
+# channels' column-A halves some 15% short of the wires that must cross column A.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 
-# Stop after ten rounds of rip-up and keep the overflow that is left, so that a congested placement
-# still shows where it is congested. Each round past the tenth took several minutes, and 22 rounds
-# did not end the overflow.
-global_route -congestion_report_file $reports/5_route_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+# Let the router see M7 over the engines
+# The global router blocks every routing layer over an instance of a BLOCK master, M7 too, although
+# the engine's abstract obstructs only M1 to M6. The master is typed CORE while the router builds
+# its grid and routes, so that the abstract's own obstructions decide, and BLOCK again at once.
+set engine_master [[ord::get_db] findMaster bier_engine]
+$engine_master setType CORE
+utl::teeStringBegin
+set failed [catch {
+  global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 50 \
+    -allow_congestion -verbose
+} message]
+set output [utl::teeStringEnd]
+$engine_master setType BLOCK
+if {$failed} {
+  error "grt: $message"
+}
 
-# Timing with global-route parasitics
+# Read the overflow that is left
+# The route may not overflow anywhere. The router is allowed to finish with overflow only so that
+# the map below shows where, before the stage stops.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $output -> total_overflow]} {
+  error "grt: no total overflow found in the router's congestion report"
+}
+puts "grt: total overflow $total_overflow"
+
+# Write the congestion map by region of the floorplan
+# The router's grid counts blocked tracks as used, so a gcell over an engine reads full on M2 to M6.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend engines [$inst getBBox]
+  }
+}
+set column_a [tcl::mathfunc::min {*}[lmap box $engines {$box xMin}]]
+set column_b [tcl::mathfunc::max {*}[lmap box $engines {$box xMin}]]
+set channel_left [tcl::mathfunc::min {*}[lmap box $engines {$box xMax}]]
+set columns_right [tcl::mathfunc::max {*}[lmap box $engines {$box xMax}]]
+set rows_bottom [tcl::mathfunc::min {*}[lmap box $engines {$box yMin}]]
+set rows_top [tcl::mathfunc::max {*}[lmap box $engines {$box yMax}]]
+proc region_of {x y} {
+  foreach box $::engines {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return [expr {[$box xMin] == $::column_a ? "over column A" : "over column B"}]
+    }
+  }
+  if {$x < $::column_a} { return "west strip" }
+  if {$x >= $::columns_right} { return "east strip" }
+  if {$y < $::rows_bottom} { return "south strip" }
+  if {$y >= $::rows_top} { return "north strip" }
+  if {$x >= $::channel_left && $x < $::column_b} { return "vertical channel" }
+  return [expr {$x < $::channel_left ? "horizontal channels, column-A half" : "horizontal channels, column-B half"}]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set half_x [expr {([lindex $grid_x 1] - [lindex $grid_x 0]) / 2}]
+set half_y [expr {([lindex $grid_y 1] - [lindex $grid_y 0]) / 2}]
+set region_at {}
+for {set i 0} {$i < [llength $grid_x]} {incr i} {
+  for {set j 0} {$j < [llength $grid_y]} {incr j} {
+    lappend region_at [region_of [expr {[lindex $grid_x $i] + $half_x}] [expr {[lindex $grid_y $j] + $half_y}]]
+  }
+}
+proc add {name key value} {
+  upvar $name totals
+  dict set totals $key [expr {([dict exists $totals $key] ? [dict get $totals $key] : 0) + $value}]
+}
+set tracks {}
+set used {}
+set overflow {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set cell 0
+  for {set i 0} {$i < [llength $grid_x]} {incr i} {
+    for {set j 0} {$j < [llength $grid_y]} {incr j} {
+      set key [list [lindex $region_at $cell] $name]
+      set capacity [$grid getCapacity $layer $i $j]
+      set usage [$grid getUsage $layer $i $j]
+      add tracks $key $capacity
+      add used $key $usage
+      add overflow $key [expr {max(0, $usage - $capacity)}]
+      incr cell
+    }
+  }
+}
+set handle [open $reports/5_grt_regions.rpt w]
+puts $handle [format "%-36s %-5s %10s %10s %6s %9s" region layer tracks used use_pct overflow]
+foreach key [lsort [dict keys $tracks]] {
+  set capacity [dict get $tracks $key]
+  if {$capacity > 0} {
+    puts $handle [format "%-36s %-5s %10.0f %10.0f %6.1f %9.0f" {*}$key $capacity [dict get $used $key] \
+      [expr {100.0 * [dict get $used $key] / $capacity}] [dict get $overflow $key]]
+  }
+}
+puts $handle "total overflow $total_overflow"
+close $handle
+puts [exec cat $reports/5_grt_regions.rpt]
+if {$total_overflow > 0} {
+  write_db $build/5_grt_overflow.odb
+  error "grt: $total_overflow overflow left; see $reports/5_grt_regions.rpt and $build/5_grt_overflow.odb"
+}
+
+# Antenna repair ahead of detailed routing
+# The kit's technology LEF has no antenna rules, so this is expected to find nothing.
+repair_antennas -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# Reports with global-route parasitics
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $reports/5_route_timing.rpt
-report_worst_slack -min -digits 1 >> $reports/5_route_timing.rpt
-report_tns -max -digits 1 >> $reports/5_route_timing.rpt
-puts [string trim [exec cat $reports/5_route_timing.rpt]]
+proc picoseconds {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+set cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* $master]} {
+    incr cells
+  }
+}
+set report [open $reports/5_grt.rpt w]
+foreach {scene type label} {ss max "setup at SS" ff min "hold at FF"} {
+  puts $report [format "%-12s worst slack %8s ps  TNS %10s ps" $label \
+    [picoseconds [sta::worst_slack_scene $scene $type]] \
+    [picoseconds [sta::total_negative_slack_scene_cmd $scene $type]]]
+}
+puts $report "cells $cells (taps aside)"
+close $report
+puts [string trim [exec cat $reports/5_grt.rpt]]
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/5_grt_setup_paths.rpt
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $reports/5_grt_hold_paths.rpt
 
-write_db $build/5_route.odb
-write_guides $build/5_route.guide
-puts "route: wrote $build/5_route.odb"
+write_db $build/5_grt.odb
+write_guides $build/5_grt.guide
+puts "grt: wrote $build/5_grt.odb"

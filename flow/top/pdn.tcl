@@ -18,7 +18,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps run in step with column A's engine straps (0.3 um into the engine's core, which
+# starts ten sites inside it), so that none lies in front of an engine's south or north pins. The
+# engine keeps its pins off the tracks where these straps meet column B as well (pins.tcl).
+set engine_x {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "bier_engine"} {
+    lappend engine_x [[$inst getBBox] xMin]
+  }
+}
+set engine_x [tcl::mathfunc::min {*}$engine_x]
+set core_x [[[ord::get_db_block] getCoreArea] xMin]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set m5_offset [expr {fmod(double($engine_x - $core_x) / $dbu + 10 * 0.054 + 0.3, 5.4)}]
+puts [format "pdn: M5 straps from %.3f um into the core" $m5_offset]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0

@@ -31,13 +31,315 @@ foreach inst [$block getInsts] {
 puts "place: [llength $flops] flops swapped for scan flops"
 global_connect
 
+# Find the columns, rows and channels from the engines
+# No track crosses an engine on M2 to M6, and M7 runs only north to south, so a net that joins the
+# two sides of a column must turn in a channel or a strip. Every group below is placed where its
+# nets reach their engine pins through a channel, not across an engine.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend engines $inst
+  }
+}
+set core [$block getCoreArea]
+set column_a [tcl::mathfunc::min {*}[lmap inst $engines {[$inst getBBox] xMin}]]
+set column_b [tcl::mathfunc::max {*}[lmap inst $engines {[$inst getBBox] xMin}]]
+set engine_box [[lindex $engines 0] getBBox]
+set engine_width [expr {[$engine_box xMax] - [$engine_box xMin]}]
+set engine_height [expr {[$engine_box yMax] - [$engine_box yMin]}]
+# Rows from column A: a mirrored column-B copy stands a few nanometres off, on its tracks.
+set rows {}
+foreach inst $engines {
+  if {[[$inst getBBox] xMin] == $column_a} {
+    lappend rows [[$inst getBBox] yMin]
+  }
+}
+set rows [lsort -integer $rows]
+set row_pitch [expr {[lindex $rows 1] - [lindex $rows 0]}]
+set channel_height [expr {$row_pitch - $engine_height}]
+set channel_left [expr {$column_a + $engine_width}]
+set channel_right $column_b
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Hold the given instances for a box of the floorplan
+# The global placer diverged with these boxes as regions (GPL-0304), so it places the cells
+# freely, and they are then moved into their boxes and legalized there.
+proc place_in {name box insts} {
+  lappend ::held [list $name $box $insts]
+  lappend ::region_boxes $box
+  puts "place: $name holds [llength $insts] cells in [lmap value $box {microns $value}] um"
+}
+
+# Cells of one module instance: its flops, and the inverters on their outputs, since a flop with
+# only QN drives each output through an inverter of a generated name. Flops named after the
+# module's inputs belong to their driver. Netlist names keep the backslashes of their escaped
+# brackets.
+proc module_cells {prefix} {
+  set length [string length $prefix]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string equal -length $length $prefix $name] && ![string match in_* [string range $name $length end]]} {
+      dict set found $inst 1
+    }
+  }
+  foreach inst [dict keys $found] {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[regexp {^INV} [[$load getMaster] getName]]} {
+        dict set found $load 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set region_boxes {}
+set held {}
+
+# Broadcast stages beside the table and BIST pins
+# Those pins lie on the engine's south edge (its north edge when the copy is mirrored top to
+# bottom), between its macro columns. Each stage stands in the channel or strip in front of them,
+# as wide as the pins and a few microns more, and as high as the channel, so that its outputs drop
+# straight into the pins and its inputs reach it on M7 over the engines.
+proc edge_span {inst pattern} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys]]
+}
+set box_height [expr {min($channel_height, [um 11.0])}]
+foreach inst $engines {
+  set index [string range [$inst getName] [string length u_engine_] end]
+  set box [$inst getBBox]
+  lassign [edge_span $inst tbl_*] x0 x1 y
+  set x0 [expr {$x0 - [um 4.0]}]
+  set x1 [expr {$x1 + [um 4.0]}]
+  # the row's own bottom, from column A, and the channel below or above it
+  set row [expr {round(double([$box yMin] - [lindex $rows 0]) / $row_pitch)}]
+  set bottom [lindex $rows $row]
+  if {abs($y - [$box yMin]) < [um 1.0]} {
+    set low [expr {$row == 0 ? $bottom - $box_height : $bottom - $channel_height}]
+    set region [list $x0 $low $x1 $bottom]
+  } else {
+    set high [expr {$bottom + $engine_height}]
+    set region [list $x0 $high $x1 [expr {min($high + $channel_height, [$core yMax])}]]
+  }
+  set cells [module_cells "g_broadcast\[$index\].u_stage."]
+  dict set stage_cells [$inst getName] $cells
+  place_in stage_$index $region $cells
+}
+
+# Column A's east skid buffers in the east strip, in the upper part of their engine's band
+# The bus rises in the vertical channel to the channel above its engine and runs east in it to the
+# east strip, so its skid entries stand in the east strip from the middle of the engine to the top
+# of that channel. Holding the port registers and their select gates there as well left the first
+# repair after stitching running for over an hour (run P4, and again in T9).
+set east_strip [expr {$column_b + $engine_width + [um 1.0]}]
+foreach inst $engines {
+  set box [$inst getBBox]
+  if {[$box xMin] != $column_a} {
+    continue
+  }
+  set index [string range [$inst getName] [string length u_engine_] end]
+  set top [expr {min([$box yMax] + $channel_height, [$core yMax])}]
+  set region [list $east_strip [expr {[$box yMin] + $engine_height / 2}] [$core xMax] $top]
+  set cells [module_cells "g_east\[$index\].u_east_port."]
+  place_in east_$index $region $cells
+}
+
+# Branch buffers for column B's west pins
+# Each net that joins a column-B engine's west face to the west strip gets a buffer of its own at
+# the mouth of the channel below that engine, in the west strip, or in the south strip below the
+# vertical channel for the lowest row. The buffer's net then crosses column A in that channel and
+# rises in the vertical channel to its pin. Repair may size the buffer but must not touch the net
+# into an input pin, or it would put its own buffers on the straight line across the engine. The
+# net from an output pin (hdr_credit) is left to repair, since the engine's own driver cannot
+# drive it to the mouth alone. Nets from the broadcast stage beside the engine, scan links between
+# engines and the clock are left alone.
+set branch_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set branches 0
+foreach inst $engines {
+  set box [$inst getBBox]
+  if {[$box xMin] != $column_b} {
+    continue
+  }
+  set index [string range [$inst getName] [string length u_engine_] end]
+  if {abs([$box yMin] - [lindex $rows 0]) < [um 1.0]} {
+    set region [list [expr {$channel_left - [um 6.0]}] [expr {[$box yMin] - [um 14.0]}] \
+      [expr {$channel_right + [um 6.0]}] [$box yMin]]
+  } else {
+    set region [list [expr {$column_a - [um 12.0]}] [expr {[$box yMin] - $channel_height - [um 12.0]}] \
+      $column_a [$box yMin]]
+  }
+  set stage [dict get $stage_cells [$inst getName]]
+  set buffers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x
+    if {$x > [$box xMin] + [um 1.0]} {
+      continue
+    }
+    set outside 0
+    set staged 0
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        incr outside
+      }
+      if {[$other isOutputSignal] && [$other getInst] in $stage} {
+        set staged 1
+      }
+    }
+    incr outside [llength [$net getBTerms]]
+    if {$outside == 0 || $staged} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $branch_master branch_${index}_$branches]
+    set branch [odb::dbNet_create $block branch_net_${index}_$branches]
+    $iterm disconnect
+    $iterm connect $branch
+    if {[$iterm isOutputSignal]} {
+      [$buffer findITerm A] connect $branch
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+    }
+    if {[$iterm isInputSignal]} {
+      $branch setDoNotTouch 1
+    }
+    lappend buffers $buffer
+    incr branches
+  }
+  place_in branch_$index $region $buffers
+}
+puts "place: $branches branch buffers for column B"
+global_connect
+
+# Open the soft blockages over the boxes
+# A box inside a channel's soft blockage would leave its cells no room. Each blockage that a box
+# crosses is cut along the channel into the parts beside it.
+proc cut_blockage {blockage} {
+  set box [$blockage getBBox]
+  set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  foreach region $::region_boxes {
+    lassign $region rx0 ry0 rx1 ry1
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$rx1 <= $x0 || $rx0 >= $x1 || $ry1 <= $y0 || $ry0 >= $y1} {
+        lappend kept $piece
+      } elseif {$rx0 <= $x0 && $rx1 >= $x1} {
+        if {$ry0 > $y0} { lappend kept [list $x0 $y0 $x1 $ry0] }
+        if {$ry1 < $y1} { lappend kept [list $x0 $ry1 $x1 $y1] }
+      } elseif {$ry0 <= $y0 && $ry1 >= $y1} {
+        if {$rx0 > $x0} { lappend kept [list $x0 $y0 $rx0 $y1] }
+        if {$rx1 < $x1} { lappend kept [list $rx1 $y0 $x1 $y1] }
+      } else {
+        error "place: region [lmap value $region {microns $value}] only partly covers a channel"
+      }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set pieces [cut_blockage $blockage]
+  if {$pieces eq [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+    continue
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    [odb::dbBlockage_create $block {*}$piece] setSoft
+  }
+}
+
 # Timing setup
 source $platform/setRC.tcl
 read_constraints $::env(SDC_FUNC)
 set_dont_use $dont_use
 
 # Timing-driven global placement
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Keep none of its repair buffers
+# They buffer the nets where the cells stand in mid-placement. Once the held cells move into
+# their boxes, such chains wander: one replica net of run T9 ran from its engine down to the
+# south strip and back up to its skid entry, 800 ps in all. The repair after stitching buffers
+# the nets where their cells end up.
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density 0.60 \
+  -pad_left 1 -pad_right 1
+
+# Move the held cells into their boxes and legalize them there
+# Each box becomes an inclusive region for the legalizer, which may move other cells a long way out
+# of it. The regions stay for every later legalization, but the incremental global placement
+# below would diverge on them as well, so they are dropped around it and the held cells fixed.
+proc hold_regions {} {
+  set block [ord::get_db_block]
+  set ::regions {}
+  foreach entry $::held {
+    lassign $entry name box insts
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $inst setPlacementStatus PLACED
+      $region addInst $inst
+      $group addInst $inst
+    }
+    lappend ::regions $region $group
+  }
+}
+proc fix_held {} {
+  foreach {region group} $::regions {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  foreach entry $::held {
+    foreach inst [lindex $entry 2] {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+foreach entry $held {
+  lassign $entry name box insts
+  lassign $box x0 y0 x1 y1
+  foreach inst $insts {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {min(max($x, $x0), $x1 - [$master getWidth])}] \
+      [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+  }
+}
+hold_regions
+detailed_placement -max_displacement {2000 400}
+foreach entry $held {
+  lassign $entry name box insts
+  lassign $box x0 y0 x1 y1
+  foreach inst $insts {
+    set inside [$inst getBBox]
+    if {[$inside xMin] < $x0 || [$inside xMax] > $x1 || [$inside yMin] < $y0 || [$inside yMax] > $y1} {
+      error "place: [$inst getName] was legalized outside $name"
+    }
+  }
+}
 
 # Sort the flops by clock
 # Each clock pin is traced back through buffers and clock gates to its port.
@@ -158,20 +460,53 @@ foreach inst [dict get $domain clk] {
   lappend near [list $inst [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}] [$box xMin]]
 }
 set tails [lmap entry [lsort -integer -index 2 [lrange [lsort -real -index 1 $near] 0 $chains-1]] {lindex $entry 0}]
+
+# Each segment starts on the free clk flop nearest the last engine's scan_out pin that feeds it.
+# That pin leaves a lockup latch, which launches on the falling edge, and the func mode times the
+# link into the first flop in half a cycle.
+set taken [dict create]
+foreach inst $tails {
+  dict set taken $inst 1
+}
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set engine_pin ""
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set engine_pin $iterm
+    }
+  }
+  lassign [$engine_pin getAvgXY] - x y
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $domain clk] {
+    if {[dict exists $taken $inst] || [first_stage $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set taken $best 1
+  lappend heads $best
+}
 set core_flops {}
 foreach inst [ring_order [dict get $domain clk]] {
-  if {$inst ni $tails} {
+  if {![dict exists $taken $inst]} {
     lappend core_flops $inst
   }
 }
 set count [llength $core_flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set segment [lrange $core_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  set segment [concat [lindex $heads $chain] [lrange $core_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]]
   lappend segment [lindex $tails $chain]
   set engine_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   stitch "scan_out\[$chain\]" $segment $engine_out
 }
-puts "place: $chains top segments of [expr {$count / $chains + 1}] to [expr {($count + $chains - 1) / $chains + 1}] clk flops stitched"
+puts "place: $chains top segments of [expr {$count / $chains + 2}] to [expr {($count + $chains - 1) / $chains + 2}] clk flops stitched"
 
 # The pclk chain replaces the tie that drove its scan_out in the netlist.
 set old [stitch "scan_out\[$chains\]" [ring_order [dict get $domain pclk]] [port_net "scan_in\[$chains\]"]]
@@ -195,6 +530,51 @@ odb::dbNet_destroy $old
 puts "place: chain $chains of [llength [dict get $domain pclk]] pclk flops stitched"
 global_connect
 
+# Build the scan enable's tree by location
+# With every SE pin of the top on one net, repair_design re-estimated that net after each repair
+# and ran for over an hour (runs P4 and T9). Each 25 um square of sinks gets its own buffer, and
+# each 100 um square of those buffers a larger one, so repair sees only nets of a few dozen pins.
+proc cluster_net {net master size prefix} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    dict lappend groups [list [expr {$x / $size}] [expr {$y / $size}]] [list $iterm $x $y]
+  }
+  set buffers {}
+  set count 0
+  dict for {key members} $groups {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+    set branch [odb::dbNet_create $block ${prefix}_net_$count]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    incr count
+  }
+  return $buffers
+}
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set sinks [llength [$scan_en_net getITerms]]
+set leaves [cluster_net $scan_en_net [$db findMaster BUFx4_ASAP7_75t_R] [um 25.0] scan_en_leaf]
+set trunks [cluster_net $scan_en_net [$db findMaster BUFx12_ASAP7_75t_R] [um 100.0] scan_en_trunk]
+puts "place: scan_en's $sinks pins under [llength $leaves] leaf and [llength $trunks] trunk buffers"
+global_connect
+detailed_placement -max_displacement {2000 400}
+
 # Repair slew, load and fanout
 # The func mode holds scan_en by case analysis, and repair leaves a constant net alone, so the
 # enable is freed while its tree is built.
@@ -210,19 +590,23 @@ report_checks -corner ss -path_delay max -group_path_count 20 -format end > $rep
 # Spread the new buffers
 # Repair puts buffers on the nets' Steiner trees, many of them over the engines, where no row is.
 # An incremental global placement pushes them to the nearest free rows before legalization.
+fix_held
 global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
+hold_regions
 
 # Repair setup at SS, legalize, and repair twice more what legalization moved
+# Repair leaves buffers on nets that cross an engine, up to 60 um from the nearest row, which is
+# beyond the legalizer's default reach, so every legalization here may move a cell 108 um.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_electrical
 repair_timing -setup -setup_margin 10
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
