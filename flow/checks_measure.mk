@@ -17,7 +17,7 @@ MEASURE_BASE = MEASURE_DIR=$(MEASURE_BAD)/base ENGINE_LEF=$(MEASURE_ENGINE_LEF) 
 
 .PHONY: check-measure check-utilization check-slvt check-clock-ports check-ir-split check-ir-split-signoff
 .PHONY: check-measure-faults check-utilization-fault check-slvt-fault check-clock-ports-fault check-ir-split-fault
-.PHONY: check-ir-split-signoff-fault
+.PHONY: check-ir-split-signoff-fault port-budgets port-budgets-fault
 
 check-measure: check-utilization check-slvt check-clock-ports check-ir-split check-ir-split-signoff
 
@@ -118,3 +118,33 @@ check-ir-split-signoff-fault:
 	  > $(MEASURE_BAD)/ir_split_signoff.log 2>&1
 	grep -q "^FAIL VDD drop over both levels" $(MEASURE_BAD)/ir_split_signoff.log
 	@echo "IR split from sign-off: caught one engine node 25 mV low"
+
+# The engine's port budgets read back from the placed top, with the engine views that it was placed with
+PORT_BUDGETS_ODB ?= $(TOP_DIR)/4_place.odb
+PORT_BUDGETS = TOP_BUILD=$(MEASURE_DIR)/port_budgets THREADS=2 ENGINE_LEF=$(TOP_ENGINE_LEF) \
+  ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) SDC_FUNC=$(TOP_SDC_FUNC) \
+  openroad -no_init -no_splash -exit -threads 2
+
+port-budgets:
+	TOP_ODB=$(PORT_BUDGETS_ODB) REPORT=$(MEASURE_DIR)/port_budgets.txt $(PORT_BUDGETS) scripts/port_budgets.tcl
+
+# A copy of the budget SDC with a tenth of the wire figure cuts the table inputs' budget to 117 ps,
+# which they meet on the base run and must then miss. The base run may fail on other groups. A
+# missing database must fail before anything is read.
+port-budgets-fault:
+	mkdir -p $(MEASURE_BAD)/base
+	rm -f $(MEASURE_BAD)/base/port_budgets.txt $(MEASURE_BAD)/port_budgets.txt $(MEASURE_BAD)/port_budgets_missing.txt
+	TOP_ODB=$(PORT_BUDGETS_ODB) REPORT=$(MEASURE_BAD)/base/port_budgets.txt $(PORT_BUDGETS) scripts/port_budgets.tcl \
+	  > $(MEASURE_BAD)/base/port_budgets.log 2>&1 || true
+	grep -q "^tbl_in " $(MEASURE_BAD)/base/port_budgets.txt
+	! grep -q "^FAIL tbl_in" $(MEASURE_BAD)/base/port_budgets.txt
+	sed 's/^set wire_per_um .*/set wire_per_um 0.065/' constraints/bier_engine_ports.sdc > $(MEASURE_BAD)/bier_engine_ports.sdc
+	! cmp -s constraints/bier_engine_ports.sdc $(MEASURE_BAD)/bier_engine_ports.sdc
+	! PORT_BUDGET_SDC=$(MEASURE_BAD)/bier_engine_ports.sdc TOP_ODB=$(PORT_BUDGETS_ODB) \
+	  REPORT=$(MEASURE_BAD)/port_budgets.txt $(PORT_BUDGETS) scripts/port_budgets.tcl > $(MEASURE_BAD)/port_budgets.log 2>&1
+	grep -q "^FAIL tbl_in: .* over its budget of 117.0 ps" $(MEASURE_BAD)/port_budgets.txt
+	grep -q "^PORT BUDGETS FAIL" $(MEASURE_BAD)/port_budgets.txt
+	! TOP_ODB=$(MEASURE_BAD)/missing.odb REPORT=$(MEASURE_BAD)/port_budgets_missing.txt $(PORT_BUDGETS) \
+	  scripts/port_budgets.tcl > $(MEASURE_BAD)/port_budgets_missing.log 2>&1
+	grep -q "^FAIL no file $(MEASURE_BAD)/missing.odb" $(MEASURE_BAD)/port_budgets_missing.txt
+	@echo "port budget check: caught the table inputs over a tenth of the wire budget and the missing database"
