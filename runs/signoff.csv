@@ -6,15 +6,15 @@ bier_engine,bench_loop_cycles,3
 bier_engine,bench_replicas_per_cycle,8
 bier_engine,bench_workload_end_ns,10807
 bier_engine,bench_workload_start_ns,8955
-bier_engine,cell_area_um2,4275.88
+bier_engine,cell_area_um2,4356.47
 bier_engine,core_area_um2,13734.4
 bier_engine,die_area_um2,13935.7
 bier_engine,excepted_endpoints,288
 bier_engine,exceptions,8
-bier_engine,hold_slack_ns,-0.01513
+bier_engine,hold_slack_ns,0.001168
 bier_engine,period_ns,0.888
-bier_engine,power_mw,28.7009
-bier_engine,setup_slack_ns,-0.012174
+bier_engine,power_mw,28.768
+bier_engine,setup_slack_ns,-0.016018
 bier_engine,synth_cells,20094
 bier_engine,timed_endpoints,37571
-bier_engine,wire_length_um,187855
+bier_engine,wire_length_um,196802
