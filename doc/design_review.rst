@@ -117,8 +117,10 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
      - The inputs of column B leave the vertical channel beside column A's
        replica exits. See R2-3 for how.
      - top floorplan track count, top global route with no overflow and its
-       congestion map (partly: the track count gives a peak of 494 wires on
-       770 tracks; no global route yet)
+       congestion map (partly: with the pins of R3-1 the track count gives a
+       peak of 331 wires on 772 tracks, and run T9's global route keeps the
+       vertical channel below 71%; that route has not converged, so the
+       finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.
@@ -216,7 +218,7 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        ``bist_`` buses in the vertical channel as one trunk, because all
        inputs together would fill 126% of a horizontal channel.
      - top floorplan track count, top global route (partly: track count done;
-       no global route yet)
+       run T9's global route has not converged)
    * - R3-1
      - Even with every top group placed beside its engine, each horizontal
        channel's column-A half must carry a column-B header branch (331
@@ -228,4 +230,7 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        ``stat_`` to its north edge, on M5. Each broadcast stage stands in the
        channel in front of its engine's pins and is fed on M7 over the
        engines, and scan links run straight between rows.
-     - top floorplan track count, top global route with no overflow
+     - top floorplan track count, top global route with no overflow (partly:
+       pins moved in run E5, floorplan check in CI passes; run T9's column-A
+       channel halves still read 99 to 102% on M2, M4 and M6 after the
+       router's first pass)

@@ -102,8 +102,28 @@ typical view, so every figure on a path through one is an estimate.
      - 2 (router)
      - 28,867
      - see E4
+   * - E5
+     - engine
+     - GDS, sign-off run
+     - -16.0 (sign-off, one endpoint)
+     - -16.0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 29,882
+     - see E5
+   * - T9
+     - top
+     - global route (not converged)
+     - -133.2 at placement, -489.8 after the tree
+     - -440.5 at placement
+     - -88.4 after the tree
+     - 347,248 after the first pass
+     - not routed
+     - 31,795 placed, 45,897 after the tree
+     - 6,182 cells placed
 
-T4 is recorded in runs/bier_fwd_place.rst and runs/bier_fwd_route_congestion.txt:
+T4 is recorded in runs/bier_fwd_place.rst (its congestion table was replaced by T9's):
 rows under soft blockages in the channels, so that repair buffers stay near
 their nets, and ``scan_en`` left free during repair. Its global route stopped
 after ten rounds with overflow, so review finding DR-9 is still open.
@@ -168,6 +188,129 @@ match. The top's clock tree, routing and GDS scripts are drafts that have not
 run as written and are not in the flow. None of
 T6 and T7 has been committed to the flow, which stays at T4's placement
 script with the scan_out rename. Review finding DR-9 stays open.
+
+E5: engine pins on the south and north edges
+--------------------------------------------
+
+Review finding R3-1 moved the engine's ``tbl_``, ``bist_`` inputs,
+``scan_in``, ``scan_en`` and ``rst_n`` to its south edge and ``scan_out``,
+``bist_fail`` and ``stat_`` to its north edge, on M5 between the macro columns.
+The pins keep 0.1 um clear of the engine's own M5 straps and of the top's
+straps in front of either column. A first run (E5a) put two pins one track too
+close to a strap and detailed routing left two M5 spacing markers, so the
+clearance was measured from the strap edges and the engine run again. The same
+run has a 1.08 um gap between the stacked macros (E4's M4 markers), repairs
+hold with every data input seen 25 ps early, and repairs setup with 15 ps and
+slew with 10% of margin at global route.
+
+::
+
+   after global route repair   setup +15.0 ps   hold +4.9 ps (flow estimates, E5a)
+   sign-off, run E5            setup -16.0 ps at SS on one endpoint, hold +1.2 ps
+                               routing clean, 70 pins up to 0.3957 ns of slew
+                               VSS drop 0.647% (limit 0.5%), VDD passes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - E4
+     - E5
+   * - setup at SS
+     - -12.2 ps, one endpoint
+     - -16.0 ps, one endpoint (header queue to the map address)
+   * - hold
+     - -15.1 ps at FF, 51 endpoints
+     - +1.2 ps
+   * - routing markers
+     - 2
+     - 0
+   * - slew over 0.32 ns
+     - 1 pin, 0.3202 ns
+     - 70 pins, up to 0.3957 ns
+   * - static drop
+     - passes, worst 0.42%
+     - VSS 0.647%
+   * - cells
+     - 28,867
+     - 29,882
+
+The slew misses are the AND2 loads of one BUFx6f that drives 108 of them along
+the west edge, which the global-route repair left. The drop peaks at a clock
+buffer beside the west column. pdngen now removes the M5 vias of the lowest
+VSS strap beside the south pins (PDN-0195), which has not been traced as the
+cause. Neither has been fixed. The excerpt is runs/bier_engine_signoff.txt.
+
+T9: the top on the new engine pins
+----------------------------------
+
+T9 is the top built on E5a's abstract and views (the same pins as E5), with
+the stages of flow/top/ (TOP_THREADS 6). Both columns start on a multiple of
+0.048 um, so the engine's M5 pins meet the top's tracks, and the top's M5
+straps run in step with column A's engine straps. The floorplan chose the
+mirrored orientation for all four column-B copies by wirelength. Its count
+of the vertical channel now peaks at 331 wires against 772 tracks (494 before).
+
+Four placement faults showed and were fixed in the flow:
+
+* With every SE pin on one net, the repair after stitching re-estimated that
+  net after each change and ran for over an hour, as in run P4. The
+  placement now builds a scan-enable tree by location (87 leaf and 17 trunk
+  buffers), and the repair took minutes.
+* The timing-driven placement kept its repair buffers, laid out where the
+  cells stood in mid-placement. Once the held cells moved into their boxes,
+  one replica net of ``u_engine_3`` ran down the vertical channel to the south
+  strip and back up, 800 ps in all (-85.6 ps). No placement buffer is kept
+  now. Taking them out with remove_buffers instead removed every buffer of the
+  design (14,717) and stalled the repair again.
+* Holding the port registers and their select gates in the east boxes also
+  stalled the first repair (run P4). Only the skid entries are held now.
+* The first mirrored column-B copy stood a few nanometres off column A's row,
+  which gave a negative channel height and inverted boxes. Rows are now taken
+  from column A.
+
+::
+
+   placement     setup -133.2 ps   TNS -440.5 ps   hold -58.0 ps   31,795 cells, SLVT 1.0%
+   worst paths   table and BIST stage inputs of u_engine_4 and u_engine_5, about 600 um from
+                 the south strip, their buffers legalized off the straight line over column B
+
+The clock tree tried first took the engines off the tree and fed each from a
+tapped net near its clock pin. The engines' pins then came 19 to 384 ps later
+than the top registers' mean less the engine's insertion delay. Left on the
+tree, the tree builder balanced them by their views' insertion delay, within
+-38 to +15 ps at SS. That version is in the flow. The tree itself is slow: the
+33 clock gates form a macro tree of their own, and balancing delays every
+register to a mean of 870 ps at SS, with the east ports' ``engine_ready``
+registers at up to 1,069 ps. A port path into a clock gate's enable then has
+the gate's early clock against the registers' mean. After repair:
+
+::
+
+   after the tree   setup -489.8 ps   TNS -21,843 ps   hold -88.4 ps   45,897 cells
+   worst            rep_ready[0] (input, 356 ps budget) to g_east[0].u_east_port.u_out_gate ENA,
+                    behind 14 hold buffers
+
+The global route of the flow (50 rounds) had not converged when this record
+was written, 20 rounds in. A scratch copy with no rip-up rounds gave 347,248
+overflow (runs/bier_fwd_route_congestion.txt). The column-A halves of the
+horizontal channels read 99 to 102% on M2, M4 and M6 and the column-B halves
+82 to 86%. The vertical channel stays below 71%. Most overflow is wires that
+the first pass ran straight across an engine on M4 and M6 (133,601 over column
+B, 46,769 over column A) and the east strip's M3 and M5 (36,319). The next
+fixes are a placement of column A's port registers next to their skid
+entries, the east strip's pins spread over two layers, and a clock tree built
+per region with the gates cloned beside their registers. Review finding DR-9
+stays open.
+
+The engine's port budgets read back from this placement are in
+runs/bier_fwd_port_budgets.txt (``make port-budgets``). Seven of twelve groups
+exceed their budget: the header inputs of column B (667 ps against 491), the
+replica outputs of column A (380 against 178), ``rep_ready`` (359 against
+238), ``hdr_credit``, ``bist_fail``, ``stat_`` and ``scan_en``, which every
+engine mode holds constant. The first chain input of ``u_engine_0`` comes
+straight from the top's ``scan_in`` port, 15 ps after the clock at FF against
+the half period that the budget assumes. The budgets have not been changed.
 
 E4: engine clock tree, routing and GDS
 --------------------------------------

@@ -8,25 +8,29 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
-<img src="runs/bier_fwd_place.png" width="120" alt="placed top with its eight engines">
+<img src="runs/bier_fwd_place.png" width="120" alt="top with its eight engines after its clock tree">
 
-The routed engine (run E4): mask low and map on the west, mask high and port table on the
-east, datapath between. The placed top (run T4): column A on the west, column B on the east.
+The routed engine (run E5): mask low and map on the west, mask high and port table on the
+east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
+and status outputs on the north edge. The top after its clock tree (run T9): column A on the
+west, column B (mirrored) on the east.
 
-**Status: not signed off.** The engine is routed, has a GDS and has had its first whole
-sign-off run (run E4), which leaves small timing and routing misses. The top is placed; its
-clock tree, routing and GDS are not finished, so its whole sign-off run, flat timing and the
-own checks on its final netlist have not run. Every miss is listed in `signoff/pending`.
+**Status: not signed off.** The engine is routed, has a GDS and has had its second whole
+sign-off run (run E5, SIGNOFF FAIL with 23 checks passed), which leaves one setup miss of
+16 ps, 70 pins over the slew limit and a VSS drop of 0.647%. The top has a clock tree, but
+its global route has not converged (review finding DR-9), so it has no GDS, no whole
+sign-off run, no flat timing and no own checks on a final netlist. Every miss is listed in
+`signoff/pending`.
 
 RTL freeze is not declared. The top has not been routed, and its congestion (review finding
 DR-9) comes from nets that must cross a column of engines, which may still need repeater
 registers in the RTL. The outlines that the freeze would fix, derived from 53% starting
-utilization:
+utilization (the top from run T9, whose columns sit on the M5 grid):
 
 | Level | Die (um) | Die area (um2) | Core (um) |
 |---|---|---|---|
 | Engine | 102.816 x 135.54 | 13,936 | 101.736 x 135.0 |
-| Top | 266.0 x 618.6 | 164,548 | 261.684 x 614.250 |
+| Top | 266.178 x 618.57 | 164,650 | 261.858 x 614.250 |
 
 ## Targets and results
 
@@ -36,18 +40,19 @@ utilization:
 | First replica, west port register to east port register | at most 15 cycles | 9 | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 28,867 routed (6,715 of them hold buffers) | runs E4 |
-| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 27,767 placed (T4) | runs T4 |
-| Engine setup at SS | no miss | -12.2 ps on one endpoint | sign-off run E4 |
-| Engine hold at FF | no miss | -15.1 ps on 51 endpoints (`tbl_` inputs) | sign-off run E4 |
-| Top setup at SS, placed | within 44 ps of 888 ps | +14.4 ps | runs T4 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 29,882 routed | runs E5 |
+| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 31,795 placed, 45,897 after the clock tree | runs T9 |
+| Engine setup at SS | no miss | -16.0 ps on one endpoint | sign-off run E5 |
+| Engine hold at FF | no miss | +1.2 ps | sign-off run E5 |
+| Top setup at SS, placed | within 44 ps of 888 ps | -133.2 ps (T9, new engine pins); +14.4 ps in T4 | runs T9, T4 |
+| Top global route | no overflow | 347,248 after the first pass; 50 rounds not finished | run T9 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 0.6% (routed), top 0.2% (placed) | runs E4, `make check-slvt` |
+| SLVT share | at most 32% | engine 0.5% (routed), top 1.0% (placed) | runs E5, T9 |
 | Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | `make check-scan-shift` on the placed databases |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, engine 29 and 20 | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine 0.42% (VDD); top not run | sign-off run E4 |
-| Engine routing | no marker | 2 M4 spacing markers | sign-off run E4 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VSS 0.647% (E4: 0.42%); top not run | sign-off run E5 |
+| Engine routing | no marker | none | sign-off run E5 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -79,6 +84,7 @@ planted-fault test. Other targets:
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
 | `make check-measure-faults` | each of those checks on a planted fault |
+| `make port-budgets` | the engine's port budgets against the placed top (`PORT_BUDGETS_ODB`, with the engine views it was placed with); `port-budgets-fault` must fail on a cut budget |
 | `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics; `check-flat-timing-fault` must stop on a missing input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -106,18 +112,23 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top is placed but not routed. Its global route (runs T4 and T5) overflowed where nets
-  must cross a column of engines at a height with no channel, and because the global router
-  blocks M7 over a hardened block although the engine's abstract leaves M7 free (review
-  finding DR-9, open; runs/README.rst, T5 to T7).
-- The engine's first whole sign-off run (E4) leaves setup -12.2 ps on one endpoint, hold
-  -15.1 ps at FF on 51 endpoints from the `tbl_` ports, one pin 0.2 ps over the slew limit
-  and two M4 spacing markers beside the stacked macros. A timing ECO on the routed database
-  crashed in detailed routing and is not in the flow.
+- The top's global route does not converge (review finding DR-9). With the engine's
+  broadcast, scan and reset pins on its south and north edges (finding R3-1) the vertical
+  channel is no longer short, but the column-A halves of the horizontal channels are full
+  on M2, M4 and M6, the east strip overflows on M3 and M5, and the router's first pass runs
+  many wires across an engine (run T9, runs/README.rst).
+- The top's clock tree puts its registers 870 ps late on average at SS, because the clock
+  gates form a tree of their own that every other register is balanced against. After
+  repair the flow reads setup -489.8 ps and hold -88.4 ps (run T9).
+- The engine's sign-off run E5 misses setup by 16.0 ps on one endpoint, has 70 pins over
+  the slew limit (one buffer driving 108 loads) and a VSS drop of 0.647% against 0.5%.
+- The engine's port budgets were read back from the placed top (`make port-budgets`, run
+  T9): seven of twelve groups exceed them, so the budgets in
+  constraints/bier_engine_ports.sdc still stand on estimated wires (issue 2).
 - Flat timing, the top's whole sign-off run, and the scan, four-state and BIST simulations on
   the final netlists wait for the top's routed database.
 - The own IR analysis of the placed top, with the engine's drop added, read 3.10% on VSS,
-  over the 3% that the two levels share. It used default activity and no bump plan.
+  over the 3% that the two levels share (earlier placement, default activity, no bump plan).
 - The throughput figure comes from balanced traffic (each engine once in every eight
   headers). With headers in random engine order, one shared dispatch register blocks behind
   a full engine, and a rough queueing estimate (not a simulation, and not kept in the
