@@ -600,11 +600,15 @@ pins from the vertical channel.
 
 Each column-B engine's header branch crosses column A in the column-A half of
 the channel below it (the south strip for the bottom engine) and rises in the
-vertical channel to the west pin band. The broadcast group is one trunk up the
-vertical channel from the south strip, where its drivers are. Column A's
-replica exits lie above the pin band, so the two never share a height. The
-counts for this assignment, at each height of a row and in each orientation of
-column B, are:
+vertical channel to the west pin band. The broadcast group was first planned
+as one trunk up the vertical channel from the south strip, where its drivers
+are. Since review finding R3-1 it reaches each engine's south (or, mirrored,
+north) edge on M7 over the engines instead, and each engine's broadcast stage
+stands in the channel in front of those pins, so neither the vertical channel
+nor a channel's column-A half carries it. The floorplan's count then peaks at
+331 wires on 772 tracks in the vertical channel (run T9). The counts of the
+first assignment, at each height of a row and in each orientation of column B,
+were:
 
 .. list-table::
    :header-rows: 1
