@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It took 23 minutes in a clean clone on this machine. It runs the reference model's tests,
+It took 27 minutes in a clean clone on this machine. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
