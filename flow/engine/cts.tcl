@@ -130,6 +130,7 @@ port_hold_margin
 
 # Repair setup at SS, then hold at FF with a margin for flat timing
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+repair_fanout_limit
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40

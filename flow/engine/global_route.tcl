@@ -27,10 +27,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 port_hold_margin
 global_route -start_incremental
-# Detailed routing cost run E4 12 ps of setup and 0.2 ps of slew against this stage: repair with
-# margins of 15 ps and 10% of slew here.
+# Detailed routing cost run E4 12 ps of setup and 0.2 ps of slew against this stage, and run E5
+# 31 ps of setup (+15.0 ps here, -16.0 ps at sign-off on one endpoint): repair with margins of
+# 35 ps and 10% of slew here.
+repair_fanout_limit
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_grt_congestion_after_repair.rpt

@@ -29,7 +29,13 @@ set m6_spacing [expr {$pitch / 2 - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+# M5 pairs every ten rows: the M2 rails carry a cell's current to the nearest pair, and with a pair
+# every 20 rows run E5's sign-off read 0.647% of drop on VSS against the engine's 0.5%. An own
+# analysis of the same placement (analyze_power_grid at TT, 0.2 input activity) read 0.99% with
+# pairs every 20 rows and 0.43% with pairs every ten; a pair beside each macro face instead read
+# 0.93%.
+set m5_pitch [expr {$pitch / 2}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $m6_spacing -pitch $pitch -offset $m6_offset \
   -starts_with $m6_first
 add_pdn_connect -grid core -layers {M1 M2}

@@ -118,7 +118,7 @@ spread [concat rep_valid rep_ready [bus rep_data 288 319]] east [expr {$replica_
 
 # Pins on the south and north edges: M5, on the M5 tracks of the engine, which the top's tracks
 # meet when the engine's corner is on a multiple of 0.048 um. Tracks under the M5 supply straps
-# (pdn.tcl: a pair 0.312 um wide every 20 rows from 0.3 um into the core) and next to them are
+# (pdn.tcl: a pair 0.312 um wide every ten rows from 0.3 um into the core) and next to them are
 # kept free, so that each pin's wire continues north on its own track. The top's M5 straps in
 # the channels run in step with column A's engine straps, and column B stands one engine and a
 # 12 um channel further east, so the straps in front of a column-B copy fall that distance
@@ -129,14 +129,17 @@ set strap_pitch [expr {20 * 0.27}]
 set strap_span 0.312
 set strap_first [expr {[microns [[$block getCoreArea] xMin]] + 0.3}]
 set top_channel 12.0
-set strap_phases [list $strap_first [expr {$strap_first - fmod($die_width + $top_channel, $strap_pitch)}]]
+# The engine's own pairs stand every ten rows (pdn.tcl), the top's every 20.
+set strap_phases [list [list $strap_first [expr {$strap_pitch / 2}]] \
+  [list [expr {$strap_first - fmod($die_width + $top_channel, $strap_pitch)}] $strap_pitch]]
 # A phase is the centre of a pair's first strap, so the pair spans 0.06 um before it to 0.252 um
 # after it. The wide straps want more than the minimum spacing: run E5 broke it with a wire
 # 0.036 um from one, so 0.1 um is kept free on either side.
 proc under_strap {x} {
-  foreach phase $::strap_phases {
-    set into [expr {fmod($x - $phase + 100 * $::strap_pitch, $::strap_pitch)}]
-    if {$into > $::strap_pitch - 0.06 - 0.1 || $into < $::strap_span - 0.06 + 0.1} {
+  foreach entry $::strap_phases {
+    lassign $entry phase pitch
+    set into [expr {fmod($x - $phase + 100 * $pitch, $pitch)}]
+    if {$into > $pitch - 0.06 - 0.1 || $into < $::strap_span - 0.06 + 0.1} {
       return 1
     }
   }

@@ -19,6 +19,7 @@ buffer_ports -inputs -outputs
 # Free scan_en while repair builds its buffer tree. Under the functional case analysis repair
 # leaves the constant net alone, and every SE pin would hang on the port.
 unset_case_analysis [get_ports scan_en]
+repair_fanout_limit
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement

@@ -130,3 +130,13 @@ proc port_hold_margin {} {
   set_input_delay {*}$::core -min -25 $inputs
   puts "constraints: repair sees [llength $inputs] data inputs 25 ps early for hold"
 }
+
+# Flow-only fanout limit for repair
+# Run E5's sign-off read 0.3957 ns of slew (limit 0.32) on 70 loads of one BUFx6f that repair had
+# given 108 AND2 gates along the west edge, 130 um of wire; its global-route estimate had passed
+# with a 10% margin. Repair splits any net of more than 32 loads, so that no driver carries such a
+# line alone. Sign-off and the views read the SDC alone, which sets no fanout limit.
+proc repair_fanout_limit {} {
+  set_max_fanout 32 [current_design]
+  puts "constraints: repair splits nets of more than 32 loads"
+}
