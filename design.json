@@ -26,6 +26,7 @@
     "rtl/top/bier_event_counter.sv",
     "rtl/top/bier_fwd.sv",
     "rtl/top/bier_hash.sv",
+    "rtl/top/bier_header_stage.sv",
     "rtl/top/bier_registers.sv",
     "rtl/top/bier_west_port.sv"
   ],

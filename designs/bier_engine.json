@@ -43,6 +43,7 @@
       "rtl/top/bier_event_counter.sv",
       "rtl/top/bier_fwd.sv",
       "rtl/top/bier_hash.sv",
+      "rtl/top/bier_header_stage.sv",
       "rtl/top/bier_registers.sv",
       "rtl/top/bier_west_port.sv",
       "tb/bier_tb_pkg.sv",

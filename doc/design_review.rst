@@ -5,8 +5,8 @@ The plan was reviewed against the Worksop-BFR block implementation
 specification by reading only. Each finding below was shown
 with a concrete failing case, and the plan was then changed as the fix column
 says. Findings DR-1 to DR-17 come from the first review of the architecture.
-R2-1 to R2-3 come from a second review of the changed plan, and R3-1 from
-the top's global-route runs T5 to T8.
+R2-1 to R2-3 come from a second review of the changed plan, R3-1 from
+the top's global-route runs T5 to T8, and R4-1 from run T9.
 
 A finding is serious when the design as first planned would fail its
 specification, and minor when it would fail a check or lose margin. The last
@@ -234,3 +234,19 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        pins moved in run E5, floorplan check in CI passes; run T9's column-A
        channel halves still read 99 to 102% on M2, M4 and M6 after the
        router's first pass)
+   * - R4-1
+     - With the pins of R3-1, each column-B engine still took its own copy of
+       the header bus (331 wires) from the west strip across column A in the
+       channel below it. Run T9's first global-route pass read 99 to 102% on
+       M2, M4 and M6 in every channel's column-A half, and the port budgets
+       read back from it gave column B's header inputs 667 ps against the
+       engine's 491 ps.
+     - serious
+     - One header repeater for column B (``u_header_stage``), placed in the
+       south strip at the foot of the vertical channel: one copy of the bus
+       crosses column A in the south strip and rises in the channel to the
+       four engines' west pins, a cycle later than column A's, with the
+       credits returned through it. Corner buffers at the west strip's south
+       end keep the repeater's inputs in the south strip.
+     - bench (latency 10 cycles, within 15; passed), top global route with no
+       overflow (open)

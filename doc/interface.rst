@@ -276,7 +276,10 @@ Rate
 Latency
   With no contention, the first replica of a header is at the east port
   register (``rep_valid`` high at the port) at most 15 cycles after the edge
-  where the header was taken at the west port. The planned figure is ten.
+  where the header was taken at the west port. The planned figure is ten
+for engines 0 to 3 and eleven for engines 4 to 7, whose headers pass the
+header repeater (plan, Latency). Headers of one flow go to one engine, so the
+repeater changes no order within a flow.
 
 Forwarding enable
   While ``CTRL.ENABLE`` is clear, ``hdr_ready`` is low. It is cleared by a core

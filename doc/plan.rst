@@ -182,6 +182,9 @@ Latency
      - hash
    * - 3
      - dispatch
+   * - 3a
+     - header repeater at the foot of the vertical channel, column B (engines
+       4 to 7) only
    * - 4
      - engine input register
    * - 5
@@ -195,8 +198,16 @@ Latency
    * - 10
      - east skid buffer (the east port register)
 
-The planned first-replica latency is 10 cycles against the bound of 15, a
-margin of 5 cycles for registers that timing may add on the long top wires.
+The planned first-replica latency is 10 cycles against the bound of 15, and
+11 for column B, a margin of 4 cycles for registers that timing may add on the
+long top wires. The header repeater is the first of those: one copy of the
+header bus crosses column A in the south strip and rises in the vertical
+channel to column B's west pins, where run T9 had sent one copy for each
+column-B engine across a channel's column-A half (Floorplan, and review finding
+R4-1). Its credits return through the same repeater, a cycle later, which
+only delays them. The bench measures the latency as the cycles from the west
+port's taking edge to the edge where the replica is valid at the east port
+(9 before the repeater, 10 with it).
 The loop interval is 3 cycles by construction.
 
 Sizing

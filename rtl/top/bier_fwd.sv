@@ -50,6 +50,10 @@ module bier_fwd
   logic [HDR_W-1:0]                   engine_hdr_data;
   logic [HASH_W-1:0]                  engine_hdr_hash;
   logic [ENGINES-1:0]                 engine_hdr_credit;
+  logic [ENGINES-1:0]                 engine_valid;
+  logic [ENGINES-1:0]                 dispatch_credit;
+  logic [HDR_W-1:0]                   column_b_data;
+  logic [HASH_W-1:0]                  column_b_hash;
   logic [ENGINES-1:0]                 engine_rep_valid;
   logic [ENGINES-1:0]                 engine_rep_ready;
   logic [ENGINES-1:0][HDR_W-1:0]      engine_rep_data;
@@ -175,19 +179,40 @@ module bier_fwd
     .in_engine(hash_engine),
     .in_hash(hash_value),
     .dropped(flush_dropped),
-    .engine_valid(engine_hdr_valid),
+    .engine_valid(engine_valid),
     .engine_data(engine_hdr_data),
     .engine_hash(engine_hdr_hash),
-    .engine_credit(engine_hdr_credit),
+    .engine_credit(dispatch_credit),
     .credits_full(credits_full)
+  );
+
+  // Column A takes the header bus from the dispatch. Column B (engines 4 to 7) takes it one cycle
+  // later from a repeater at the foot of the vertical channel, which also returns its credits.
+  assign engine_hdr_valid[ENGINES/2-1:0] = engine_valid[ENGINES/2-1:0];
+  assign dispatch_credit[ENGINES/2-1:0] = engine_hdr_credit[ENGINES/2-1:0];
+
+  bier_header_stage #(.LANES(ENGINES/2)) u_header_stage (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .in_valid(engine_valid[ENGINES-1:ENGINES/2]),
+    .in_data(engine_hdr_data),
+    .in_hash(engine_hdr_hash),
+    .out_valid(engine_hdr_valid[ENGINES-1:ENGINES/2]),
+    .out_data(column_b_data),
+    .out_hash(column_b_hash),
+    .in_credit(engine_hdr_credit[ENGINES-1:ENGINES/2]),
+    .out_credit(dispatch_credit[ENGINES-1:ENGINES/2])
   );
 
   // Repeat the table and BIST broadcast beside each engine, since one register cannot reach
   // all eight across the die in a cycle
+  // Each stage stands beside its engine and leaves reset with it, on the engine's own copy of the
+  // reset register, so that the core reset need not reach the far stages in one cycle.
   for (genvar e = 0; e < ENGINES; e++) begin : g_broadcast
     bier_broadcast_stage u_stage (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(engine_rst_n[e]),
       .scan_en(scan_en),
       .in_tbl_valid(tbl_valid),
       .in_tbl_select(tbl_select),
@@ -335,8 +360,8 @@ module bier_fwd
     .clk(clk),
     .rst_n(engine_rst_n[4]),
     .hdr_valid(engine_hdr_valid[4]),
-    .hdr_data(engine_hdr_data),
-    .hdr_hash(engine_hdr_hash),
+    .hdr_data(column_b_data),
+    .hdr_hash(column_b_hash),
     .hdr_credit(engine_hdr_credit[4]),
     .rep_valid(engine_rep_valid[4]),
     .rep_ready(engine_rep_ready[4]),
@@ -364,8 +389,8 @@ module bier_fwd
     .clk(clk),
     .rst_n(engine_rst_n[5]),
     .hdr_valid(engine_hdr_valid[5]),
-    .hdr_data(engine_hdr_data),
-    .hdr_hash(engine_hdr_hash),
+    .hdr_data(column_b_data),
+    .hdr_hash(column_b_hash),
     .hdr_credit(engine_hdr_credit[5]),
     .rep_valid(engine_rep_valid[5]),
     .rep_ready(engine_rep_ready[5]),
@@ -393,8 +418,8 @@ module bier_fwd
     .clk(clk),
     .rst_n(engine_rst_n[6]),
     .hdr_valid(engine_hdr_valid[6]),
-    .hdr_data(engine_hdr_data),
-    .hdr_hash(engine_hdr_hash),
+    .hdr_data(column_b_data),
+    .hdr_hash(column_b_hash),
     .hdr_credit(engine_hdr_credit[6]),
     .rep_valid(engine_rep_valid[6]),
     .rep_ready(engine_rep_ready[6]),
@@ -422,8 +447,8 @@ module bier_fwd
     .clk(clk),
     .rst_n(engine_rst_n[7]),
     .hdr_valid(engine_hdr_valid[7]),
-    .hdr_data(engine_hdr_data),
-    .hdr_hash(engine_hdr_hash),
+    .hdr_data(column_b_data),
+    .hdr_hash(column_b_hash),
     .hdr_credit(engine_hdr_credit[7]),
     .rep_valid(engine_rep_valid[7]),
     .rep_ready(engine_rep_ready[7]),
