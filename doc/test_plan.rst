@@ -285,3 +285,35 @@ lock,design,bench`` (with ``mutants`` once the testbench passes and
 ``signoff run --early`` on both levels and the floorplan and scan check. ``make
 signoff`` rebuilds both levels from a clean checkout to GDS and runs the whole
 command and the project's scripts. It takes hours and runs outside CI.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic below changes no port of the forwarder when it is mutated as shown,
+so a mutant drawn there survives every run. The testbench sees only the ports,
+and no run can catch these mutants. The bar of the ``mutants`` check allows
+for a few such survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Mutant
+     - Why no port shows it
+   * - ``same_flow`` in the header queue
+     - any bit stuck at 0
+     - A queued header waits for every older queued header of its flow. The
+       queue also takes the oldest eligible header, and headers of one flow
+       meet the same busy contexts, so the older one is taken first anyway.
+       The head of the queue is the same in every cycle.
+   * - ``settled`` of the engine's credit counter (``u_credit``)
+     - stuck at 1
+     - ``stat_idle`` can then rise while the engine still owes a credit. The
+       top's own credit count stays below full until that credit has reached
+       the dispatch, so ``STATUS.IDLE`` and the BIST wait do not change.
+   * - ``bist_compare`` of a broadcast stage
+     - stuck at 1
+     - The engine then also compares in March write cycles and in the cycles
+       just before and after March. The BIST controller records ``bist_fail``
+       only in the cycle that belongs to one of its own compares, so these
+       extra results are never seen.
