@@ -159,75 +159,63 @@ foreach inst $engines {
   place_in east_$index $region $cells
 }
 
-# Branch buffers for column B's west pins
-# Each net that joins a column-B engine's west face to the west strip gets a buffer of its own at
-# the mouth of the channel below that engine, in the west strip, or in the south strip below the
-# vertical channel for the lowest row. The buffer's net then crosses column A in that channel and
-# rises in the vertical channel to its pin. Repair may size the buffer but must not touch the net
-# into an input pin, or it would put its own buffers on the straight line across the engine. The
-# net from an output pin (hdr_credit) is left to repair, since the engine's own driver cannot
-# drive it to the mouth alone. Nets from the broadcast stage beside the engine, scan links between
-# engines and the clock are left alone.
-set branch_master [$db findMaster BUFx6f_ASAP7_75t_L]
-set branches 0
-foreach inst $engines {
-  set box [$inst getBBox]
-  if {[$box xMin] != $column_b} {
+# Column B's header repeater at the foot of the vertical channel
+# Column B takes the header bus from its own repeater (u_header_stage), one copy for four engines.
+# Its box stands in the south strip below the vertical channel, so the bus crosses column A once,
+# in the south strip, and rises in the channel to each engine's west pins. Run T9 gave each column-B
+# engine its own copy across column A in the channel below it, and the channels' column-A halves
+# overflowed (99 to 102% on M2, M4 and M6).
+set header_box [list [expr {$channel_left - [um 8.0]}] [$core yMin] [expr {$channel_right + [um 8.0]}] \
+  [expr {[lindex $rows 0] - [um 1.0]}]]
+# Synthesis names its flops after the nets that they drive: the bus to column B, the column's
+# valid bits and the credits that it returns.
+set header_patterns [list "column_b_data\[" "column_b_hash\[" "u_header_stage."]
+foreach e {4 5 6 7} {
+  lappend header_patterns "engine_hdr_valid\[$e\]" "dispatch_credit\[$e\]"
+}
+set header_cells {}
+foreach pattern $header_patterns {
+  lappend header_cells {*}[module_cells $pattern]
+}
+set header_cells [lsort -unique $header_cells]
+if {[llength $header_cells] < 600} {
+  error "place: only [llength $header_cells] cells of the header repeater"
+}
+place_in header_stage $header_box $header_cells
+
+# Corner buffers on the repeater's inputs
+# Each net from the dispatch into the repeater's header and valid flops also reaches column A's west
+# pins, so its tree runs down the west strip. A buffer of its own at the strip's south end takes the
+# repeater's load, so that the net's last leg runs east in the south strip and never over engine
+# u_engine_0. Repair may size the buffer but must not touch the leg, or it would put its own
+# buffers on a straight line across the engine.
+set corner_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set corner_box [list [$core xMin] [$core yMin] $column_a [expr {[lindex $rows 0] - [um 1.0]}]]
+set corner_buffers {}
+foreach inst $header_cells {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^(column_b_data|column_b_hash|engine_hdr_valid)\[} $name] || [$inst findITerm D] eq "NULL"} {
     continue
   }
-  set index [string range [$inst getName] [string length u_engine_] end]
-  if {abs([$box yMin] - [lindex $rows 0]) < [um 1.0]} {
-    set region [list [expr {$channel_left - [um 6.0]}] [expr {[$box yMin] - [um 14.0]}] \
-      [expr {$channel_right + [um 6.0]}] [$box yMin]]
-  } else {
-    set region [list [expr {$column_a - [um 12.0]}] [expr {[$box yMin] - $channel_height - [um 12.0]}] \
-      $column_a [$box yMin]]
+  set load [$inst findITerm D]
+  set net [$load getNet]
+  if {$net eq "NULL"} {
+    error "place: $name has no D net"
   }
-  set stage [dict get $stage_cells [$inst getName]]
-  set buffers {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x
-    if {$x > [$box xMin] + [um 1.0]} {
-      continue
-    }
-    set outside 0
-    set staged 0
-    foreach other [$net getITerms] {
-      if {![[[$other getInst] getMaster] isBlock]} {
-        incr outside
-      }
-      if {[$other isOutputSignal] && [$other getInst] in $stage} {
-        set staged 1
-      }
-    }
-    incr outside [llength [$net getBTerms]]
-    if {$outside == 0 || $staged} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block $branch_master branch_${index}_$branches]
-    set branch [odb::dbNet_create $block branch_net_${index}_$branches]
-    $iterm disconnect
-    $iterm connect $branch
-    if {[$iterm isOutputSignal]} {
-      [$buffer findITerm A] connect $branch
-      [$buffer findITerm Y] connect $net
-    } else {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-    }
-    if {[$iterm isInputSignal]} {
-      $branch setDoNotTouch 1
-    }
-    lappend buffers $buffer
-    incr branches
-  }
-  place_in branch_$index $region $buffers
+  set index [llength $corner_buffers]
+  set buffer [odb::dbInst_create $block $corner_master header_corner_$index]
+  set leg [odb::dbNet_create $block header_corner_net_$index]
+  $load disconnect
+  $load connect $leg
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leg
+  $leg setDoNotTouch 1
+  lappend corner_buffers $buffer
 }
-puts "place: $branches branch buffers for column B"
+if {[llength $corner_buffers] != 332} {
+  error "place: [llength $corner_buffers] nets into the header repeater, 332 expected"
+}
+place_in header_corner $corner_box $corner_buffers
 global_connect
 
 # Open the soft blockages over the boxes
@@ -572,6 +560,67 @@ set sinks [llength [$scan_en_net getITerms]]
 set leaves [cluster_net $scan_en_net [$db findMaster BUFx4_ASAP7_75t_R] [um 25.0] scan_en_leaf]
 set trunks [cluster_net $scan_en_net [$db findMaster BUFx12_ASAP7_75t_R] [um 100.0] scan_en_trunk]
 puts "place: scan_en's $sinks pins under [llength $leaves] leaf and [llength $trunks] trunk buffers"
+global_connect
+
+# Build the core reset's tree by location
+# The synchronized core reset reaches every top flop in one cycle. Synthesis gave it a tree of
+# BUFx2 and inverters by fan-out alone, and placement spread each branch over the die, so that
+# the far flops and the engines' reset copies saw the reset 1.1 ns late (-309.6 ps at placement,
+# run T10). The tree is taken apart into the loads that see the register's QN and those that see
+# its inverse, and each group gets a tree by location like the scan enable's.
+set reset_flop [$block findInst {core_rst_n$_DFF_P_}]
+if {$reset_flop eq "NULL"} {
+  error "place: no core reset register"
+}
+set reset_sinks {0 {} 1 {}}
+set reset_cells {}
+set pending [list [list [[$reset_flop findITerm QN] getNet] 0]]
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master -> kind]} {
+      lappend reset_cells $inst
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+    } else {
+      dict lappend reset_sinks $inverted $iterm
+    }
+  }
+}
+set reset_true [[$reset_flop findITerm QN] getNet]
+set reset_inverter [odb::dbInst_create $block [$db findMaster INVx6_ASAP7_75t_R] reset_root_inverter]
+set reset_inverse [odb::dbNet_create $block reset_root_net]
+[$reset_inverter findITerm A] connect $reset_true
+[$reset_inverter findITerm Y] connect $reset_inverse
+$reset_inverter setLocation [[$reset_flop getBBox] xMax] [[$reset_flop getBBox] yMin]
+$reset_inverter setPlacementStatus PLACED
+foreach {inverted net} [list 0 $reset_true 1 $reset_inverse] {
+  foreach iterm [dict get $reset_sinks $inverted] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+foreach inst $reset_cells {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+set reset_leaves 0
+set reset_trunks 0
+foreach net [list $reset_true $reset_inverse] {
+  incr reset_leaves [llength [cluster_net $net [$db findMaster BUFx4_ASAP7_75t_R] [um 25.0] reset_leaf_[$net getId]]]
+  incr reset_trunks [llength [cluster_net $net [$db findMaster BUFx12_ASAP7_75t_R] [um 100.0] reset_trunk_[$net getId]]]
+}
+puts "place: core reset's [llength [dict get $reset_sinks 0]] and [llength [dict get $reset_sinks 1]] loads\
+ (QN and inverse) under $reset_leaves leaf and $reset_trunks trunk buffers, [llength $reset_cells] synthesized\
+ buffers and inverters removed"
 global_connect
 detailed_placement -max_displacement {2000 400}
 
