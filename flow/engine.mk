@@ -29,7 +29,7 @@ ENGINE_ROUTE_THREADS := 12
 ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(ENGINE_THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
   openroad -no_init -no_splash -exit -threads $(ENGINE_THREADS)
 
-.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-final \
+.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-eco engine-final \
   engine-views engine-ci-gpl engine-always
 
 # The timing views come from the routed engine unless a target asks for the placed one (CI)
@@ -42,6 +42,7 @@ engine-gpl: $(ENGINE_DIR)/3_gpl.odb
 engine-place: $(ENGINE_DIR)/4_place.odb
 engine-cts: $(ENGINE_DIR)/5_cts.odb
 engine-route: $(ENGINE_DIR)/6_route.odb
+engine-eco: $(ENGINE_DIR)/6_eco.odb
 engine-final: $(ENGINE_DIR)/6_final.gds engine-views
 engine-views: $(ENGINE_LEF) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
 
@@ -74,8 +75,11 @@ $(ENGINE_DIR)/grt.stamp: engine-always | $(ENGINE_DIR)/5_cts.odb
 $(ENGINE_DIR)/route.stamp: engine-always | $(ENGINE_DIR)/6_grt.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_grt.odb $(ENGINE_SETUP) flow/engine/route.tcl
 
-$(ENGINE_DIR)/finish.stamp: engine-always | $(ENGINE_DIR)/6_route.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/6_route.odb $(ENGINE_SETUP) flow/engine/finish.tcl $(ENGINE_SDC)
+$(ENGINE_DIR)/eco.stamp: engine-always | $(ENGINE_DIR)/6_route.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_route.odb $(ENGINE_SETUP) flow/engine/eco.tcl $(ENGINE_SDC)
+
+$(ENGINE_DIR)/finish.stamp: engine-always | $(ENGINE_DIR)/6_eco.odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_eco.odb $(ENGINE_SETUP) flow/engine/finish.tcl $(ENGINE_SDC)
 
 $(ENGINE_DIR)/gds.stamp: engine-always | $(ENGINE_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_final.def flow/stream.py
@@ -123,6 +127,11 @@ $(ENGINE_DIR)/6_grt.odb: $(ENGINE_DIR)/grt.stamp
 $(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/route.stamp
 	@echo "== engine detailed route"
 	set -o pipefail; $(ENGINE_OPENROAD:$(ENGINE_THREADS)=$(ENGINE_ROUTE_THREADS)) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
+
+# timing ECO on the routed database: extracted wires, repair, and the changed nets routed again
+$(ENGINE_DIR)/6_eco.odb: $(ENGINE_DIR)/eco.stamp
+	@echo "== engine timing ECO"
+	set -o pipefail; $(ENGINE_OPENROAD:$(ENGINE_THREADS)=$(ENGINE_ROUTE_THREADS)) flow/engine/eco.tcl 2>&1 | tee $(ENGINE_DIR)/6_eco.log
 
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/finish.stamp
 	@echo "== engine fill and final database"

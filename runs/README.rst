@@ -122,6 +122,36 @@ typical view, so every figure on a path through one is an estimate.
      - not routed
      - 31,795 placed, 45,897 after the tree
      - 6,182 cells placed
+   * - E6
+     - engine
+     - GDS, sign-off run
+     - -18.2 (sign-off, one endpoint)
+     - -18.2
+     - -0.8 (sign-off, two endpoints)
+     - 0
+     - 0
+     - 30,239
+     - see E6
+   * - T10
+     - top
+     - placement, global route (15 rounds, scratch)
+     - not read (placed engine views)
+     - not read
+     - not read
+     - 327,600 after the first pass, 119,815 after 15 rounds
+     - not routed
+     - 31,282
+     - not read
+   * - T11
+     - top
+     - clock tree (stopped by the buffer limit)
+     - +8.5 at placement, -301.2 after the tree's setup repair
+     - 0 at placement
+     - -23.0 at placement, -286.4 after 9,661 hold buffers
+     - 129,776 after 15 rounds (scratch, placed database)
+     - not routed
+     - 32,287 placed
+     - 5,883 cells placed
 
 T4 is recorded in runs/bier_fwd_place.rst (its congestion table was replaced by T9's):
 rows under soft blockages in the channels, so that repair buffers stay near
@@ -188,6 +218,131 @@ match. The top's clock tree, routing and GDS scripts are drafts that have not
 run as written and are not in the flow. None of
 T6 and T7 has been committed to the flow, which stays at T4's placement
 script with the scan_out rename. Review finding DR-9 stays open.
+
+T10 and T11: one header copy for column B, and the core reset by location
+-------------------------------------------------------------------------
+
+Review finding R4-1 gave column B one header repeater (``u_header_stage``) in
+the south strip at the foot of the vertical channel, in place of a branch of
+the header bus across each channel's column-A half. The bench passes with it
+(first replica 10 cycles). T10 placed the top on the views of a placed engine
+(a first start of E6, before its strap change) and routed it globally in a
+scratch copy (6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - T9, first pass
+     - T10, first pass
+     - T10, 15 rounds
+   * - channels, column-A half (M2, M4, M6)
+     - 101%, 102%, 99%
+     - 66%, 59%, 45%
+     - 66%, 57%, 55%
+   * - channels, column-B half (M2, M4, M6)
+     - 86%, 84%, 82%
+     - 87%, 87%, 83%
+     - 101%, 101%, 100%
+   * - over column B, M6 overflow
+     - 74,178
+     - 88,361
+     - 92,632
+   * - total overflow
+     - 347,248
+     - 327,600
+     - 119,815
+
+The column-A halves are clear now. What is left is column B: after 15 rounds
+its channel halves are full on all three horizontal layers and about 500 wires
+still run across its engines on M6, each worth about 180 gcells of overflow.
+Only about 1,100 nets span column B, most of them column A's replica buses, so
+something beside those buses fills each 11.3 um lane. One trial (T10b) split
+each column-A bus between the lanes below and above its engine by placing each
+bit's port register beside its lane. It read 147,113 after 15 rounds, worse, and
+was taken out. A lane profile by x, to find the cut that fills (column B's
+broadcast stages stand in those lanes, in front of its ``tbl_`` pins), has not
+been read.
+
+T10's placement also showed the synchronized core reset reaching far flops
+1.1 ns late (-309.6 ps at SS): synthesis had built its tree of BUFx2 and
+inverters by fan-out, and placement spread each branch over the die. T11
+rebuilds that tree by location, like the scan enable's (311 loads under 46 leaf
+and 22 trunk buffers), and resets each broadcast stage with its engine's own
+reset copy. T11 is the first top placement that meets setup at SS on the routed
+engine's views (E6):
+
+::
+
+   placement    setup +8.5 ps (column_b_data to u_engine_4)   hold -23.0 ps   32,287 cells
+   clock tree   registers' mean 864.3 ps at SS, engine pins -17 to -57 ps from their target
+                setup -448.0 ps before repair, -301.2 ps after (clock gate enables of the
+                east ports and broadcast stages); hold -373.2 ps on 4,620 endpoints, most of
+                them scan links; repair stopped at 9,661 hold buffers (RSZ-0060)
+
+The tree builder puts the 34 clock gates on the engines' macro tree (42
+sinks), and each gate drives 139 to 331 registers. The gated registers and the
+register tree then differ by hundreds of picoseconds, which no buffer repair
+can take up. The top's clock tree needs gates cloned beside their registers or
+a tree of its own for each gated group. That has not been built, so T11 has no
+routed database. The picture runs/bier_fwd_place.png is T11 after placement,
+and runs/bier_fwd_route_congestion.txt is its 15-round global route (129,776).
+
+E6: the engine's supply straps doubled, and a timing ECO
+--------------------------------------------------------
+
+Run E5's drop peaked at clock buffers beside the macro columns. An own
+analysis of E6's placement after its clock tree (``analyze_power_grid`` at TT
+with 0.2 input activity, 46.6 mW, so about 1.6 times the sign-off power) put
+the worst points at clock buffers of the queue slots, 2 to 3 um from the
+nearest M5 pair, and tried three grids on the same placement:
+
+::
+
+   M5 pairs every 20 rows (E5)             VDD 0.97%   VSS 0.99%
+   one more pair beside each macro face    VDD 0.97%   VSS 0.93%
+   M5 pairs every ten rows                 VDD 0.43%   VSS 0.39%
+
+The grid now has a pair every ten rows, and the south and north pins keep off
+the new pairs (the count still fits). The same run gave repair a fan-out limit
+of 32, which took apart the 108-load net of E5, and a 35 ps setup margin at
+global route. Its sign-off (``make signoff-engine``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - E5
+     - E6
+   * - setup at SS
+     - -16.0 ps, one endpoint
+     - -18.2 ps, one endpoint (``hdr_data[2]`` to ``intake_header[58]``)
+   * - hold at FF
+     - +1.2 ps
+     - -0.8 ps, two scan links between header queue slots
+   * - slew over 0.32 ns
+     - 70 pins
+     - 2 pins (scan inputs of ``u_intake``), up to 0.3456 ns
+   * - static drop
+     - VSS 0.647%
+     - VDD 0.177%, VSS 0.206%
+   * - cells
+     - 29,882
+     - 30,239, SLVT 1.0%
+
+The run read SIGNOFF FAIL only because two rows of the project were stale:
+the pending row for the drop, which now passes, and the recorded figures
+(first replica 10 cycles since the header repeater, wire length 2.0% over).
+
+The ECO stage (flow/engine/eco.tcl, between detailed routing and fill) reads
+the routed wires back from extraction, where its timing equalled sign-off's
+(-18.2 ps and -0.8 ps), repairs with margins and routes again. A detailed
+route that kept the untouched nets' wires reported 937,016 markers in its first
+round, as run E4's ECO had, so the stage takes every signal and clock wire off
+and routes the repaired placement afresh. With a 4 ps hold margin the new route
+left setup at +6.5 ps but hold at -10.6 ps, on scan links between queue slots
+whose gated clocks the new clock wires had moved apart by up to 50 ps. The
+stage now repairs hold with 15 ps of margin.
 
 E5: engine pins on the south and north edges
 --------------------------------------------

@@ -1,7 +1,7 @@
 # Engine fill, final database and reports
 
 source flow/engine/setup.tcl
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 
@@ -18,8 +18,8 @@ check_supplies
 
 # Stop on an open net or a routing fault
 set drc_count 0
-if {[file exists $reports_dir/6_route_drc.rpt]} {
-  set drc_count [regexp -all -line {^violation type} [exec cat $reports_dir/6_route_drc.rpt]]
+if {[file exists $reports_dir/6_eco_drc.rpt]} {
+  set drc_count [regexp -all -line {^violation type} [exec cat $reports_dir/6_eco_drc.rpt]]
 }
 puts "finish: $drc_count routing violations left"
 

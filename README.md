@@ -10,10 +10,11 @@ over all 32 SRAMs and the counters. Full scan, clock gating and synchronous rese
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
 <img src="runs/bier_fwd_place.png" width="120" alt="top with its eight engines after its clock tree">
 
-The routed engine (run E5): mask low and map on the west, mask high and port table on the
+The routed engine (run E7): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The top after its clock tree (run T9): column A on the
-west, column B (mirrored) on the east.
+and status outputs on the north edge. The placed top (run T11): column A on the west, column
+B (mirrored) on the east, the header repeater and the broadcast stages in the strips and
+channels in front of the engines' pins.
 
 **Status: not signed off.** The engine is routed, has a GDS and has had its second whole
 sign-off run (run E5, SIGNOFF FAIL with 23 checks passed), which leaves one setup miss of
