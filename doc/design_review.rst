@@ -118,9 +118,9 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        replica exits. See R2-3 for how.
      - top floorplan track count, top global route with no overflow and its
        congestion map (partly: with the pins of R3-1 the track count gives a
-       peak of 331 wires on 772 tracks, and run T9's global route keeps the
-       vertical channel below 71%; that route has not converged, so the
-       finding stays open)
+       peak of 331 wires on 772 tracks, and run T11's global route keeps the
+       vertical channel below 73%; after 15 rounds it still leaves 129,776
+       overflow over column B, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.

@@ -131,7 +131,8 @@ $(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/route.stamp
 # timing ECO on the routed database: extracted wires, repair, and the changed nets routed again
 $(ENGINE_DIR)/6_eco.odb: $(ENGINE_DIR)/eco.stamp
 	@echo "== engine timing ECO"
-	set -o pipefail; $(ENGINE_OPENROAD:$(ENGINE_THREADS)=$(ENGINE_ROUTE_THREADS)) flow/engine/eco.tcl 2>&1 | tee $(ENGINE_DIR)/6_eco.log
+	set -o pipefail; ECO_STEP=extract $(ENGINE_OPENROAD) flow/engine/eco.tcl 2>&1 | tee $(ENGINE_DIR)/6_eco_extract.log
+	set -o pipefail; $(ENGINE_OPENROAD) flow/engine/eco.tcl 2>&1 | tee $(ENGINE_DIR)/6_eco.log
 
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/finish.stamp
 	@echo "== engine fill and final database"

@@ -132,6 +132,16 @@ typical view, so every figure on a path through one is an estimate.
      - 0
      - 30,239
      - see E6
+   * - E7
+     - engine
+     - GDS, sign-off run (SIGNOFF PASS)
+     - +1.1 (sign-off)
+     - 0
+     - +0.07 (sign-off)
+     - 0
+     - 0
+     - 30,239
+     - see E7
    * - T10
      - top
      - placement, global route (15 rounds, scratch)
@@ -341,8 +351,38 @@ route that kept the untouched nets' wires reported 937,016 markers in its first
 round, as run E4's ECO had, so the stage takes every signal and clock wire off
 and routes the repaired placement afresh. With a 4 ps hold margin the new route
 left setup at +6.5 ps but hold at -10.6 ps, on scan links between queue slots
-whose gated clocks the new clock wires had moved apart by up to 50 ps. The
-stage now repairs hold with 15 ps of margin.
+whose gated clocks the new clock wires had moved apart by up to 50 ps. With a
+15 ps hold margin it added 3,823 cells and the new route read -43.4 ps setup and
+-4.8 ps hold. Full re-routes were given up.
+
+E7: the ECO by threshold-voltage swaps
+--------------------------------------
+
+Cells of one size share footprint and pins across LVT, RVT and SLVT, so the
+ECO stage now swaps flavors on the routed database and touches no wire. It
+puts every cell of a path short of setup into SLVT (9 cells), tries the
+launching cell of a path short of hold in RVT and then LVT, keeping a swap only
+if hold improves and setup stays met (2 cells), and puts the drivers of pins
+over the slew limit into SLVT (2 cells). Two faults showed on the way. Swapping
+a cell while later timing paths of the same search were still being read
+crashed the tool (exit 139), so the launching cells are gathered first. The
+first E7 sign-off failed LVS on nine M2 shapes missing from the GDS, because
+extraction in the ECO's own session had dropped the router's patches from the
+database that it then wrote; extraction now runs in a session of its own.
+
+::
+
+   flow, E6's routed database   setup -18.2 ps   hold -0.8 ps   2 slew misses
+   flow, after the swaps        setup +1.0 ps    hold +0.1 ps   no slew miss
+   sign-off run E7              SIGNOFF PASS, 27 checks passed
+                                setup +1.1 ps (hdr_data[136] to intake_header[192])
+                                hold +0.07 ps, slew 0.3164 ns worst (limit 0.32)
+                                drop VDD 0.177%, VSS 0.206%, power 28.84 mW
+
+The excerpt is runs/bier_engine_signoff.txt, and runs/signoff.csv holds the run's
+figures (``--record``). The margins are a picosecond or less. Flat timing on
+another block read hold inside a partition 4 to 6 ps worse than the partition
+alone, so the top's flat timing may find hold misses here. It has not run.
 
 E5: engine pins on the south and north edges
 --------------------------------------------

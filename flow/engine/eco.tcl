@@ -7,9 +7,14 @@ source $platform/setRC.tcl
 
 # Time the extracted wires, one read for each corner
 # The routed wires decide the last misses, so the ECO reads them back. Its figures equal
-# sign-off's on run E6 (-18.2 ps setup, -0.8 ps hold).
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
+# sign-off's on run E6 (-18.2 ps setup, -0.8 ps hold). Extraction drops the router's patches from
+# the database, which then lacked nine M2 shapes in the GDS (run E7), so it runs in a session of
+# its own (ECO_STEP=extract) and this one only reads its SPEF.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_eco.spef
+  exit
+}
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_eco.spef
 }

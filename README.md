@@ -8,7 +8,7 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
-<img src="runs/bier_fwd_place.png" width="120" alt="top with its eight engines after its clock tree">
+<img src="runs/bier_fwd_place.png" width="120" alt="placed top with its eight engines">
 
 The routed engine (run E7): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
@@ -16,17 +16,17 @@ and status outputs on the north edge. The placed top (run T11): column A on the 
 B (mirrored) on the east, the header repeater and the broadcast stages in the strips and
 channels in front of the engines' pins.
 
-**Status: not signed off.** The engine is routed, has a GDS and has had its second whole
-sign-off run (run E5, SIGNOFF FAIL with 23 checks passed), which leaves one setup miss of
-16 ps, 70 pins over the slew limit and a VSS drop of 0.647%. The top has a clock tree, but
-its global route has not converged (review finding DR-9), so it has no GDS, no whole
-sign-off run, no flat timing and no own checks on a final netlist. Every miss is listed in
+**Status: not signed off.** The engine is routed, has a GDS and has had a whole sign-off
+run (run E7): SIGNOFF PASS, 27 checks passed, by margins of 1.1 ps for setup and 0.07 ps for
+hold, which flat timing may not keep. The top is placed and meets setup at SS at placement (run T11), but
+its clock tree and global route do not converge (review finding DR-9), so it has no GDS, no
+whole sign-off run, no flat timing and no own checks on a final netlist. Every miss is listed in
 `signoff/pending`.
 
-RTL freeze is not declared. The top has not been routed, and its congestion (review finding
-DR-9) comes from nets that must cross a column of engines, which may still need repeater
-registers in the RTL. The outlines that the freeze would fix, derived from 53% starting
-utilization (the top from run T9, whose columns sit on the M5 grid):
+RTL freeze is not declared. The top's clock tree and its congestion over column B may still
+call for RTL changes (cloned clock gates, or repeaters on the replica buses). The outlines that
+the freeze would fix, derived from 53% starting utilization (the top from runs T9 to T11, whose
+columns sit on the M5 grid):
 
 | Level | Die (um) | Die area (um2) | Core (um) |
 |---|---|---|---|
@@ -38,22 +38,22 @@ utilization (the top from run T9, whose columns sit on the M5 grid):
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Replicas a cycle, every engine loaded | at least 7.8 | 8.00 | bench `+test=workload` |
-| First replica, west port register to east port register | at most 15 cycles | 9 | bench `+test=latency` |
+| First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 29,882 routed | runs E5 |
-| Top cells | about 15,000 (ceiling 30,000) | 23,321 synthesized, 31,795 placed, 45,897 after the clock tree | runs T9 |
-| Engine setup at SS | no miss | -16.0 ps on one endpoint | sign-off run E5 |
-| Engine hold at FF | no miss | +1.2 ps | sign-off run E5 |
-| Top setup at SS, placed | within 44 ps of 888 ps | -133.2 ps (T9, new engine pins); +14.4 ps in T4 | runs T9, T4 |
-| Top global route | no overflow | 347,248 after the first pass; 50 rounds not finished | run T9 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 30,239 routed | runs E7 |
+| Top cells | about 15,000 (ceiling 30,000) | 24,526 synthesized, 32,287 placed | runs T11 |
+| Engine setup at SS | no miss | +1.1 ps | sign-off run E7 |
+| Engine hold at FF | no miss | +0.07 ps | sign-off run E7 |
+| Top setup at SS, placed | within 44 ps of 888 ps | +8.5 ps | run T11 |
+| Top global route | no overflow | 129,776 after 15 rounds (placed database) | run T11 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 0.5% (routed), top 1.0% (placed) | runs E5, T9 |
+| SLVT share | at most 32% | engine 1.0% (routed) | run E7 |
 | Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | `make check-scan-shift` on the placed databases |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, engine 29 and 20 | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VSS 0.647% (E4: 0.42%); top not run | sign-off run E5 |
-| Engine routing | no marker | none | sign-off run E5 |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the survivors change no port (test plan) | `make bench` |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top not run | sign-off run E7 |
+| Engine routing | no marker | none | sign-off run E7 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -77,7 +77,7 @@ planted-fault test. Other targets:
 | Target | What it does |
 |---|---|
 | `make engine-place`, `make top-place` | a level through placement, stage by stage in `build/` |
-| `make engine-final` | the engine through its clock tree, global and detailed routing, fill, GDS and timing views |
+| `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO by threshold-voltage swaps on the routed database, fill, GDS and timing views |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
 | `make signoff` | both levels to GDS and both whole sign-off runs; the top's back end is not finished, so this fails today |
@@ -113,23 +113,28 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's global route does not converge (review finding DR-9). With the engine's
-  broadcast, scan and reset pins on its south and north edges (finding R3-1) the vertical
-  channel is no longer short, but the column-A halves of the horizontal channels are full
-  on M2, M4 and M6, the east strip overflows on M3 and M5, and the router's first pass runs
-  many wires across an engine (run T9, runs/README.rst).
-- The top's clock tree puts its registers 870 ps late on average at SS, because the clock
-  gates form a tree of their own that every other register is balanced against. After
-  repair the flow reads setup -489.8 ps and hold -88.4 ps (run T9).
-- The engine's sign-off run E5 misses setup by 16.0 ps on one endpoint, has 70 pins over
-  the slew limit (one buffer driving 108 loads) and a VSS drop of 0.647% against 0.5%.
-- The engine's port budgets were read back from the placed top (`make port-budgets`, run
-  T9): seven of twelve groups exceed them, so the budgets in
-  constraints/bier_engine_ports.sdc still stand on estimated wires (issue 2).
+- The top's clock tree (run T11): the tree builder hangs the 34 clock gates on the engines'
+  macro tree, each gate drives 139 to 331 registers, and the registers average 864 ps at SS.
+  After repair the flow reads setup -301.2 ps at clock gate enables and hold -373.2 ps on
+  4,620 endpoints, most of them scan links; hold repair stops at 9,661 buffers. The gates need
+  cloning beside their registers, or a tree of their own for each gated group.
+- The top's global route does not converge (review finding DR-9). The header repeater of
+  finding R4-1 cleared the channels' column-A halves (99 to 102% before, 45 to 66% now), but
+  after 15 rounds the column-B halves are full on M2, M4 and M6 and about 500 wires still run
+  across column B (run T11, runs/README.rst). Splitting column A's replica buses between two
+  lanes made it worse (run T10b).
+- The engine's port budgets were read back from the placed top of run T9 (`make
+  port-budgets`): seven of twelve groups exceeded them, so the budgets in
+  constraints/bier_engine_ports.sdc still stand on estimated wires (issue 2). Run T11's placement
+  has not been read back.
 - Flat timing, the top's whole sign-off run, and the scan, four-state and BIST simulations on
   the final netlists wait for the top's routed database.
 - The own IR analysis of the placed top, with the engine's drop added, read 3.10% on VSS,
   over the 3% that the two levels share (earlier placement, default activity, no bump plan).
+- Three mutants survive in the mutation check (the header queue's `same_flow`, a credit
+  counter's `settled` and one broadcast stage's `bist_compare` stuck); none changes a port in
+  any bench run, and the first was shown equivalent at the queue by a formal check
+  (doc/test_plan.rst).
 - The throughput figure comes from balanced traffic (each engine once in every eight
   headers). With headers in random engine order, one shared dispatch register blocks behind
   a full engine, and a rough queueing estimate (not a simulation, and not kept in the
