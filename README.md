@@ -67,7 +67,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It took 27 minutes in a clean clone on this machine. It runs the reference model's tests,
+It took 22 minutes in a clean clone on this machine (4 of 4 parts passed, four threads, with
+other runs going on the same machine). It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
@@ -123,10 +124,11 @@ Each stage is redone only when the content of its inputs changes.
   after 15 rounds the column-B halves are full on M2, M4 and M6 and about 500 wires still run
   across column B (run T11, runs/README.rst). Splitting column A's replica buses between two
   lanes made it worse (run T10b).
-- The engine's port budgets were read back from the placed top of run T9 (`make
-  port-budgets`): seven of twelve groups exceeded them, so the budgets in
-  constraints/bier_engine_ports.sdc still stand on estimated wires (issue 2). Run T11's placement
-  has not been read back.
+- The engine's port budgets read back from the placed top of run T11 (`make port-budgets`,
+  runs/bier_fwd_port_budgets.txt) still exceed seven of twelve groups, column B's header
+  inputs by 225 ps (716 against 491) even behind the header repeater, and `scan_en` and the
+  status and BIST outputs by more. The budgets in constraints/bier_engine_ports.sdc still stand
+  on estimated wires and have not been changed (issue 2).
 - Flat timing, the top's whole sign-off run, and the scan, four-state and BIST simulations on
   the final netlists wait for the top's routed database.
 - The own IR analysis of the placed top, with the engine's drop added, read 3.10% on VSS,
