@@ -56,17 +56,279 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clone the clock gates beside their registers
+# One gate drives each gated group, up to 331 registers spread along a strip, and the tree builder
+# puts every gate on the engines' macro tree. In run T11 the gated registers then came hundreds of
+# picoseconds after the free ones (registers' mean 864 ps at SS), and hold repair ran out of
+# buffers. Each gate is cloned here for every group of at most 32 registers that lie together, and
+# the clone stands at the group's centre, so that each gated branch is short and the tree builder
+# balances the clones like any other sink.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  # halves of whole groups, so that no group is left small
+  set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+  set cut [expr {int(ceil(double($groups / 2)) * ceil(double([llength $loads]) / $groups))}]
+  if {$cut <= 0 || $cut >= [llength $loads]} {
+    set cut [expr {[llength $loads] / 2}]
+  }
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_loads [lrange $sorted $cut end] $limit]]
+}
+set clone_limit 32
+set clones 0
+set gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $clone_limit} {
+    continue
+  }
+  incr gates
+  set groups [split_loads $loads $clone_limit]
+  set first 1
+  foreach group $groups {
+    set xs [lmap entry $group {lindex $entry 1}]
+    set ys [lmap entry $group {lindex $entry 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$first} {
+      set first 0
+      $gate setPlacementStatus PLACED
+      $gate setLocation $x $y
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] clock_gate_clone_$clones]
+    set net [odb::dbNet_create $block clock_gate_clone_net_$clones]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    # a gate held in a box of the floorplan keeps its clones there
+    if {[$gate getRegion] ne "NULL"} {
+      [$gate getRegion] addInst $clone
+    }
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $clone
+    }
+    incr clones
+  }
+}
+puts "cts: $gates clock gates cloned into $clones more, at most $clone_limit registers each"
+detailed_placement -max_displacement {2000 400}
+global_connect
+
+# Take the placement's repair buffers off the clock ports' nets
+# The tree is built from the port, and a buffer that repair put on the port's net would stand at
+# its root, where the tree's own root buffer belongs.
+set port_buffers {}
+foreach port {clk pclk} {
+  set net [[$block findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          [regexp {^(wire|max_length|load_slew|rebuffer|split)\d+$} [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+puts "cts: [llength $port_buffers] repair buffers taken off the clock ports' nets"
+
+# Stand each clock gate in for a register while the tree is built
+# The tree builder puts clock gates on the macro tree with the engines and balances them against
+# the engines' own insertion delay (run T11, and a trial with the cloned gates: delay chains of up
+# to ten buffers, registers from 1,005 to 1,251 ps at SS). Each gate's clock pin is therefore
+# taken off the clock while the tree is built, and a stub flop at the gate's place takes it, so
+# that the gates hang on the register tree like the registers around them. Each gate then drives
+# its own registers directly, and is sized for them.
+set db [ord::get_db]
+set stub_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+set stubs {}
+foreach gate [$block getInsts] {
+  if {![regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> vt]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads [expr {$gclk eq "NULL" ? 0 : [llength [$gclk getITerms]] - 1}]
+  set size [expr {$loads > 24 ? 4 : ($loads > 12 ? 3 : 2)}]
+  $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_$vt]
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  set stub [odb::dbInst_create $block $stub_master clock_gate_stub_[llength $stubs]]
+  lassign [$gate getLocation] x y
+  $stub setLocation $x $y
+  $stub setPlacementStatus PLACED
+  $clock disconnect
+  [$stub findITerm CLK] connect $net
+  lappend stubs [list $gate $stub]
+}
+puts "cts: [llength $stubs] clock gates stand as stub flops while the tree is built"
+
 # Build the trees of clk and pclk
 # The clk port lies on the south edge below the vertical channel, so the trunk rises from there.
-set buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $buffers -sink_clustering_enable \
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable \
   -repair_clock_nets
+
+# Give each clock gate its stub's place on the tree
+foreach pair $stubs {
+  lassign $pair gate stub
+  set net [[$stub findITerm CLK] getNet]
+  odb::dbInst_destroy $stub
+  [$gate findITerm CLK] connect $net
+}
+puts "cts: [llength $stubs] clock gates joined to the tree in place of their stubs"
 
 # Time the built tree
 # The registers' mean arrival is read from the tree itself, so the SDC is read again only once the
 # engines hang on it.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the free registers and the engines to the gated registers
+# Nine in ten top registers sit behind a clock gate, which adds its own delay (about 68 ps at SS in
+# a trial on run T11's placement), while the tree balanced the gates' clock pins with the free
+# registers. Each group of free clk registers on one leaf net therefore gets buffers in series
+# until its mean late arrival at SS comes within 20 ps of the gated registers' mean, and each
+# engine's clock pin likewise until it is the engines' insertion delay ahead of the mean.
+proc clk_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "cts: [get_full_name $pin] has no clk arrival at SS"
+  }
+  return $arrival
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc clock_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# the port whose clock reaches a net, through the tree's buffers and the clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source [clock_source $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+set gated_arrivals {}
+set free_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set source [clock_source $net]
+  if {$source eq ""} {
+    error "cts: [$inst getName] has an undriven clock pin"
+  }
+  if {[clock_port $net] ne "clk"} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {[string match ICG* [[$source getMaster] getName]]} {
+    lappend gated_arrivals [clk_arrival $pin]
+  } else {
+    dict lappend free_groups [$net getName] $inst
+  }
+}
+set gated_mean [mean $gated_arrivals]
+puts [format "cts: %d gated clk registers, mean %.1f ps at SS; %d groups of free registers" \
+  [llength $gated_arrivals] $gated_mean [dict size $free_groups]]
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_count 0
+proc delay_loads {label pins want} {
+  set inserted 0
+  for {set step 0} {$step < 8} {incr step} {
+    set now [mean [lmap pin $pins {clk_arrival $pin}]]
+    if {$want - $now < 20.0} {
+      break
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set name clock_balance_$::delay_count
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name $name -net_name ${name}_net \
+      -location [list [microns [expr {round([mean $xs])}]] [microns [expr {round([mean $ys])}]]]
+    incr ::delay_count
+    incr inserted
+  }
+  return $inserted
+}
+set free_buffers 0
+dict for {net insts} $free_groups {
+  set pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
+  incr free_buffers [delay_loads $net $pins $gated_mean]
+}
+# The engines' target counts from the registers' mean as the port budgets read it, midway between
+# the early and late arrival at SS, and is raised by the 5% late derate to compare with the late
+# arrival at the engine's pin.
+estimate_parasitics -placement
+set engine_want [expr {1.05 * ([mean_clock_arrival clk ss] - [dict get $engine_insertion ss])}]
+set engine_buffers 0
+foreach engine $engines {
+  set pin [get_pins "[[lindex $engine 0] getName]/clk"]
+  incr engine_buffers [delay_loads [[lindex $engine 0] getName] [list $pin] $engine_want]
+}
+puts "cts: $free_buffers delay buffers before free registers, $engine_buffers before engines"
 estimate_parasitics -placement
 
 foreach corner {ss ff} {
@@ -117,7 +379,7 @@ set_false_path -setup -from [get_ports scan_en]
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
