@@ -67,6 +67,15 @@ proc um {value} {
 # The global placer diverged with these boxes as regions (GPL-0304), so it places the cells
 # freely, and they are then moved into their boxes and legalized there.
 proc place_in {name box insts} {
+  # a cell that an earlier box holds stays there
+  set own {}
+  foreach inst $insts {
+    if {![dict exists $::claimed $inst]} {
+      dict set ::claimed $inst $name
+      lappend own $inst
+    }
+  }
+  set insts $own
   lappend ::held [list $name $box $insts]
   lappend ::region_boxes $box
   puts "place: $name holds [llength $insts] cells in [lmap value $box {microns $value}] um"
@@ -101,6 +110,7 @@ proc module_cells {prefix} {
 }
 set region_boxes {}
 set held {}
+set claimed {}
 
 # Broadcast stages beside the table and BIST pins
 # Those pins lie on the engine's south edge (its north edge when the copy is mirrored top to
@@ -138,7 +148,170 @@ foreach inst $engines {
   }
   set cells [module_cells "g_broadcast\[$index\].u_stage."]
   dict set stage_cells [$inst getName] $cells
+  dict set stage_box [$inst getName] $region
   place_in stage_$index $region $cells
+}
+
+# Relay buffers for column B's broadcast stages
+# Every table and BIST net into the stages reaches all eight, and its tree rises over column A.
+# Run T11's global route found its branches to column B's stages running east along three
+# channels' column-B halves (about 120 wires in each, beside a replica bus of 320), which filled
+# them. A trial with one buffer a net in the south strip below column B (T12) met them again: the
+# placer's repair put the branch's own buffers in the east strip, and the leg from the middle of
+# the die down to the strip and up to the north stage took 1.3 ns. Each net now crosses into column
+# B once, in the second channel, to a relay buffer beside that channel's stage. The relay drives
+# its own stage, the stage one channel below, and a second relay beside the stage in the third
+# channel, which drives that stage and the north one: every leg runs north or south over column B
+# on M7 and is at most one engine long. Repair leaves the legs alone, so that no buffer of its own
+# lands beside the engines.
+set column_b_stages {}
+foreach inst $engines {
+  if {[[$inst getBBox] xMin] == $column_b} {
+    lappend column_b_stages [list [$inst getName] [lindex [dict get $stage_box [$inst getName]] 1]]
+  }
+}
+set column_b_stages [lmap entry [lsort -integer -index 1 $column_b_stages] {lindex $entry 0}]
+if {[llength $column_b_stages] != 4} {
+  error "place: [llength $column_b_stages] broadcast stages in column B, four expected"
+}
+set stage_rank {}
+foreach cell_engine $column_b_stages {
+  foreach inst [dict get $stage_cells $cell_engine] {
+    dict set stage_rank $inst [lsearch $column_b_stages $cell_engine]
+  }
+}
+set clock_nets {}
+foreach port {clk pclk scan_en} {
+  dict set clock_nets [[$block findBTerm $port] getNet] 1
+}
+set branch_loads {}
+dict for {inst rank} $stage_rank {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [dict exists $clock_nets $net] ||
+        [[$iterm getMTerm] getName] in {CLK SE SI} || [$net getSigType] ne "SIGNAL" ||
+        [string match {*u_stage.rst_n*} [$inst getName]]} {
+      continue
+    }
+    set outside 1
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [dict exists $stage_rank [$driver getInst]]} {
+        set outside 0
+      }
+    }
+    if {$outside} {
+      dict lappend branch_loads $net [list $iterm $rank]
+    }
+  }
+}
+# each relay's box stands west of its stage's box, in the same channel
+proc relay_box {engine} {
+  lassign [dict get $::stage_box $engine] x0 y0 x1 y1
+  return [list [expr {$x0 - [um 20.0]}] $y0 $x0 $y1]
+}
+set relay_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set relays {1 {} 2 {}}
+set count 0
+dict for {net loads} $branch_loads {
+  # only the broadcast nets, which reach all four stages; the reset, which the core reset tree
+  # below rebuilds by location, is left out above
+  if {[llength [lsort -unique [lmap entry $loads {lindex $entry 1}]]] < 4} {
+    continue
+  }
+  set first [odb::dbInst_create $block $relay_master column_b_relay_a_$count]
+  set second [odb::dbInst_create $block $relay_master column_b_relay_b_$count]
+  set first_leg [odb::dbNet_create $block column_b_relay_a_net_$count]
+  set second_leg [odb::dbNet_create $block column_b_relay_b_net_$count]
+  foreach entry $loads {
+    lassign $entry iterm rank
+    $iterm disconnect
+    $iterm connect [expr {$rank < 2 ? $first_leg : $second_leg}]
+  }
+  [$first findITerm A] connect $net
+  [$first findITerm Y] connect $first_leg
+  [$second findITerm A] connect $first_leg
+  [$second findITerm Y] connect $second_leg
+  $first_leg setDoNotTouch 1
+  $second_leg setDoNotTouch 1
+  dict lappend relays 1 $first
+  dict lappend relays 2 $second
+  incr count
+}
+if {$count < 100} {
+  error "place: only $count nets into column B's broadcast stages"
+}
+place_in column_b_relay_a [relay_box [lindex $column_b_stages 1]] [dict get $relays 1]
+place_in column_b_relay_b [relay_box [lindex $column_b_stages 2]] [dict get $relays 2]
+puts "place: $count nets into column B's broadcast stages relayed in two channels"
+
+# Port registers along their replica pins
+# In run T11 the placer left about 250 of the port registers in the channels and the north strip,
+# between the engine's bus and the skid entries, so that each bit crossed column B up to three
+# times. Column A's port registers stand in the box of the port's skid entries below, which spans
+# its pins, with the gates on the data pins of both. Column B's are left free: the legalizer keeps every other cell out of a box, and boxes
+# along all eight ports' pins would cover the east strip.
+set east_strip_x [expr {$column_b + $engine_width + [um 1.0]}]
+proc port_registers {index} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^rep_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 320 == $index &&
+        [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 320} {
+    error "place: [llength $registers] port registers of rep_data for engine $index, 320 expected"
+  }
+  return $registers
+}
+# the gates that drive the data pins of the skid entries and port registers, three levels deep:
+# the selects between the bus and the entries and the select's buffers, which runs T12 and T13 left
+# in the channels and the north strip beside the east strip, so that each bit ran into the channel
+# and back
+proc port_gates {registers} {
+  set gates {}
+  set front {}
+  foreach register $registers {
+    set data [$register findITerm D]
+    if {$data ne "NULL"} {
+      lappend front $data
+    }
+  }
+  # three levels of gates and buffers back from the data pins, stopping at flops and engines
+  for {set level 0} {$level < 3 && [llength $front]} {incr level} {
+    set next {}
+    foreach pin $front {
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+            [dict exists $gates $inst]} {
+          continue
+        }
+        dict set gates $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $gates]
+}
+proc port_span {index} {
+  set ys {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^rep_data\[(\d+)\]$} [$bterm getName] -> bit] && $bit / 320 == $index} {
+      set box [$bterm getBBox]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
 
 # Column A's east skid buffers in the east strip, in the upper part of their engine's band
@@ -154,8 +327,13 @@ foreach inst $engines {
   }
   set index [string range [$inst getName] [string length u_engine_] end]
   set top [expr {min([$box yMax] + $channel_height, [$core yMax])}]
-  set region [list $east_strip [expr {[$box yMin] + $engine_height / 2}] [$core xMax] $top]
-  set cells [module_cells "g_east\[$index\].u_east_port."]
+  lassign [port_span $index] low high
+  set region [list $east_strip [expr {min([$box yMin] + $engine_height / 2, $low - [um 2.0])}] [$core xMax] \
+    [expr {min(max($top, $high + [um 2.0]), [$core yMax])}]]
+  set registers [port_registers $index]
+  set cells [concat [module_cells "g_east\[$index\].u_east_port."] $registers]
+  set east_flops [lsearch -all -inline -exact -not [lmap inst $cells {expr {[[$inst getMaster] isSequential] ? $inst : ""}}] ""]
+  set cells [lsort -unique [concat $cells [port_gates $east_flops]]]
   place_in east_$index $region $cells
 }
 
