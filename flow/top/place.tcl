@@ -737,6 +737,7 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 set sinks [llength [$scan_en_net getITerms]]
 set leaves [cluster_net $scan_en_net [$db findMaster BUFx4_ASAP7_75t_R] [um 25.0] scan_en_leaf]
 set trunks [cluster_net $scan_en_net [$db findMaster BUFx12_ASAP7_75t_R] [um 100.0] scan_en_trunk]
+set tree_buffers [concat $leaves $trunks]
 puts "place: scan_en's $sinks pins under [llength $leaves] leaf and [llength $trunks] trunk buffers"
 global_connect
 
@@ -793,8 +794,11 @@ foreach inst $reset_cells {
 set reset_leaves 0
 set reset_trunks 0
 foreach net [list $reset_true $reset_inverse] {
-  incr reset_leaves [llength [cluster_net $net [$db findMaster BUFx4_ASAP7_75t_R] [um 25.0] reset_leaf_[$net getId]]]
-  incr reset_trunks [llength [cluster_net $net [$db findMaster BUFx12_ASAP7_75t_R] [um 100.0] reset_trunk_[$net getId]]]
+  set leaves [cluster_net $net [$db findMaster BUFx4_ASAP7_75t_R] [um 25.0] reset_leaf_[$net getId]]
+  set trunks [cluster_net $net [$db findMaster BUFx12_ASAP7_75t_R] [um 100.0] reset_trunk_[$net getId]]
+  incr reset_leaves [llength $leaves]
+  incr reset_trunks [llength $trunks]
+  lappend tree_buffers {*}$leaves {*}$trunks
 }
 puts "place: core reset's [llength [dict get $reset_sinks 0]] and [llength [dict get $reset_sinks 1]] loads\
  (QN and inverse) under $reset_leaves leaf and $reset_trunks trunk buffers, [llength $reset_cells] synthesized\
@@ -817,9 +821,76 @@ report_checks -corner ss -path_delay max -group_path_count 20 -format end > $rep
 # Spread the new buffers
 # Repair puts buffers on the nets' Steiner trees, many of them over the engines, where no row is.
 # An incremental global placement pushes them to the nearest free rows before legalization.
+# The trees of scan_en and the core reset stay where they were built: run T14's incremental
+# placement carried a reset leaf 370 um from its trunk, and the reset reached engine_hdr_valid
+# 1.1 ns late.
 fix_held
+foreach buffer $tree_buffers {
+  $buffer setPlacementStatus FIRM
+}
 global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
+foreach buffer $tree_buffers {
+  $buffer setPlacementStatus PLACED
+}
 hold_regions
+
+# Build the trees of scan_en and the core reset again where their loads now stand
+# The incremental placement moves their loads, and run T15 found reset leaves in the south strip
+# under trunks in the east strip, 370 um away (setup -237.4 ps at placement, -356.3 ps after the
+# clock tree, on the reset's paths). Each tree is taken down to its loads, with the buffers that
+# repair put on it, and clustered again.
+proc rebuild_tree {root prefix} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set buffers {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] &&
+            [regexp {^(reset_leaf|reset_trunk|scan_en_leaf|scan_en_trunk|wire|max_length|load_slew|rebuffer|split)} [$inst getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  set nets {}
+  foreach buffer $buffers {
+    lappend nets [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set leaves [cluster_net $root [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] [um 25.0] ${prefix}_leaf]
+  set trunks [cluster_net $root [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] [um 100.0] ${prefix}_trunk]
+  puts "place: $prefix: [llength $sinks] loads under [llength $leaves] leaf and [llength $trunks] trunk\
+ buffers, [llength $buffers] buffers taken down"
+}
+rebuild_tree $scan_en_net scan_en_placed
+rebuild_tree $reset_true reset_placed_true
+rebuild_tree $reset_inverse reset_placed_inverse
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+repair_electrical
+detailed_placement -max_displacement {2000 400}
 
 # Repair setup at SS, legalize, and repair twice more what legalization moved
 # Repair leaves buffers on nets that cross an engine, up to 60 um from the nearest row, which is
