@@ -120,7 +120,11 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        congestion map (partly: with the pins of R3-1 the track count gives a
        peak of 331 wires on 772 tracks, and run T11's global route keeps the
        vertical channel below 73%; after 15 rounds it still leaves 129,776
-       overflow over column B, so the finding stays open)
+       overflow over column B. Run T14 relays column B's broadcast nets and
+       holds column A's port logic in the east strip, which cuts the wires
+       across column B to at most 493 a channel at the first pass, but no
+       global route of a clock-tree database has yet finished at zero
+       overflow, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.

@@ -162,6 +162,66 @@ typical view, so every figure on a path through one is an estimate.
      - not routed
      - 32,287 placed
      - 5,883 cells placed
+   * - T11c
+     - top
+     - clock tree on T11's placement (scratch)
+     - -110.6 after the tree's repair
+     - not read
+     - -9.4 after 12,818 hold buffers
+     - not routed
+     - not routed
+     - 46,462 after the tree
+     - not read
+   * - T12
+     - top
+     - placement (taken out)
+     - -515.8 at placement
+     - -3,813.2
+     - -23.2
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - T13
+     - top
+     - clock tree
+     - -37.8 at placement, -202.3 after the tree
+     - -585.1 at placement
+     - -23.7 at placement, -10.4 after 12,512 hold buffers
+     - global route stopped by hand in its second pass of 15 rounds
+     - not routed
+     - 46,048 after the tree
+     - not read
+   * - T14
+     - top
+     - clock tree
+     - -312.0 at placement, -342.9 after the tree
+     - -4,919.3 at placement
+     - -24.5 at placement, -20.4 after 10,504 hold buffers
+     - not read: its global route after the tree (scratch, 15 rounds a pass) ran into a third pass and was stopped by hand
+     - not routed
+     - 30,920 placed, 42,721 after the tree
+     - not read
+   * - T15
+     - top
+     - clock tree
+     - -237.4 at placement, -356.3 after the tree
+     - -3,805.7 at placement
+     - -24.4 at placement, -9.8 after 10,394 hold buffers
+     - not run
+     - not routed
+     - 30,783 placed, 42,525 after the tree
+     - not read
+   * - T16
+     - top
+     - clock tree
+     - -81.6 at placement, -203.0 after the tree
+     - -550.3 at placement
+     - -24.1 at placement, -12.1 after 13,145 hold buffers
+     - 247,549 at the first pass after the tree (scratch)
+     - not routed
+     - 30,877 placed, 45,326 after the tree
+     - not read
 
 T4 is recorded in runs/bier_fwd_place.rst (its congestion table was replaced by T9's):
 rows under soft blockages in the channels, so that repair buffers stay near
@@ -295,8 +355,145 @@ sinks), and each gate drives 139 to 331 registers. The gated registers and the
 register tree then differ by hundreds of picoseconds, which no buffer repair
 can take up. The top's clock tree needs gates cloned beside their registers or
 a tree of its own for each gated group. That has not been built, so T11 has no
-routed database. The picture runs/bier_fwd_place.png is T11 after placement,
-and runs/bier_fwd_route_congestion.txt is its 15-round global route (129,776).
+routed database. runs/bier_fwd_route_congestion.txt is T11's 15-round global
+route (129,776); the picture runs/bier_fwd_place.png is now T16's placement.
+
+T11c to T14: a clock tree that converges, and column B's lanes emptied
+----------------------------------------------------------------------
+
+These runs used scratch folders and six threads for placement and the tree
+(four for the scratch global routes), on run E7's engine views unless noted.
+
+**T11c, the clock tree on T11's placement (E6 views).** T11's tree hung the 34
+clock gates on the engines' macro tree. A first trial cloned each gate for
+every 32 registers that lie together and placed each clone at its group's
+centre: the tree builder put the 255 gates on the macro tree again and balanced
+them against the engines' insertion delay with chains of up to ten delay
+buffers, and the registers spread from 1,005 to 1,251 ps at SS (p1 to p99).
+The flow now takes each gate's clock pin off the clock while the tree is built
+and puts a stub flop in its place, so that the gates hang on the register tree;
+the gates then drive their 32 registers directly. That left the gated
+registers about 68 ps behind the free ones (the gate's own delay), so each
+group of free registers on one leaf net, and each engine's clock pin, gets
+buffers in series until its late arrival at SS is within 20 ps of its target
+(the gated registers' mean; for an engine, its insertion delay ahead of the
+registers' mean as the port budgets read it). With the full flow stage:
+
+::
+
+   before repair   setup -254.6 ps at SS (clock gate enables), hold -129.4 ps at FF
+   after repair    setup -110.6 ps (u_engine_4/hdr_valid), hold -9.4 ps after 12,818 hold
+                   buffers and legalization; 46,462 cells
+
+T11 had stopped at the buffer limit with hold at -373.2 ps, so this is the
+first top clock tree whose repair converges.
+
+**T12, one branch buffer a broadcast net below column B.** The lane profile of
+T11's first-pass global route (nets that cross a vertical cut through column B,
+by channel) showed each channel's column-B half carrying its column-A replica
+bus (320 wires) and, beside it, about 120 table and BIST nets that branch from
+column A's broadcast tree to column B's stage in that channel. T12 gave each of
+those 171 nets a buffer in the south strip below column B's stages. Placement
+then read setup -515.8 ps: the placer's repair put the branch's buffers in the
+east strip, and the path from the middle of the die down to the strip and up to
+the north stage took 1.3 ns. Taken out.
+
+**T13, two relays in column B.** Each broadcast net (150; the stages' reset is
+left to the core reset tree) now crosses into column B once, in the second
+channel, to a relay buffer beside that channel's stage; the relay drives its
+stage, the stage in the channel below and a second relay beside the stage in
+the third channel, which drives that stage and the north one. The legs are
+kept from repair, so every leg runs north or south over column B and is at most
+one engine long. Placement setup -37.8 ps (the replica counter's adder), hold
+-23.7 ps. The first-pass cut counts, though, rose in the second and third
+channels (656 and 617 wires at x = 192 um): the selects of column A's port
+registers and their buffers stood in those channels, between the bus and the
+skid entries in the east strip.
+
+**T14, column A's port logic held in the east strip.** Column A's port
+registers and three levels of gates back from the data pins of its skid
+entries and port registers (about 1,360 cells a port) now stand in the port's
+east box. Wires crossing a vertical cut through column B at the first pass of
+global route (M2, M4 and M6, ``GRT_ITER=0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - T11, x = 192 um
+     - T13, x = 192 um
+     - T14, x = 192 um
+     - T14, x = 235 um
+   * - first
+     - 317
+     - 289
+     - 281
+     - 268
+   * - second
+     - 525
+     - 656
+     - 493
+     - 327
+   * - third
+     - 545
+     - 617
+     - 443
+     - 401
+   * - north strip
+     - 602
+     - 564
+     - 272
+     - 209
+   * - guide length across column B's x range
+     - 257,234 um
+     - 268,943 um
+     - 175,425 um
+     -
+
+Each channel holds about 650 tracks on those layers after the router's
+adjustments. T14's placement read setup -312.0 ps (the core reset's tree to
+``engine_hdr_valid``, whose legs the larger boxes lengthened) and hold -24.5 ps,
+30,920 cells.
+
+**T15 and T16, the trees of scan_en and the core reset.** T14's placement miss
+was the core reset: a reset leaf in the south strip hung under a trunk in the
+east strip, 370 um away, because the incremental placement after the trees were
+built carried their loads (and, in T14, the leaves) elsewhere. T15 kept the
+trees' buffers fixed during that placement, which did not help (setup -237.4 ps,
+reset trunks at the east strip with leaves more than 150 um away). T16 takes the
+trees down after the incremental placement, with the buffers that repair had put
+on them, and clusters them again where their loads stand: no leaf is now more
+than 150 um from its trunk, and placement reads setup -81.6 ps (the reset into
+the replica counter) and hold -24.1 ps. The picture runs/bier_fwd_place.png is
+T16 after placement, runs/bier_fwd_cts.txt excerpts its clock-tree reports and
+runs/bier_fwd_grt_first_pass.txt the first pass of its global route.
+
+After T16's clock tree (full flow stage, E7 views):
+
+::
+
+   engines' clock pins   -31 to +20 ps from their target at SS, -43 to -64 ps at FF
+   before repair         setup -307.5 ps at SS, hold -147.8 ps at FF
+   after setup repair    -181.2 ps (clock gate clone enables: the core reset reaches the
+                         clock gates across the die, and a gate's enable must settle
+                         before its clock, which runs about 68 ps ahead of its registers)
+   after hold repair     setup -203.0 ps (hdr_data[46]: 14 hold buffers on a header input,
+                         whose minimum input delay is 0 against the registers' mean arrival),
+                         hold -12.1 ps after 13,145 hold buffers; 45,326 cells, SLVT 3.3%
+
+The first pass of T16's global route after the tree (scratch, ``GRT_ITER=0``)
+left 247,549 overflow, against 327,600 and 347,248 at the first pass of T10 and
+T9 on their placed databases: the channels' column-B halves at 75%, 74% and 74%
+on M2, M4 and M6 (T10: 87%, 87% and 83%), the vertical channel under 76% on
+every layer, and the overflow over the engines, where the first pass runs wires
+across blocked gcells, still to be taken out by the router's rounds.
+
+The clock tree converges at every run from T11c on. Setup after the tree does
+not: the reset's reach to the clock gates in one cycle and the hold buffers on
+the header inputs are what is left, and both call for a change to the design or
+its constraints (a registered reset copy for each region of the top; a minimum
+input delay that the parser's clock-to-output gives) rather than to the flow.
+Neither has been made.
 
 E6: the engine's supply straps doubled, and a timing ECO
 --------------------------------------------------------

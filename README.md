@@ -12,19 +12,21 @@ over all 32 SRAMs and the counters. Full scan, clock gating and synchronous rese
 
 The routed engine (run E7): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The placed top (run T11): column A on the west, column
-B (mirrored) on the east, the header repeater and the broadcast stages in the strips and
-channels in front of the engines' pins.
+and status outputs on the north edge. The placed top (run T16): column A on the west, column
+B (mirrored) on the east, the header repeater, the broadcast stages and column B's broadcast
+relays in the strips and channels in front of the engines' pins, and column A's port logic in
+the east strip.
 
 **Status: not signed off.** The engine is routed, has a GDS and has had a whole sign-off
 run (run E7): SIGNOFF PASS, 27 checks passed, by margins of 1.1 ps for setup and 0.07 ps for
-hold, which flat timing may not keep. The top is placed and meets setup at SS at placement (run T11), but
-its clock tree and global route do not converge (review finding DR-9), so it has no GDS, no
-whole sign-off run, no flat timing and no own checks on a final netlist. Every miss is listed in
-`signoff/pending`.
+hold, which flat timing may not keep. The top is placed, and its clock tree now converges
+(runs T11c to T15: hold -9.8 ps after repair in T15), but setup after the tree misses by
+about 350 ps on the core reset's paths, and its global route has not been brought to zero
+overflow (review finding DR-9), so it has no GDS, no whole sign-off run, no flat timing and
+no own checks on a final netlist. Every miss is listed in `signoff/pending`.
 
-RTL freeze is not declared. The top's clock tree and its congestion over column B may still
-call for RTL changes (cloned clock gates, or repeaters on the replica buses). The outlines that
+RTL freeze is not declared. The core reset's reach across the top in one cycle may still call
+for an RTL change (a registered reset copy for each region). The outlines that
 the freeze would fix, derived from 53% starting utilization (the top from runs T9 to T11, whose
 columns sit on the M5 grid):
 
@@ -42,11 +44,12 @@ columns sit on the M5 grid):
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 30,239 routed | runs E7 |
-| Top cells | about 15,000 (ceiling 30,000) | 24,526 synthesized, 32,287 placed | runs T11 |
+| Top cells | about 15,000 (ceiling 30,000) | 24,526 synthesized, 30,877 placed, 45,326 after the clock tree | run T16 |
 | Engine setup at SS | no miss | +1.1 ps | sign-off run E7 |
 | Engine hold at FF | no miss | +0.07 ps | sign-off run E7 |
-| Top setup at SS, placed | within 44 ps of 888 ps | +8.5 ps | run T11 |
-| Top global route | no overflow | 129,776 after 15 rounds (placed database) | run T11 |
+| Top setup at SS, placed | within 44 ps of 888 ps | -81.6 ps (the core reset; T11 had +8.5 ps with the channels full) | run T16 |
+| Top after the clock tree | no miss | setup -203.0 ps, hold -12.1 ps | run T16 |
+| Top global route | no overflow | 247,549 at the first pass after the clock tree; not finished | run T16 |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
 | SLVT share | at most 32% | engine 1.0% (routed) | run E7 |
 | Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | `make check-scan-shift` on the placed databases |
@@ -114,16 +117,20 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's clock tree (run T11): the tree builder hangs the 34 clock gates on the engines'
-  macro tree, each gate drives 139 to 331 registers, and the registers average 864 ps at SS.
-  After repair the flow reads setup -301.2 ps at clock gate enables and hold -373.2 ps on
-  4,620 endpoints, most of them scan links; hold repair stops at 9,661 buffers. The gates need
-  cloning beside their registers, or a tree of their own for each gated group.
-- The top's global route does not converge (review finding DR-9). The header repeater of
-  finding R4-1 cleared the channels' column-A halves (99 to 102% before, 45 to 66% now), but
-  after 15 rounds the column-B halves are full on M2, M4 and M6 and about 500 wires still run
-  across column B (run T11, runs/README.rst). Splitting column A's replica buses between two
-  lanes made it worse (run T10b).
+- The top's clock tree (runs T11c to T16, runs/README.rst): each clock gate is cloned for
+  every 32 registers and hangs on the register tree through a stub flop while the tree is
+  built; free registers and engine pins are delayed to the gated registers. Repair now
+  converges (T16: hold -12.1 ps after 13,145 buffers), but setup after the tree misses by
+  203.0 ps: the core reset reaches the clock gates' enables across the die in one cycle
+  (-181.2 ps before hold repair), and hold repair puts up to 14 buffers on header inputs,
+  whose minimum input delay is 0. A registered reset copy for each region of the top and a
+  minimum input delay from the parser's clock-to-output would answer these; neither is made.
+- The top's global route (review finding DR-9). Column B's broadcast nets now cross into
+  column B once, through two relays, and column A's port logic stands in the east strip, so
+  the wires crossing column B at the first pass fell from up to 602 to at most 493 a channel
+  (run T14, against about 650 tracks). No global route of a clock-tree database has yet
+  finished at zero overflow: T14's ran into a third pass of 15 rounds and was stopped, and
+  T16's first pass after the tree left 247,549 (T10's first pass, before any tree: 327,600).
 - The engine's port budgets read back from the placed top of run T11 (`make port-budgets`,
   runs/bier_fwd_port_budgets.txt) still exceed seven of twelve groups, column B's header
   inputs by 225 ps (716 against 491) even behind the header repeater, and `scan_en` and the
