@@ -375,7 +375,20 @@ Every flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous one. Each reset pin feeds a two-flop synchronizer in its own
 domain, and one more register for each engine drives the engines' ``rst_n``.
 Clock gates open on the local reset, so a synchronous reset reaches gated
-registers at the first edge.
+registers at the first edge. Two places take the core reset a cycle late,
+because it could not cross the die to them in one cycle (run T16, after the
+clock tree: -117.5 ps into the replica counter's input register and -37.9 ps
+into the east ports' clock gates). Each east port's two clock gates, whose
+registers have no reset and open in reset only to load known data, open on a
+copy of the reset registered beside the port; ``rep_valid`` and the port's
+occupancy are still reset directly. The event counters take their pulses through two
+registers (run T17b put a single one by its far source, and the adder's path
+then crossed the die: -106.4 ps), which have no reset: every source of their
+pulses is in reset within three cycles of the top, and the count itself stays
+in reset for the whole minimum length. Nor has
+the column-B header repeater's credit register (run T17a's placement read
+-126.1 ps on it): the engines send no credit in reset and leave it two
+cycles after the top, so it holds zero across the dispatch's release.
 
 .. list-table::
    :header-rows: 1

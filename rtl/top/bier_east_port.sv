@@ -22,6 +22,7 @@ module bier_east_port
   logic             spare_load;
   logic             out_clk;
   logic             spare_clk;
+  logic             gate_reset;
 
   // The engine pops on engine_ready in the same cycle, so every replica shown
   // while engine_ready is high must be taken. engine_ready is kept as the
@@ -44,11 +45,21 @@ module bier_east_port
     end
   end
 
+  // Open the gates in reset, from a copy of the reset registered beside the port
+  // The gates open in reset only so that the port register and the spare entry, which have no
+  // reset, load known data. That needs no reset in the same cycle: the copy opens them one cycle
+  // later and holds them open one cycle after the reset, while neither entry holds a replica
+  // (rep_valid and engine_ready are reset directly, and the engines leave reset two cycles after
+  // the top), so the core reset need not reach the port's clock gates across the die in one cycle.
+  always_ff @(posedge clk) begin
+    gate_reset <= ~rst_n;
+  end
+
   // Load the port register
   bier_clock_gate u_out_gate (
     .clk(clk),
     .enable(out_load),
-    .reset(~rst_n),
+    .reset(gate_reset),
     .test_enable(scan_en),
     .gclk(out_clk)
   );
@@ -61,7 +72,7 @@ module bier_east_port
   bier_clock_gate u_spare_gate (
     .clk(clk),
     .enable(spare_load),
-    .reset(~rst_n),
+    .reset(gate_reset),
     .test_enable(scan_en),
     .gclk(spare_clk)
   );

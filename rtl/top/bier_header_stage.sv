@@ -30,11 +30,17 @@ module bier_header_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= '0;
-      out_credit <= '0;
     end else begin
       out_valid <= in_valid;
-      out_credit <= in_credit;
     end
+  end
+
+  // The credit register has no reset, so that the core reset need not meet the credits from the
+  // far engines in one cycle (run T17, placement: -126.1 ps). The engines leave reset two cycles
+  // after the top and send no credit in reset, so this register holds zero from before the
+  // dispatch leaves reset until after it.
+  always_ff @(posedge clk) begin
+    out_credit <= in_credit;
   end
 
   // Header word, loaded only with a header for this column, since an engine reads it only in its
