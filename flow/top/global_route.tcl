@@ -136,13 +136,16 @@ if {$total_overflow > 0} {
   puts "WARNING grt: $total_overflow overflow left after the router's rounds; see $reports/5_grt_regions.rpt"
 }
 
-# Antenna repair ahead of detailed routing
-# The kit's technology LEF has no antenna rules, so this is expected to find nothing.
-repair_antennas -ratio_margin 30
+# Save the routes first
+write_guides $build/5_grt.guide
 check_placement -verbose
 global_connect
+write_db $build/5_grt.odb
 
 # Reports with global-route parasitics
+# Antennas are left to detailed routing, which checks and mends them (the kit's technology LEF has
+# no antenna rules). In run T17, after an antenna repair here, the estimate from the global routes
+# stopped (EST-0005: no global route).
 estimate_parasitics -global_routing
 proc picoseconds {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -167,6 +170,4 @@ puts [string trim [exec cat $reports/5_grt.rpt]]
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/5_grt_setup_paths.rpt
 report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $reports/5_grt_hold_paths.rpt
 
-write_db $build/5_grt.odb
-write_guides $build/5_grt.guide
 puts "grt: wrote $build/5_grt.odb"
