@@ -122,9 +122,11 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        vertical channel below 73%; after 15 rounds it still leaves 129,776
        overflow over column B. Run T14 relays column B's broadcast nets and
        holds column A's port logic in the east strip, which cuts the wires
-       across column B to at most 493 a channel at the first pass, but no
-       global route of a clock-tree database has yet finished at zero
-       overflow, so the finding stays open)
+       across column B to at most 493 a channel at the first pass. Run T17's
+       global route of its clock-tree database ends at 47,317 overflow after
+       12 rounds, mostly on M6 over column B and on the east strip's vertical
+       layers (runs/bier_fwd_route_congestion.txt), and detailed routing
+       leaves 198,919 violations, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.

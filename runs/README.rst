@@ -222,6 +222,36 @@ typical view, so every figure on a path through one is an estimate.
      - not routed
      - 30,877 placed, 45,326 after the tree
      - not read
+   * - T17a
+     - top
+     - placement
+     - -126.1 (the core reset into the column-B repeater's credit register)
+     - not read
+     - -23.8
+     - not run
+     - not routed
+     - 30,663
+     - 5,954
+   * - T17b
+     - top
+     - placement
+     - -106.4 (a counter's input register by its far source)
+     - -2,517.4
+     - -24.2
+     - not run
+     - not routed
+     - 30,541
+     - 5,963
+   * - T17
+     - top
+     - detailed route
+     - +9.4 at placement, -175.6 after the tree, -495.5 at global route (no repair there)
+     - 0.0 at placement, -24,699.4 after the tree
+     - -24.9 at placement, -19.9 after 11,264 hold buffers, -251.2 at global route
+     - 47,317 after 12 rounds
+     - 198,919 after three rounds of detailed routing
+     - 30,638 placed, 45,317 after the tree
+     - 5,969 placed
 
 T4 is recorded in runs/bier_fwd_place.rst (its congestion table was replaced by T9's):
 rows under soft blockages in the channels, so that repair buffers stay near
@@ -494,6 +524,97 @@ the header inputs are what is left, and both call for a change to the design or
 its constraints (a registered reset copy for each region of the top; a minimum
 input delay that the parser's clock-to-output gives) rather than to the flow.
 Neither has been made.
+
+T17: the core reset taken off the cross-die paths, and a first detailed route
+----------------------------------------------------------------------------
+
+These runs used the flow's make targets in build/bier_fwd (six threads, twelve
+for detailed routing) on run E7's engine views.
+
+**RTL.** The top's core reset reached the east ports' clock gates and the
+counters' input registers across the die in one cycle (run T16 after the tree,
+read on its database: -117.5 ps into the replica counter's input register,
+-37.9 ps into the east ports' gates). Each east port's two clock gates, whose
+registers have no reset, now open on a copy of the reset registered beside the
+port, and the counters' input registers lost their reset (doc/plan.rst, resets).
+Placement T17a then read -126.1 ps on the column-B header repeater's credit
+register, whose reset met the credits from the far engines; that register lost
+its reset too. Placement T17b read -106.4 ps: the counter's single input
+register stood by its far source and the adder's path crossed the die, so the
+pulses now pass two registers. Each change passed the bench, coverage, the
+mutation check and the four-state RTL check. T17 is placed on commit 49fe3ac,
+which this record takes as the RTL freeze.
+
+**Placement and tree.** T17's placement reads setup +9.4 ps and hold -24.9 ps,
+the first top placement to meet setup since the channels were emptied. After
+the tree (11,264 hold buffers) setup misses by 175.6 ps and hold by 19.9 ps.
+The worst setup path is the column-B repeater's valid register into engine 4's
+``hdr_valid``: one inverter drives it 450 um without a buffer, 1,698 ps of slew
+at the pin, because the engine's timing view gives its input pins no slew limit
+and repair never looks at them. A query of the tree's database found 560 engine
+input pins over 320 ps. Next are the header inputs (-153.0 ps), whose hold
+buffers the minimum input delay of 0 calls for.
+
+**Global route.** The stage now takes the tree's non-default rule off its 21
+trunk nets first: with overflow left, the router had restarted all its rounds
+once for each such net (T14 and T16 were stopped in those restarts). A trial on
+T16's tree showed rounds after the twelfth taking two to five minutes each, so
+the stage stops after twelve and goes on with the overflow it reports (review
+finding DR-9 stays open). T17 ended at 47,317 overflow (T11: 129,776 after 15
+rounds): 17,373 on M6 over column B, 14,845 on the east strip's vertical layers
+and 2,984 on M6 over column A (runs/bier_fwd_route_congestion.txt). Timing on
+the global routes, with no repair in that stage, read setup -495.5 ps and hold
+-251.2 ps, the latter between registers of one broadcast stage whose clock
+arrivals differ by 345 ps: the clock nets' routes detour round the congestion.
+A first run of the stage stopped after the route (EST-0005 in the estimate that
+followed an antenna repair); the routes are now written first.
+
+**Detailed route, fill and GDS.** The router ran three rounds (``-droute_end_iter
+2`` counts from round 0; the cap was set for time), 26, 29 and 20 minutes
+at twelve threads, with a peak of 22.6 GB. Violations: 247,829 after the first round,
+204,574 after the second and 198,919 after the third, mostly shorts and
+end-of-line keep-outs on M2 to M7 where the global route handed over overflow.
+The final report's count, 57,251, reads the router's DRC report, which lists at
+most 10,000 of each kind, so it understates; the router's own figure is the one
+above. The check for antennas found none (the kit's technology LEF has no
+antenna rules). Fill, the final database and the GDS followed
+(build/bier_fwd/6_final.gds, the engine's GDS merged in, the SRAMs left as
+abstracts since the kit has no layout for them). The final report, on
+placement-style estimates of the routed nets, reads setup -175.8 ps and hold
+-12.8 ps; 45,317 cells, SLVT 2.3%. runs/bier_fwd_route.png is T17's routed
+top: M7 runs over both columns, and the east strip and the channels' column-B
+halves are the crowded parts.
+
+**Whole sign-off run of the top** (``signoff run signoff/bier_fwd.toml -j 10``,
+about 61 minutes; summary in runs/bier_fwd_signoff.txt): SIGNOFF FAIL, 10 checks
+passed. The nine checks that read FAIL (equiv, rtl, structure, placement, macros,
+grid, antenna, corners, parasitics) failed only because their pending rows no
+longer failed; those checks passed and the rows are out. Open on their rows:
+routing (44,191 shorts, 83,203 rule markers, no open net), drc (23 of 26 items),
+lvs (493 shorts in the GDS, 4,952 n-wells with no tap), slack (setup -527.0 ps at
+SS, output setup -375.4 ps, hold -208.5 ps at FF), clocks (port registers up to
+79.3 ps from the mean, clock-pin slew up to 90.6 ps at TT), electrical (2,065
+pins over the slew limit), crossings (the entries named the handshake registers
+by their RTL paths, and the final netlist by their output nets), gatesim, power
+and ir (the workload run's 1 ns pclk), levels (the engine's run E7 predates the
+freeze's top RTL change) and record. Gate simulation of the synthesized top stops
+at cycle 0 of the power-on phase on the engine's replica-queue assertion, before
+the bench's reset has acted; the engine's reset there comes from top registers
+that start unknown. Lock, design, bench, coverage, size, mutants, constrained,
+exceptions, sdc and goals passed.
+
+**The project's own checks on T17's final netlists.** Scan shift: 72 engine
+chains of 81 or 82 flops and 73 top chains (72 of 771 to 780 flops through a
+segment in every engine, the pclk chain of 90), all shift, 576 lockup latches.
+Four-state: passes on the RTL and on the final netlists, both sequences. BIST:
+all 32 macros pass, and the planted fault reads back as macro 25 at address 142.
+Utilization 73.8% (cells and macros), SLVT 2.3%. Clock insertion at the port
+registers (``make check-clock-ports``) fails: engines 3 to 7 stand 54.5 to 78.1
+ps from the top's port registers at SS, engines 4 to 7 53.5 to 94.3 ps at FF,
+against 44.4 ps. Flat timing (``make check-flat-timing``, sign-off's netlists and
+parasitics of T17 and E7): setup -537.4 ps at SS and hold -208.5 ps at FF in func
+and mbist, shift setup met by 306.9 ps and shift hold -208.5 ps. The IR split was
+not run, since the top's sign-off run computed no drop.
 
 E6: the engine's supply straps doubled, and a timing ECO
 --------------------------------------------------------

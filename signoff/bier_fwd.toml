@@ -57,13 +57,13 @@ reason = "asynchronous reset pins, each into a two-flop synchronizer in its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.request", "u_apb_core.acknowledge", "u_apb_core.core_alive"]
-reason = "four-phase handshake levels and the core's reset state, each through bier_sync"
+from = ["request", "acknowledge", "core_alive"]
+reason = "four-phase handshake levels and the core's reset state, each through bier_sync (registers named as in the final netlist, where each takes the name of its output net: u_apb_slave.request, u_apb_core.acknowledge and u_apb_core.core_alive in the RTL)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_data", "u_apb_core.response_data", "u_apb_core.response_error"]
-reason = "held by the handshake: read only after the synchronized request or acknowledge"
+from = ["hold_address", "hold_write", "hold_data", "response_data", "response_error"]
+reason = "held by the handshake: read only after the synchronized request or acknowledge (final-netlist names of u_apb_slave's hold registers and u_apb_core's response registers)"
 
 # Budgets that the specification leaves to the project: scan ports in every mode, and the
 # stream and APB ports while shifting, at the same figures as in function
@@ -90,3 +90,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Power from the workload at the APB's own 10 ns period: the bench's workload run loads its tables
+# over a 1 ns pclk to save time, which power may not count
+[power]
+workload = "+test=workload +case=workload"

@@ -8,27 +8,28 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
-<img src="runs/bier_fwd_place.png" width="120" alt="placed top with its eight engines">
+<img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T17, not clean)">
 
 The routed engine (run E7): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The placed top (run T16): column A on the west, column
-B (mirrored) on the east, the header repeater, the broadcast stages and column B's broadcast
-relays in the strips and channels in front of the engines' pins, and column A's port logic in
-the east strip.
+and status outputs on the north edge. The routed top (run T17, not clean): column A on the west,
+column B (mirrored) on the east, M7 running over both columns, the east strip with the 2,576
+replica pins, and the channels and strips holding the top's logic.
 
 **Status: not signed off.** The engine is routed, has a GDS and has had a whole sign-off
 run (run E7): SIGNOFF PASS, 27 checks passed, by margins of 1.1 ps for setup and 0.07 ps for
-hold, which flat timing may not keep. The top is placed, and its clock tree now converges
-(runs T11c to T15: hold -9.8 ps after repair in T15), but setup after the tree misses by
-about 350 ps on the core reset's paths, and its global route has not been brought to zero
-overflow (review finding DR-9), so it has no GDS, no whole sign-off run, no flat timing and
-no own checks on a final netlist. Every miss is listed in `signoff/pending`.
+hold, which flat timing may not keep. The top has had its first full pass (run T17): placed
+with setup +9.4 ps, clock tree, global route (47,317 overflow left after 12 rounds, review
+finding DR-9), three rounds of detailed routing (198,919 violations left), fill, a GDS and a
+whole `signoff run` (see `runs/README.rst`, T17). It is far from clean: after the tree setup
+misses by 175.6 ps and hold by 19.9 ps, and the routing violations come from the overflow
+that the global route hands over. Every miss is listed in `signoff/pending`.
 
-RTL freeze is not declared. The core reset's reach across the top in one cycle may still call
-for an RTL change (a registered reset copy for each region). The outlines that
-the freeze would fix, derived from 53% starting utilization (the top from runs T9 to T11, whose
-columns sit on the M5 grid):
+**RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
+paths, the last RTL change before the top's first full pass). The T17 pass is built on it.
+Later RTL changes need a reason from a report, a review or a failing test. The outlines,
+derived from 53% starting utilization (the top from runs T9 to T11, whose columns sit on
+the M5 grid):
 
 | Level | Die (um) | Die area (um2) | Core (um) |
 |---|---|---|---|
@@ -44,18 +45,25 @@ columns sit on the M5 grid):
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 30,239 routed | runs E7 |
-| Top cells | about 15,000 (ceiling 30,000) | 24,526 synthesized, 30,877 placed, 45,326 after the clock tree | run T16 |
+| Top cells | about 15,000 (ceiling 30,000) | 24,352 synthesized, 30,638 placed, 45,317 after the clock tree | run T17 |
 | Engine setup at SS | no miss | +1.1 ps | sign-off run E7 |
 | Engine hold at FF | no miss | +0.07 ps | sign-off run E7 |
-| Top setup at SS, placed | within 44 ps of 888 ps | -81.6 ps (the core reset; T11 had +8.5 ps with the channels full) | run T16 |
-| Top after the clock tree | no miss | setup -203.0 ps, hold -12.1 ps | run T16 |
-| Top global route | no overflow | 247,549 at the first pass after the clock tree; not finished | run T16 |
+| Top setup at SS, placed | within 44 ps of 888 ps | +9.4 ps | run T17 |
+| Top after the clock tree | no miss | setup -175.6 ps, hold -19.9 ps | run T17 |
+| Top global route | no overflow | 47,317 after 12 rounds | run T17 |
+| Top detailed route | no violation | 198,919 after three rounds | run T17 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 10 checks passed, nine failed only on stale pending rows (now removed), the rest open (`runs/bier_fwd_signoff.txt`) | sign-off run T17 |
+| Flat timing, both levels | no miss | func setup -537.4 ps at SS, hold -208.5 ps at FF; shift setup met | `make check-flat-timing` (T17, E7) |
+| Port registers' clock against the engines | within 44.4 ps | engines 3 to 7 at 54.5 to 78.1 ps (SS), 4 to 7 at 53.5 to 94.3 ps (FF) | `make check-clock-ports` (T17) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 1.0% (routed) | run E7 |
-| Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine and 116 or 117 top flops, at most 773; pclk chain 90 | `make check-scan-shift` on the placed databases |
+| SLVT share | at most 32% | engine 1.0%, top 2.3% (routed) | runs E7, T17 (`make check-slvt`) |
+| Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine flops and 123 or 124 top flops, 771 to 780 a chain; pclk chain 90; all shift | `make check-scan-shift` on the final netlists (E7, T17) |
+| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (T17) |
+| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T17) |
+| Top utilization | none set for the top | 73.8% (cells and macros over the core) | `make check-utilization` (T17) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the survivors change no port (test plan) | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top not run | sign-off run E7 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top not computed (T17's power had no workload at the 10 ns pclk) | sign-off runs E7, T17 |
 | Engine routing | no marker | none | sign-off run E7 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
@@ -84,7 +92,7 @@ planted-fault test. Other targets:
 | `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO by threshold-voltage swaps on the routed database, fill, GDS and timing views |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
-| `make signoff` | both levels to GDS and both whole sign-off runs; the top's back end is not finished, so this fails today |
+| `make signoff` | both levels to GDS and both whole sign-off runs; the top's run ends in SIGNOFF FAIL today (run T17) |
 | `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
@@ -117,27 +125,27 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's clock tree (runs T11c to T16, runs/README.rst): each clock gate is cloned for
-  every 32 registers and hangs on the register tree through a stub flop while the tree is
-  built; free registers and engine pins are delayed to the gated registers. Repair now
-  converges (T16: hold -12.1 ps after 13,145 buffers), but setup after the tree misses by
-  203.0 ps: the core reset reaches the clock gates' enables across the die in one cycle
-  (-181.2 ps before hold repair), and hold repair puts up to 14 buffers on header inputs,
-  whose minimum input delay is 0. A registered reset copy for each region of the top and a
-  minimum input delay from the parser's clock-to-output would answer these; neither is made.
-- The top's global route (review finding DR-9). Column B's broadcast nets now cross into
-  column B once, through two relays, and column A's port logic stands in the east strip, so
-  the wires crossing column B at the first pass fell from up to 602 to at most 493 a channel
-  (run T14, against about 650 tracks). No global route of a clock-tree database has yet
-  finished at zero overflow: T14's ran into a third pass of 15 rounds and was stopped, and
-  T16's first pass after the tree left 247,549 (T10's first pass, before any tree: 327,600).
+- The top's timing (run T17, runs/README.rst). Placement meets setup (+9.4 ps) since the
+  core reset was taken off the cross-die paths (RTL at the freeze). After the tree setup
+  misses by 175.6 ps: the worst path drives engine 4's `hdr_valid` 450 um through one
+  inverter (1,698 ps of slew), because the engine's timing view gives its input pins no slew
+  limit and repair never looks at them (560 engine inputs over 320 ps). A design-wide slew
+  limit in the flow's repair would answer it; not yet made. Next are the header inputs
+  (-153.0 ps), whose hold buffers the minimum input delay of 0 (a locked budget) calls for,
+  and the east ports' `rep_ready` into their clock gates.
+- The top's routing (review finding DR-9). T17's global route ends at 47,317 overflow after
+  12 rounds (M6 over column B 17,373; the east strip's vertical layers 14,845), and three
+  rounds of detailed routing leave 198,919 violations. The global route's clock nets detour
+  round the congestion: hold read -251.2 ps on the global routes between registers of one
+  broadcast stage whose clock arrivals differ by 345 ps.
+- The top's detailed route stops after three rounds as a time cap, and its final report's
+  violation count (57,251) reads the router's DRC report, which lists at most 10,000 of each
+  kind; the router's own count is the figure above.
 - The engine's port budgets read back from the placed top of run T11 (`make port-budgets`,
   runs/bier_fwd_port_budgets.txt) still exceed seven of twelve groups, column B's header
   inputs by 225 ps (716 against 491) even behind the header repeater, and `scan_en` and the
   status and BIST outputs by more. The budgets in constraints/bier_engine_ports.sdc still stand
   on estimated wires and have not been changed (issue 2).
-- Flat timing, the top's whole sign-off run, and the scan, four-state and BIST simulations on
-  the final netlists wait for the top's routed database.
 - The own IR analysis of the placed top, with the engine's drop added, read 3.10% on VSS,
   over the 3% that the two levels share (earlier placement, default activity, no bump plan).
 - Three mutants survive in the mutation check (the header queue's `same_flow`, a credit
