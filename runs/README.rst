@@ -252,6 +252,16 @@ typical view, so every figure on a path through one is an estimate.
      - 198,919 after three rounds of detailed routing
      - 30,638 placed, 45,317 after the tree
      - 5,969 placed
+   * - E7b
+     - engine
+     - whole sign-off rerun on the frozen RTL (E7's database and GDS)
+     - +1.1
+     - 0.0
+     - +0.07
+     - none
+     - none
+     - 20,094 synthesized
+     - 4,366 (cells)
 
 T4 is recorded in runs/bier_fwd_place.rst (its congestion table was replaced by T9's):
 rows under soft blockages in the channels, so that repair buffers stay near
@@ -615,6 +625,26 @@ against 44.4 ps. Flat timing (``make check-flat-timing``, sign-off's netlists an
 parasitics of T17 and E7): setup -537.4 ps at SS and hold -208.5 ps at FF in func
 and mbist, shift setup met by 306.9 ps and shift hold -208.5 ps. The IR split was
 not run, since the top's sign-off run computed no drop.
+
+**E7b, the engine's whole run again.** The top's run read ``levels`` open: the
+engine's run E7 had the top's RTL among its inputs, and the freeze changed it.
+``signoff run signoff/bier_engine.toml --record`` on E7's database and GDS gave
+SIGNOFF PASS again, 27 checks, with the same figures (setup +1.1 ps, hold
++0.07 ps, 28.84 mW); runs/signoff.csv came out unchanged.
+
+**Follow-up runs of single checks on T17** (each with its own ``--out``).
+``--only crossings`` with the entries renamed to the final netlist's register
+names (``request``, ``acknowledge``, ``core_alive``; the hold and response
+registers): the check passed, failing only on its then stale pending row, now
+removed. ``--only power,ir,levels`` with ``[power]`` naming the workload at the
+10 ns pclk, after E7b: power 237.9 mW at TT (each engine counted at its own run's
+28.84 mW), static drop 1.62% on VDD and 2.25% on VSS against 2.5% (ideal supplies
+on the M9 pin shapes, no bump plan), levels passed; all three failed only on
+their stale pending rows, now removed. An earlier ``--only power,ir`` made while
+E7b was running counted no engine power (7.2 mW) and is not used. The own IR sum
+over both levels from these runs (``tclsh scripts/measure/ir_split_signoff.tcl``
+with ``MEASURE_TOP_IR`` on that run's folder) reads 1.79% on VDD and 1.81% on VSS
+against 3%.
 
 E6: the engine's supply straps doubled, and a timing ECO
 --------------------------------------------------------

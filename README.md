@@ -63,7 +63,8 @@ the M5 grid):
 | Top utilization | none set for the top | 73.8% (cells and macros over the core) | `make check-utilization` (T17) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the survivors change no port (test plan) | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top not computed (T17's power had no workload at the 10 ns pclk) | sign-off runs E7, T17 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top VDD 1.62%, VSS 2.25% (ideal supplies on the M9 pin shapes); both levels 1.79% and 1.81% | sign-off runs E7, T17 (`--only power,ir,levels`), own IR sum |
+| Power, workload at TT | none set | engine 28.84 mW; top with its eight engines 237.9 mW | sign-off runs E7, T17 |
 | Engine routing | no marker | none | sign-off run E7 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
@@ -92,7 +93,7 @@ planted-fault test. Other targets:
 | `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO by threshold-voltage swaps on the routed database, fill, GDS and timing views |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
-| `make signoff` | both levels to GDS and both whole sign-off runs; the top's run ends in SIGNOFF FAIL today (run T17) |
+| `make signoff` | both levels to GDS and both whole sign-off runs; the top's whole run T17 ended in SIGNOFF FAIL, nine checks on pending rows that no longer failed (now removed); it has not been rerun whole since |
 | `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
@@ -138,6 +139,10 @@ Each stage is redone only when the content of its inputs changes.
   rounds of detailed routing leave 198,919 violations. The global route's clock nets detour
   round the congestion: hold read -251.2 ps on the global routes between registers of one
   broadcast stage whose clock arrivals differ by 345 ps.
+- Gate simulation of the synthesized top (sign-off run T17) stops at cycle 0 of the power-on
+  phase, before the bench's reset has acted, on the engine's replica-queue assertion: the
+  engine's reset there comes from top registers that start unknown, and the assertion checks
+  whenever that reset is low. Not mended; the engine passes gate simulation on its own.
 - The top's detailed route stops after three rounds as a time cap, and its final report's
   violation count (57,251) reads the router's DRC report, which lists at most 10,000 of each
   kind; the router's own count is the figure above.
@@ -146,8 +151,9 @@ Each stage is redone only when the content of its inputs changes.
   inputs by 225 ps (716 against 491) even behind the header repeater, and `scan_en` and the
   status and BIST outputs by more. The budgets in constraints/bier_engine_ports.sdc still stand
   on estimated wires and have not been changed (issue 2).
-- The own IR analysis of the placed top, with the engine's drop added, read 3.10% on VSS,
-  over the 3% that the two levels share (earlier placement, default activity, no bump plan).
+- The top's static drop (run T17, `--only power,ir,levels`) is figured with ideal supplies on
+  its M9 pin shapes and no bump plan, so it may read low; the IR sum of both levels is 1.81% on
+  VSS against 3%.
 - Three mutants survive in the mutation check (the header queue's `same_flow`, a credit
   counter's `settled` and one broadcast stage's `bist_compare` stuck); none changes a port in
   any bench run, and the first was shown equivalent at the queue by a formal check
