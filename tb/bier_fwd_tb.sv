@@ -58,6 +58,12 @@ module bier_fwd_tb;
     forever #(pclk_period / 2.0) pclk = ~pclk;
   end
 
+  // Keep the design's own checks off until the power-on reset has acted. A gate-level run starts
+  // the registers in any state, and the engines' queue checks would judge that state.
+  initial begin
+    $assertoff;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -890,6 +896,7 @@ module bier_fwd_tb;
     repeat (16) @(negedge clk);
     repeat (6) @(negedge pclk);
     @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
     @(negedge pclk);
