@@ -16,7 +16,8 @@ ENGINE_SDC_FUNC := constraints/bier_engine_func.sdc
 ENGINE_SDC := $(ENGINE_SDC_FUNC) constraints/bier_engine_shift.sdc constraints/bier_engine_mbist.sdc
 ENGINE_SETUP := flow/engine/setup.tcl
 
-# views for the top: the abstract from the floorplan, timing from the placed engine
+# views for the top: the abstract and the timing views, from the routed engine unless CI asks for
+# the placed one
 ENGINE_LEF := $(ENGINE_DIR)/bier_engine.lef
 ENGINE_LIB_SS := $(ENGINE_DIR)/bier_engine_ss.lib
 ENGINE_LIB_FF := $(ENGINE_DIR)/bier_engine_ff.lib
@@ -34,6 +35,8 @@ ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(EN
 
 # The timing views come from the routed engine unless a target asks for the placed one (CI)
 ENGINE_VIEW_STAGE ?= 6_final
+# The abstract shows the routed engine's M6 shapes; before routing it blocks every layer.
+ENGINE_LEF_STAGE = $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),6_final,3_pdn)
 
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_floorplan.odb
@@ -84,8 +87,9 @@ $(ENGINE_DIR)/finish.stamp: engine-always | $(ENGINE_DIR)/6_eco.odb
 $(ENGINE_DIR)/gds.stamp: engine-always | $(ENGINE_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_final.def flow/stream.py
 
-$(ENGINE_DIR)/lef.stamp: engine-always | $(ENGINE_DIR)/3_pdn.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SETUP) flow/engine/views.tcl
+$(ENGINE_DIR)/lef.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_LEF_STAGE).odb
+	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_LEF_STAGE).odb $(ENGINE_SETUP) flow/engine/views.tcl -- \
+	  LEF_STAGE=$(ENGINE_LEF_STAGE)
 
 $(ENGINE_DIR)/timing_views.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SETUP) flow/engine/views.tcl $(ENGINE_SDC) -- \
@@ -149,12 +153,12 @@ $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/gds.stamp
 	  -rd lefs="$(ENGINE_GDS_LEFS)" -rd gds="$(ENGINE_GDS_CELLS)" -rd allow_empty='fakeram.*' \
 	  -rd out=$@ 2>&1 | tee $(ENGINE_DIR)/6_gds.log
 
-# The abstract comes from the power grid's floorplan, so that the top can start before the
-# engine is placed. Each timing view is written in a session of its own: with two corners
+# The abstract comes from the routed engine, or from the power grid's floorplan when the views are
+# the placed engine's (CI). Each timing view is written in a session of its own: with two corners
 # loaded, the fast view takes the slow clock-to-output.
 $(ENGINE_LEF): $(ENGINE_DIR)/lef.stamp
 	@echo "== engine abstract"
-	set -o pipefail; VIEW=lef $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_lef.log
+	set -o pipefail; VIEW=lef LEF_STAGE=$(ENGINE_LEF_STAGE) $(ENGINE_OPENROAD) flow/engine/views.tcl 2>&1 | tee $(ENGINE_DIR)/5_lef.log
 
 $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT) &: $(ENGINE_DIR)/timing_views.stamp
 	@echo "== engine timing views"

@@ -386,7 +386,15 @@ set_false_path -setup -from [get_ports scan_en]
 # where the setup repair had reached -118.7.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Free the kit's delay cells for hold repair only
+# Run T18 repaired hold with 13,985 BUFx2 cells, 7,636 of them in chains on the engines' replica
+# buses in the east strip, where the global route overflowed on the vertical layers. One delay
+# cell stands in for several buffers there. The platform bars every *xp* cell, these among them.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use $delay_cells
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect

@@ -55,6 +55,11 @@ proc read_constraints {sdc} {
   if {[llength $misses]} {
     error "constraints: $sdc names objects that the design lacks:\n[join $misses \n]"
   }
+  # The engine's timing view gives its input pins no slew limit, so repair never looked at them:
+  # after run T17's tree one inverter drove engine 4's hdr_valid 450 um (1,698 ps), and 560 engine
+  # inputs were over 320 ps. The kit's cells hold their inputs to 320 ps, and sign-off's
+  # electrical check holds every pin to the same, so the flow sets it on the whole design.
+  uplevel #0 {set_max_transition 320 [current_design]}
 }
 
 proc microns {value} {
