@@ -125,8 +125,11 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        across column B to at most 493 a channel at the first pass. Run T17's
        global route of its clock-tree database ends at 47,317 overflow after
        12 rounds, mostly on M6 over column B and on the east strip's vertical
-       layers (runs/bier_fwd_route_congestion.txt), and detailed routing
-       leaves 198,919 violations, so the finding stays open)
+       layers. The engine's abstract now leaves M6 open where the routed
+       engine has no wire, and hold repair uses delay cells, so run T19 ends
+       at 6,591 overflow, mostly on M6 in the north strip and the channels
+       (runs/bier_fwd_route_congestion.txt), and detailed routing leaves
+       34,128 violations, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.

@@ -503,6 +503,12 @@ The engine routes on M1 to M6. Its supply pins are on M6 at a pitch that
 repeats with the row pitch and is symmetric about the middle, so unrotated and
 mirrored copies land on the same M7 straps of the top.
 
+The abstract that the top is built on blocks M1 to M5 over the whole engine.
+On M6 it blocks only the routed engine's own shapes, each grown by one minimum
+spacing, which cover about 22% of the area (run E7). The top can therefore run
+horizontal wires across a column on the rest of M6. The abstract of an
+unrouted engine, which CI uses, blocks M6 as well.
+
 Top
 ~~~
 
@@ -615,9 +621,10 @@ these groups:
      - ``scan_out`` to ``scan_in``
      - 64
 
-M7 over the engines does not relieve the vertical channel. The engines block M1
-to M6 and M8 is power, so a wire on M7 over an engine runs only vertically and
-can turn only where it leaves the engine, in a channel or a strip. The M7 tracks
+M7 over the engines does not relieve the vertical channel. The first
+floorplan was planned with the engines blocking M1 to M6 whole, and M8 is
+power, so a wire on M7 over an engine runs only vertically and can turn only
+where it leaves the engine, in a channel or a strip. The M7 tracks
 of the channel are already among the 770. The buses to column B must therefore
 cross column A in a horizontal channel or the south strip, and reach the west
 pins from the vertical channel.

@@ -18,3 +18,23 @@ bier_engine,setup_slack_ns,0.001065
 bier_engine,synth_cells,20094
 bier_engine,timed_endpoints,37571
 bier_engine,wire_length_um,203279
+bier_fwd,bench_bist_cycles,5129
+bier_fwd,bench_cycles,12359
+bier_fwd,bench_first_replica_cycles,10
+bier_fwd,bench_loop_cycles,3
+bier_fwd,bench_replicas_per_cycle,8
+bier_fwd,bench_workload_end_ns,10807
+bier_fwd,bench_workload_start_ns,8955
+bier_fwd,cell_area_um2,6941.48
+bier_fwd,core_area_um2,160839
+bier_fwd,die_area_um2,164650
+bier_fwd,excepted_endpoints,3702
+bier_fwd,exceptions,27
+bier_fwd,hold_slack_ns,-0.117545
+bier_fwd,max_delays_ns,0.888
+bier_fwd,period_ns,0.888
+bier_fwd,power_mw,237.448
+bier_fwd,setup_slack_ns,-0.558617
+bier_fwd,synth_cells,24344
+bier_fwd,timed_endpoints,74325
+bier_fwd,wire_length_um,1.51162e+06

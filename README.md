@@ -8,25 +8,27 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
-<img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T17, not clean)">
+<img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T19, not clean)">
 
 The routed engine (run E7): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The routed top (run T17, not clean): column A on the west,
-column B (mirrored) on the east, M7 running over both columns, the east strip with the 2,576
+and status outputs on the north edge. The routed top (run T19, not clean): column A on the west,
+column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
 replica pins, and the channels and strips holding the top's logic.
 
 **Status: not signed off.** The engine is routed, has a GDS and has had a whole sign-off
-run (run E7): SIGNOFF PASS, 27 checks passed, by margins of 1.1 ps for setup and 0.07 ps for
-hold, which flat timing may not keep. The top has had its first full pass (run T17): placed
-with setup +9.4 ps, clock tree, global route (47,317 overflow left after 12 rounds, review
-finding DR-9), three rounds of detailed routing (198,919 violations left), fill, a GDS and a
-whole `signoff run` (see `runs/README.rst`, T17). It is far from clean: after the tree setup
-misses by 175.6 ps and hold by 19.9 ps, and the routing violations come from the overflow
-that the global route hands over. Every miss is listed in `signoff/pending`.
+run (runs E7 and E8): SIGNOFF PASS, 27 checks passed, by margins of 1.1 ps for setup and
+0.07 ps for hold, which flat timing may not keep. The top has been taken through two full
+passes. The latest, run T19, is placed, has its clock tree, a global route (6,591 overflow
+left after 12 rounds, review finding DR-9), three rounds of detailed routing (34,128
+violations left), fill, a GDS and a whole `signoff run` with `--record` (SIGNOFF FAIL: 22
+checks passed, `ir` failed with no pending row and is now listed, the rest open; see
+`runs/README.rst`, T18 and T19). It is not clean: setup misses by 198.5 ps and hold by
+117.5 ps at sign-off, and the routing violations come from the overflow that the global
+route hands over. Every miss is listed in `signoff/pending`.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
-paths, the last RTL change before the top's first full pass). The T17 pass is built on it.
+paths, the last RTL change before the top's first full pass). Runs T17 to T19 are built on it.
 Later RTL changes need a reason from a report, a review or a failing test. The outlines,
 derived from 53% starting utilization (the top from runs T9 to T11, whose columns sit on
 the M5 grid):
@@ -45,26 +47,26 @@ the M5 grid):
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 30,239 routed | runs E7 |
-| Top cells | about 15,000 (ceiling 30,000) | 24,352 synthesized, 30,638 placed, 45,317 after the clock tree | run T17 |
+| Top cells | about 15,000 (ceiling 30,000) | 24,352 synthesized, 31,306 placed, 37,837 after the clock tree | runs T18, T19 |
 | Engine setup at SS | no miss | +1.1 ps | sign-off run E7 |
 | Engine hold at FF | no miss | +0.07 ps | sign-off run E7 |
-| Top setup at SS, placed | within 44 ps of 888 ps | +9.4 ps | run T17 |
-| Top after the clock tree | no miss | setup -175.6 ps, hold -19.9 ps | run T17 |
-| Top global route | no overflow | 47,317 after 12 rounds | run T17 |
-| Top detailed route | no violation | 198,919 after three rounds | run T17 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 10 checks passed, nine failed only on stale pending rows (now removed), the rest open (`runs/bier_fwd_signoff.txt`) | sign-off run T17 |
-| Flat timing, both levels | no miss | func setup -537.4 ps at SS, hold -208.5 ps at FF; shift setup met | `make check-flat-timing` (T17, E7) |
-| Port registers' clock against the engines | within 44.4 ps | engines 3 to 7 at 54.5 to 78.1 ps (SS), 4 to 7 at 53.5 to 94.3 ps (FF) | `make check-clock-ports` (T17) |
+| Top setup at SS, placed | within 44 ps of 888 ps | +10.6 ps | run T18 (T19 uses its placement) |
+| Top after the clock tree | no miss | setup -103.7 ps, hold -52.5 ps | run T19 |
+| Top global route | no overflow | 6,591 after 12 rounds (T17: 47,317) | run T19 |
+| Top detailed route | no violation | 34,128 after three rounds (T17: 198,919) | run T19 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` failed (now on a pending row), `record` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T19, recorded |
+| Flat timing, both levels | no miss | func setup -578.4 ps at SS, hold -127.7 ps at FF; shift hold -49.9 ps; shift setup met | `make check-flat-timing` (T19, E7) |
+| Port registers' clock against the engines | within 44.4 ps | engines 0 to 6 at 52.3 to 110.3 ps (SS), 55.0 to 94.8 ps (FF) | `make check-clock-ports` (T19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 1.0%, top 2.3% (routed) | runs E7, T17 (`make check-slvt`) |
-| Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine flops and 123 or 124 top flops, 771 to 780 a chain; pclk chain 90; all shift | `make check-scan-shift` on the final netlists (E7, T17) |
-| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (T17) |
-| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T17) |
-| Top utilization | none set for the top | 73.8% (cells and macros over the core) | `make check-utilization` (T17) |
+| SLVT share | at most 32% | engine 1.0%, top 1.4% (routed) | runs E7, T19 (`make check-slvt`) |
+| Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine flops and 123 or 124 top flops, up to 780 a chain; pclk chain 90; all shift | `make check-scan-shift` on the final netlists (E7, T19) |
+| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (T19) |
+| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T19) |
+| Top utilization | none set for the top | 73.6% (cells and macros over the core) | `make check-utilization` (T19) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the survivors change no port (test plan) | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top VDD 1.62%, VSS 2.25% (ideal supplies on the M9 pin shapes); both levels 1.79% and 1.81% | sign-off runs E7, T17 (`--only power,ir,levels`), own IR sum |
-| Power, workload at TT | none set | engine 28.84 mW; top with its eight engines 237.9 mW | sign-off runs E7, T17 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top VDD 1.62%, VSS 4.55% (ideal supplies on the M9 pin shapes; the VSS peak is one row under engine 7); both levels at the engines' pins 1.80% on VSS | sign-off runs E7, T19, own IR sum |
+| Power, workload at TT | none set | engine 28.84 mW; top with its eight engines 237.4 mW | sign-off runs E7, T19 |
 | Engine routing | no marker | none | sign-off run E7 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
@@ -93,7 +95,7 @@ planted-fault test. Other targets:
 | `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO by threshold-voltage swaps on the routed database, fill, GDS and timing views |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
-| `make signoff` | both levels to GDS and both whole sign-off runs; the top's whole run T17 ended in SIGNOFF FAIL, nine checks on pending rows that no longer failed (now removed); it has not been rerun whole since |
+| `make signoff` | both levels to GDS and both whole sign-off runs; the top's whole run T19 (with `--record`) ended in SIGNOFF FAIL, `ir` without a pending row (now listed) and `record` on a stale one (removed) |
 | `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
@@ -126,34 +128,34 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's timing (run T17, runs/README.rst). Placement meets setup (+9.4 ps) since the
-  core reset was taken off the cross-die paths (RTL at the freeze). After the tree setup
-  misses by 175.6 ps: the worst path drives engine 4's `hdr_valid` 450 um through one
-  inverter (1,698 ps of slew), because the engine's timing view gives its input pins no slew
-  limit and repair never looks at them (560 engine inputs over 320 ps). A design-wide slew
-  limit in the flow's repair would answer it; not yet made. Next are the header inputs
-  (-153.0 ps), whose hold buffers the minimum input delay of 0 (a locked budget) calls for,
-  and the east ports' `rep_ready` into their clock gates.
-- The top's routing (review finding DR-9). T17's global route ends at 47,317 overflow after
-  12 rounds (M6 over column B 17,373; the east strip's vertical layers 14,845), and three
-  rounds of detailed routing leave 198,919 violations. The global route's clock nets detour
-  round the congestion: hold read -251.2 ps on the global routes between registers of one
-  broadcast stage whose clock arrivals differ by 345 ps.
-- Gate simulation of the synthesized top (sign-off run T17) stops at cycle 0 of the power-on
-  phase, before the bench's reset has acted, on the engine's replica-queue assertion: the
-  engine's reset there comes from top registers that start unknown, and the assertion checks
-  whenever that reset is low. Not mended; the engine passes gate simulation on its own.
-- The top's detailed route stops after three rounds as a time cap, and its final report's
-  violation count (57,251) reads the router's DRC report, which lists at most 10,000 of each
-  kind; the router's own count is the figure above.
-- The engine's port budgets read back from the placed top of run T11 (`make port-budgets`,
+- The top's timing (run T19, runs/README.rst). Placement meets setup (+10.6 ps); after the
+  tree setup misses by 103.7 ps (`rep_ready` into the east ports' clock gates) and hold by
+  52.5 ps. At sign-off setup misses by 198.5 ps (column B's header bus into engine 4) and
+  558.6 ps at the `rep_data[231]` output, whose register drives 66 fF, and hold by 117.5 ps
+  at the east port registers behind the engines' replicas: the routed tree brings those
+  registers' clock about 65 ps later than the tree stage's estimate, while the engines are
+  balanced at SS only and stand 43 to 65 ps early at FF. Clock insertion at the port
+  registers misses by up to 110.3 ps against the engines (`make check-clock-ports`).
+- The top's routing (review finding DR-9). T19's global route ends at 6,591 overflow after
+  12 rounds (the north strip's M6 2,874; the channels' M6 1,303; the east strip's vertical
+  layers 1,147), and three rounds of detailed routing leave 34,128 violations; sign-off reads
+  8,835 shorts and 33,605 rule markers, of which 23,907 lie in the east strip and 8,868 in
+  the south strip.
+  The detailed route stops after three rounds as a time cap, and the final report's count
+  (29,383) reads the router's DRC report, which lists at most 10,000 of each kind.
+- The top's static drop on VSS (sign-off run T19) is 4.55% against 2.5%, along the south
+  strip's top row under engine 7, where the rail lost its vias to M5 under the engine's edge
+  and clock buffers stand. It is figured with ideal supplies on the M9 pin shapes and no bump
+  plan. The IR sum of both levels at the engines' pins is 1.80% on VSS against 3%.
+- LVS reads 4,952 n-wells that reach no tap in every top run so far; not diagnosed.
+- The engine's abstract leaves the top M6 over the engines, so top wires there couple to the
+  engine's own M6 wires. Neither the engine's sign-off run nor flat timing (each level's
+  parasitics apart) sees that coupling.
+- The engine's port budgets read back from T18's placement (`make port-budgets`,
   runs/bier_fwd_port_budgets.txt) still exceed seven of twelve groups, column B's header
-  inputs by 225 ps (716 against 491) even behind the header repeater, and `scan_en` and the
-  status and BIST outputs by more. The budgets in constraints/bier_engine_ports.sdc still stand
-  on estimated wires and have not been changed (issue 2).
-- The top's static drop (run T17, `--only power,ir,levels`) is figured with ideal supplies on
-  its M9 pin shapes and no bump plan, so it may read low; the IR sum of both levels is 1.81% on
-  VSS against 3%.
+  inputs by 129.8 ps (T11: 225.0) and `scan_en`, the replica outputs and the status and BIST
+  outputs by more. The budgets in constraints/bier_engine_ports.sdc still stand on estimated
+  wires and have not been changed (issue 2).
 - Three mutants survive in the mutation check (the header queue's `same_flow`, a credit
   counter's `settled` and one broadcast stage's `bist_compare` stuck); none changes a port in
   any bench run, and the first was shown equivalent at the queue by a formal check
