@@ -147,7 +147,9 @@ Each stage is redone only when the content of its inputs changes.
   strip's top row under engine 7, where the rail lost its vias to M5 under the engine's edge
   and clock buffers stand. It is figured with ideal supplies on the M9 pin shapes and no bump
   plan. The IR sum of both levels at the engines' pins is 1.80% on VSS against 3%.
-- LVS reads 4,952 n-wells that reach no tap in every top run so far; not diagnosed.
+- LVS reads 4,952 n-wells that reach no tap in every top run so far. The five that the
+  report names are centred at x = 192.576 um, the middle of column B, inside engines 4 and 5;
+  not diagnosed further.
 - The engine's abstract leaves the top M6 over the engines, so top wires there couple to the
   engine's own M6 wires. Neither the engine's sign-off run nor flat timing (each level's
   parasitics apart) sees that coupling.
