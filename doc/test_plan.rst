@@ -86,6 +86,11 @@ any mismatch, which it reports with the expected and actual value and the
 cycle, and on a watchdog. All twelve runs together must finish in under 40
 seconds, because gate simulation and mutants repeat them.
 
+The design's own assertions are turned off at time zero and on again just
+before the power-on reset is released. Gate-level runs start every register
+from random values or all ones, and the engines' queue checks would otherwise
+judge that state before the reset has acted.
+
 A line ``FIGURE NAME VALUE`` becomes the sign-off figure ``bench_NAME``, and the
 top's goals hold four of them to the specification.
 
