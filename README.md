@@ -81,8 +81,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit ab4f3bf (the RTL at the freeze) took about 21 minutes on this
-machine (4 of 4 parts passed, four threads, with other runs going on the same machine). It runs the reference model's tests,
+A clean-clone trial of commit 910e513 took about 26 minutes on this machine (4 of 4 parts
+passed, four threads, with no other run on the machine). It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
