@@ -16,71 +16,95 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every port but rep_ready meets a top flop one wire away, so each budget is the top's share of
-# that register-to-register path at SS: its clock-to-output of about 75 ps (DFFHQNx2, loaded)
-# or its setup of about 15 ps, plus a repeated wire of 0.65 ps/um (BUFx4 every 150 to 200 um
-# on M6 and M7). The dispatch, staging and BIST registers and the counters are up to 640 um
-# from the farthest engine, and the east skid buffers up to 250 um (column A, across column B).
-# The minimum is zero, below the top's fast clock-to-output, so the wire is margin for hold.
-# The top's placed context will refine these figures.
-set launch 75
-set capture 15
-set wire_per_um 0.65
-set far_um 640
-set east_um 250
-set west_in [expr {round($launch + $wire_per_um * $far_um)}]
-set east_in [expr {round($launch + $wire_per_um * $east_um)}]
-set east_out [expr {round($capture + $wire_per_um * $east_um)}]
-set far_out [expr {round($capture + $wire_per_um * $far_um)}]
+# Derived from the top's placed context: run T18's placement with run E7's routed engine views
+# (make port-budgets, runs/bier_fwd_port_budgets.txt, the table of each port). For every port
+# (a bus counts as one) that table gives the top's share at SS, the worst over the eight
+# engines, and the engine's limit, the largest external delay that E7's views meet after the
+# setup uncertainty. Each budget lies midway between the two, rounded to 5 ps, so that each side
+# keeps half of the spare. Two ports have none: the top needs 620.8 ps to hdr_data (column B's
+# header bus to engine 4) where E7 meets 615.7, and 722.0 ps after stat_idle (engine 7 to the
+# BIST controller) where E7 meets 705.7. Each side then makes up half of the shortfall.
+# The minimum is zero for every port: the top's fast clock-to-output and wire deliver later.
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Header stream and credit
-set header_in [get_ports {hdr_valid hdr_data[*] hdr_hash[*]}]
-set_input_delay {*}$core -max $west_in $header_in
-set_input_delay {*}$core -min 0 $header_in
-set_output_delay {*}$core -max $far_out [get_ports hdr_credit]
-set_output_delay {*}$core -min 0 [get_ports hdr_credit]
+set_input_delay {*}$core -max 620 [get_ports {hdr_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {hdr_data[*]}]
+set_input_delay {*}$core -max 595 [get_ports {hdr_hash[*]}]
+set_input_delay {*}$core -min 0 [get_ports {hdr_hash[*]}]
+set_input_delay {*}$core -max 585 [get_ports {hdr_valid}]
+set_input_delay {*}$core -min 0 [get_ports {hdr_valid}]
+set_output_delay {*}$core -max 605 [get_ports {hdr_credit}]
+set_output_delay {*}$core -min 0 [get_ports {hdr_credit}]
 
 # Replica stream
 # rep_ready enters the replica queue's pop logic without a register of its own.
-set replica_out [get_ports {rep_valid rep_data[*]}]
-set_output_delay {*}$core -max $east_out $replica_out
-set_output_delay {*}$core -min 0 $replica_out
-set_input_delay {*}$core -max $east_in [get_ports rep_ready]
-set_input_delay {*}$core -min 0 [get_ports rep_ready]
+set_output_delay {*}$core -max 450 [get_ports {rep_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {rep_data[*]}]
+set_output_delay {*}$core -max 535 [get_ports {rep_valid}]
+set_output_delay {*}$core -min 0 [get_ports {rep_valid}]
+set_input_delay {*}$core -max 405 [get_ports {rep_ready}]
+set_input_delay {*}$core -min 0 [get_ports {rep_ready}]
 
 # Table writes
-set table_in [get_ports {tbl_valid tbl_select[*] tbl_index[*] tbl_data[*]}]
-set_input_delay {*}$core -max $west_in $table_in
-set_input_delay {*}$core -min 0 $table_in
+set_input_delay {*}$core -max 435 [get_ports {tbl_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {tbl_data[*]}]
+set_input_delay {*}$core -max 440 [get_ports {tbl_index[*]}]
+set_input_delay {*}$core -min 0 [get_ports {tbl_index[*]}]
+set_input_delay {*}$core -max 455 [get_ports {tbl_select[*]}]
+set_input_delay {*}$core -min 0 [get_ports {tbl_select[*]}]
+set_input_delay {*}$core -max 435 [get_ports {tbl_valid}]
+set_input_delay {*}$core -min 0 [get_ports {tbl_valid}]
 
 # BIST commands and results
-set bist_in [get_ports {bist_enable bist_flush bist_addr[*] bist_write bist_compare bist_background[*]}]
-set_input_delay {*}$core -max $west_in $bist_in
-set_input_delay {*}$core -min 0 $bist_in
-set_output_delay {*}$core -max $far_out [get_ports {bist_fail[*]}]
+set_input_delay {*}$core -max 445 [get_ports {bist_addr[*]}]
+set_input_delay {*}$core -min 0 [get_ports {bist_addr[*]}]
+set_input_delay {*}$core -max 430 [get_ports {bist_background[*]}]
+set_input_delay {*}$core -min 0 [get_ports {bist_background[*]}]
+set_input_delay {*}$core -max 445 [get_ports {bist_compare}]
+set_input_delay {*}$core -min 0 [get_ports {bist_compare}]
+set_input_delay {*}$core -max 435 [get_ports {bist_enable}]
+set_input_delay {*}$core -min 0 [get_ports {bist_enable}]
+set_input_delay {*}$core -max 430 [get_ports {bist_flush}]
+set_input_delay {*}$core -min 0 [get_ports {bist_flush}]
+set_input_delay {*}$core -max 430 [get_ports {bist_write}]
+set_input_delay {*}$core -min 0 [get_ports {bist_write}]
+set_output_delay {*}$core -max 670 [get_ports {bist_fail[*]}]
 set_output_delay {*}$core -min 0 [get_ports {bist_fail[*]}]
 
 # Status
-set status_out [get_ports {stat_idle stat_drop stat_miss}]
-set_output_delay {*}$core -max $far_out $status_out
-set_output_delay {*}$core -min 0 $status_out
+set_output_delay {*}$core -max 580 [get_ports {stat_drop}]
+set_output_delay {*}$core -min 0 [get_ports {stat_drop}]
+set_output_delay {*}$core -max 715 [get_ports {stat_idle}]
+set_output_delay {*}$core -min 0 [get_ports {stat_idle}]
+set_output_delay {*}$core -max 615 [get_ports {stat_miss}]
+set_output_delay {*}$core -min 0 [get_ports {stat_miss}]
 
 # Reset, registered on entry like the other inputs
-set_input_delay {*}$core -max $west_in [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max 595 [get_ports {rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n}]
 
 # Scan
-# Each segment ends on a lockup latch that opens on the falling edge, so the previous engine's
-# segment reaches scan_in half a period after the rising edge at the earliest, and at the latest
-# after the latch (about 50 ps) and the same 640 um of wire.
+# scan_en is held by case analysis in every mode of both levels, so no path through it is
+# timed here; its budget is the top's fan-out to the farthest engine (1,354.8 ps in the table),
+# rounded up to 50 ps. It asks the test program to leave more than a period between a change of
+# scan_en and the next clock edge.
+set_input_delay {*}$core -max 1400 [get_ports {scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en}]
+# A chain segment that comes from the previous engine ends on a lockup latch that opens on the
+# falling edge, so it reaches scan_in half a period after the rising edge at the earliest, and at
+# the latest after the latch (about 50 ps) and up to 640 um of repeated wire at 0.65 ps/um.
+# Engine 0's segments come from the top's scan_in ports without a latch (14.6 ps at FF in the
+# table), so the minimum is zero, and the engine repairs hold at these pins itself.
+set wire_per_um 0.65
+set far_um 640
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 set scan_in_max [expr {round($half_period + 50 + $wire_per_um * $far_um)}]
 set_input_delay {*}$core -max $scan_in_max [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min $half_period [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $far_out [get_ports {scan_out[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# scan_out leaves a lockup latch and goes to the next engine's scan_in or a top output; the top's
+# share is 59.8 ps in the table, and 431 ps (15 ps of setup and 640 um of wire) stays its budget.
+set_output_delay {*}$core -max 431 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max $west_in [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]

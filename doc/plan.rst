@@ -729,36 +729,160 @@ Engine ports
 The engine's budgets follow from the top's context. Every engine port but
 ``clk`` and ``rep_ready`` is registered on the engine's side, so the engine
 needs little of the cycle there, and the top needs most of it for its long
-wires. Each budget is the top's clock-to-output of about 75 ps (or its setup of
-about 15 ps) plus a repeated wire of 0.65 ps/um at SS, over 640 um for the
-farthest engine and 250 um for the east skid buffers. The budgets below are in
-constraints/bier_engine_ports.sdc. They were derived before the top was placed.
-The placed top (runs, T3) has not yet been read back into them, and flat
-timing, which checks the split, has not been run.
+wires. The first budgets were estimated before the top was placed: the top's
+clock-to-output of about 75 ps (or its setup of about 15 ps) plus a repeated
+wire of 0.65 ps/um at SS, over 640 um for the farthest engine and 250 um for
+the east skid buffers (491 ps for inputs, 431 ps for outputs to the top's far
+registers, 178 ps for the replica outputs and 238 ps for ``rep_ready``). Read
+back on the placed top, seven of twelve port groups were over them (runs, T18).
+
+The budgets in force are derived from the top's placed context: run T18's
+placement with run E7's routed engine views, read by ``make port-budgets``
+(runs/bier_fwd_port_budgets.txt keeps that run's table of each port). For each
+port, a bus counting as one, the table gives the top's share at SS (the latest
+arrival at an engine input, or the period less the required time after an
+engine output, with ideal clocks and the setup uncertainty left to the engine),
+the worst of the eight engines, and the engine's limit: the largest external
+delay that the engine's views meet after the 27 ps of setup uncertainty. The
+budget lies midway between the two, rounded to 5 ps, so that each side keeps
+half of the spare. Two ports have no spare: ``hdr_data`` (column B's header bus
+to engine 4) and ``stat_idle`` (engine 7 to the BIST controller's idle flag).
+There each side has to make up half of the shortfall, the engine in its next
+run and the top in its own. The minimum is zero on every port. All figures are
+in ps and count from the mean clock arrival at the engine's registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Engine ports
-     - Top's wire
-     - Top's part (external delay)
-     - Engine's part
-   * - ``hdr_``, ``tbl_`` and ``bist_`` inputs, ``rst_n``, ``scan_en``
-     - up to 640 um
-     - 491 ps
-     - 370 ps, pin to input register
-   * - ``rep_valid``, ``rep_data``
-     - up to 250 um to the east skid buffers
-     - 178 ps
-     - 683 ps, clock to pin
-   * - ``hdr_credit``, ``bist_fail``, ``stat_``, ``scan_out``
-     - up to 640 um
-     - 431 ps
-     - 430 ps, clock to pin
-   * - ``rep_ready``, used in the pop logic
-     - up to 250 um from the east skid buffers
-     - 238 ps
-     - 623 ps, through the pop to the queue and output register enables
+   * - Port
+     - Direction
+     - Top's share (run T18)
+     - Engine's limit (run E7)
+     - Budget
+   * - ``hdr_data``
+     - in
+     - 620.8 (engine 4)
+     - 615.7
+     - 620
+   * - ``hdr_hash``
+     - in
+     - 537.5 (engine 4)
+     - 655.2
+     - 595
+   * - ``hdr_valid``
+     - in
+     - 502.5 (engine 4)
+     - 668.8
+     - 585
+   * - ``hdr_credit``
+     - out
+     - 570.2 (engine 3)
+     - 642.5
+     - 605
+   * - ``rep_data``
+     - out
+     - 283.9 (engine 3)
+     - 617.8
+     - 450
+   * - ``rep_valid``
+     - out
+     - 471.5 (engine 3)
+     - 600.2
+     - 535
+   * - ``rep_ready``
+     - in
+     - 397.3 (engine 2)
+     - 410.9
+     - 405
+   * - ``tbl_data``
+     - in
+     - 211.6 (engine 2)
+     - 656.5
+     - 435
+   * - ``tbl_index``
+     - in
+     - 192.3 (engine 6)
+     - 691.4
+     - 440
+   * - ``tbl_select``
+     - in
+     - 189.9 (engine 6)
+     - 716.8
+     - 455
+   * - ``tbl_valid``
+     - in
+     - 160.9 (engine 2)
+     - 708.3
+     - 435
+   * - ``bist_addr``
+     - in
+     - 198.3 (engine 3)
+     - 693.6
+     - 445
+   * - ``bist_background``
+     - in
+     - 169.4 (engine 6)
+     - 688.2
+     - 430
+   * - ``bist_compare``
+     - in
+     - 163.0 (engine 6)
+     - 724.2
+     - 445
+   * - ``bist_enable``
+     - in
+     - 158.2 (engine 2)
+     - 712.8
+     - 435
+   * - ``bist_flush``
+     - in
+     - 161.9 (engine 2)
+     - 697.6
+     - 430
+   * - ``bist_write``
+     - in
+     - 160.1 (engine 2)
+     - 698.1
+     - 430
+   * - ``bist_fail``
+     - out
+     - 645.2 (engine 3)
+     - 693.3
+     - 670
+   * - ``stat_drop``
+     - out
+     - 474.8 (engine 3)
+     - 686.0
+     - 580
+   * - ``stat_idle``
+     - out
+     - 722.0 (engine 7)
+     - 705.7
+     - 715
+   * - ``stat_miss``
+     - out
+     - 601.5 (engine 3)
+     - 631.5
+     - 615
+   * - ``rst_n``
+     - in
+     - 469.7 (engine 4)
+     - 722.0
+     - 595
+
+The scan ports have no limit in the engine's functional views, since their
+setup is timed in the shift mode only. ``scan_en`` is held by case analysis in
+every mode of both levels; its budget of 1,400 ps is the top's fan-out to the
+farthest engine (1,354.8 ps in run T18) rounded up, and asks the test program to
+leave more than a period between a change of ``scan_en`` and the next clock
+edge. ``scan_in`` keeps its estimate: a segment from the previous engine leaves
+a lockup latch on the falling edge, so its latest arrival is half a period plus
+the latch (about 50 ps) and 640 um of wire (910 ps at 888 ps; the top's share
+was 780.9 ps). Its minimum was half a period on the same argument, but engine
+0's segments come from the top's ``scan_in`` ports without a latch (14.6 ps at
+FF in run T18), so it is zero, and the engine repairs hold at these pins.
+``scan_out`` keeps 431 ps (the top's share was 59.8 ps). The budgets are in
+constraints/bier_engine_ports.sdc.
 
 The broadcast ``tbl_`` and ``bist_`` buses pass a repeater register beside each
 engine in the top, since one register could not reach all eight engines in a

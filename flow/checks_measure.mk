@@ -128,8 +128,8 @@ PORT_BUDGETS = TOP_BUILD=$(MEASURE_DIR)/port_budgets THREADS=2 ENGINE_LEF=$(TOP_
 port-budgets:
 	TOP_ODB=$(PORT_BUDGETS_ODB) REPORT=$(MEASURE_DIR)/port_budgets.txt $(PORT_BUDGETS) scripts/port_budgets.tcl
 
-# A copy of the budget SDC with a tenth of the wire figure cuts the table inputs' budget to 117 ps,
-# which they meet on the base run and must then miss. The base run may fail on other groups. A
+# A copy of the budget SDC that cuts the table data inputs' budget from 435 ps to 117 ps, which
+# they meet on the base run and must then miss. The base run may fail on other groups. A
 # missing database must fail before anything is read.
 port-budgets-fault:
 	mkdir -p $(MEASURE_BAD)/base
@@ -138,7 +138,7 @@ port-budgets-fault:
 	  > $(MEASURE_BAD)/base/port_budgets.log 2>&1 || true
 	grep -q "^tbl_in " $(MEASURE_BAD)/base/port_budgets.txt
 	! grep -q "^FAIL tbl_in" $(MEASURE_BAD)/base/port_budgets.txt
-	sed 's/^set wire_per_um .*/set wire_per_um 0.065/' constraints/bier_engine_ports.sdc > $(MEASURE_BAD)/bier_engine_ports.sdc
+	sed 's/-max 435 \[get_ports {tbl_data/-max 117 [get_ports {tbl_data/' constraints/bier_engine_ports.sdc > $(MEASURE_BAD)/bier_engine_ports.sdc
 	! cmp -s constraints/bier_engine_ports.sdc $(MEASURE_BAD)/bier_engine_ports.sdc
 	! PORT_BUDGET_SDC=$(MEASURE_BAD)/bier_engine_ports.sdc TOP_ODB=$(PORT_BUDGETS_ODB) \
 	  REPORT=$(MEASURE_BAD)/port_budgets.txt $(PORT_BUDGETS) scripts/port_budgets.tcl > $(MEASURE_BAD)/port_budgets.log 2>&1
@@ -147,4 +147,4 @@ port-budgets-fault:
 	! TOP_ODB=$(MEASURE_BAD)/missing.odb REPORT=$(MEASURE_BAD)/port_budgets_missing.txt $(PORT_BUDGETS) \
 	  scripts/port_budgets.tcl > $(MEASURE_BAD)/port_budgets_missing.log 2>&1
 	grep -q "^FAIL no file $(MEASURE_BAD)/missing.odb" $(MEASURE_BAD)/port_budgets_missing.txt
-	@echo "port budget check: caught the table inputs over a tenth of the wire budget and the missing database"
+	@echo "port budget check: caught the table data inputs over a budget cut to 117 ps and the missing database"

@@ -14,6 +14,8 @@ ENGINE_MACRO_LIBS := $(foreach macro,$(ENGINE_MACROS),$(ENGINE_PLATFORM)/lib/NLD
 ENGINE_MACRO_LEFS := $(foreach macro,$(ENGINE_MACROS),$(ENGINE_PLATFORM)/lef/$(macro).lef)
 ENGINE_SDC_FUNC := constraints/bier_engine_func.sdc
 ENGINE_SDC := $(ENGINE_SDC_FUNC) constraints/bier_engine_shift.sdc constraints/bier_engine_mbist.sdc
+# every mode's SDC sources the port budgets, so a stage that reads the constraints depends on both
+ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/bier_engine_ports.sdc
 ENGINE_SETUP := flow/engine/setup.tcl
 
 # views for the top: the abstract and the timing views, from the routed engine unless CI asks for
@@ -64,25 +66,25 @@ $(ENGINE_DIR)/pdn.stamp: engine-always | $(ENGINE_DIR)/2_floorplan.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SETUP) flow/engine/pdn.tcl
 
 $(ENGINE_DIR)/gpl.stamp: engine-always | $(ENGINE_DIR)/3_pdn.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SETUP) flow/engine/global_place.tcl $(ENGINE_SDC)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SETUP) flow/engine/global_place.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/place.stamp: engine-always | $(ENGINE_DIR)/3_gpl.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/3_gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl $(ENGINE_SDC)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/3_gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/cts.stamp: engine-always | $(ENGINE_DIR)/4_place.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/cts.tcl $(ENGINE_SDC)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/cts.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/grt.stamp: engine-always | $(ENGINE_DIR)/5_cts.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/global_route.tcl $(ENGINE_SDC)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/global_route.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/route.stamp: engine-always | $(ENGINE_DIR)/6_grt.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_grt.odb $(ENGINE_SETUP) flow/engine/route.tcl
 
 $(ENGINE_DIR)/eco.stamp: engine-always | $(ENGINE_DIR)/6_route.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/6_route.odb $(ENGINE_SETUP) flow/engine/eco.tcl $(ENGINE_SDC)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_route.odb $(ENGINE_SETUP) flow/engine/eco.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/finish.stamp: engine-always | $(ENGINE_DIR)/6_eco.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/6_eco.odb $(ENGINE_SETUP) flow/engine/finish.tcl $(ENGINE_SDC)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/6_eco.odb $(ENGINE_SETUP) flow/engine/finish.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/gds.stamp: engine-always | $(ENGINE_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_final.def flow/stream.py
@@ -92,7 +94,7 @@ $(ENGINE_DIR)/lef.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_LEF_STAGE).odb
 	  LEF_STAGE=$(ENGINE_LEF_STAGE)
 
 $(ENGINE_DIR)/timing_views.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SETUP) flow/engine/views.tcl $(ENGINE_SDC) -- \
+	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SETUP) flow/engine/views.tcl $(ENGINE_SDC_FILES) -- \
 	  VIEW_STAGE=$(ENGINE_VIEW_STAGE)
 
 # synthesis

@@ -468,6 +468,64 @@ set late_worst [table "SS, latest arrival at each engine input or the top's shar
 set early_worst [table "FF, earliest arrival at each engine input (ps)" $early {earliest minimum}]
 by_engine "SS margin of each engine's worst pin (ps)" $late_worst
 by_engine "FF margin of each engine's worst pin (ps)" $early_worst
+
+# Each port's figures, from which the budgets are derived
+# A bus counts as one port. The top's share is the worst over the eight engines and the port's
+# bits, and the engine's limit the least over them. A budget midway between the two leaves each
+# side half of the spare, or has each make up half of the shortfall. The scan ports have no limit.
+# The earliest FF arrival is the least over the engines and bits.
+set port_figures {}
+foreach group $groups {
+  set group_name [lindex $group 0]
+  if {![dict exists $late $group_name]} {
+    continue
+  }
+  foreach entry [dict get $late $group_name] {
+    lassign $entry margin engine pin measured budget limit
+    set port [regsub {\[[0-9]+\]$} $pin {}]
+    if {![dict exists $port_figures $port]} {
+      dict set port_figures $port [list $group_name 0 $measured $engine $limit $budget ""]
+    }
+    lassign [dict get $port_figures $port] port_group pins worst worst_engine least port_budget earliest
+    incr pins
+    if {$measured > $worst} {
+      set worst $measured
+      set worst_engine $engine
+    }
+    if {$limit ne "" && ($least eq "" || $limit < $least)} {
+      set least $limit
+    }
+    dict set port_figures $port [list $port_group $pins $worst $worst_engine $least $port_budget $earliest]
+  }
+  if {[dict exists $early $group_name]} {
+    foreach entry [dict get $early $group_name] {
+      lassign $entry margin engine pin measured_min
+      set port [regsub {\[[0-9]+\]$} $pin {}]
+      if {[dict exists $port_figures $port]} {
+        set figures [dict get $port_figures $port]
+        set earliest [lindex $figures 6]
+        if {$earliest eq "" || $measured_min < $earliest} {
+          dict set port_figures $port [lreplace $figures 6 6 $measured_min]
+        }
+      }
+    }
+  }
+}
+say ""
+say "Each port at SS: the top's share (worst engine), the engine's limit, the budget midway and the one in force (ps); earliest at FF"
+say [format "%-16s %-11s %5s %9s %-11s %7s %7s %7s %9s" port group pins measured "worst" limit midway budget "FF early"]
+dict for {port figures} $port_figures {
+  lassign $figures port_group pins worst worst_engine least port_budget earliest
+  if {$least eq "" || [string match scan_* $port_group]} {
+    set least_text -
+    set midway_text -
+  } else {
+    set least_text [format %.1f $least]
+    set midway_text [format %.1f [expr {($worst + $least) / 2.0}]]
+  }
+  say [format "%-16s %-11s %5d %9.1f u_engine_%-2d %7s %7s %7.1f %9s" $port $port_group $pins $worst $worst_engine \
+    $least_text $midway_text $port_budget [expr {$earliest eq "" ? "-" : [format %.1f $earliest]}]]
+}
 say ""
 
 # Judge each group
