@@ -748,8 +748,20 @@ budget lies midway between the two, rounded to 5 ps, so that each side keeps
 half of the spare. Two ports have no spare: ``hdr_data`` (column B's header bus
 to engine 4) and ``stat_idle`` (engine 7 to the BIST controller's idle flag).
 There each side has to make up half of the shortfall, the engine in its next
-run and the top in its own. The minimum is zero on every port. All figures are
-in ps and count from the mean clock arrival at the engine's registers.
+run and the top in its own. Each input's minimum is four fifths of the
+earliest arrival that the same run reads at FF, rounded down to 5 ps; outputs
+keep a minimum of zero. A minimum of zero on every input (run E9) had the
+engine buffer its header inputs for hold so far that their setup missed by
+33.8 ps. All figures are in ps and count from the mean clock arrival at the
+engine's registers.
+
+The engine's limit is read through its timing views in the top's frame, with
+ideal clocks, where the view counts its capture from its least clock tree path.
+In the engine's own frame, which counts from its registers' mean arrival, the
+same pin meets less: ``hdr_data[104]`` met 565 ps in E7's own timing against
+656 ps through its view (a scratch check). The midway budgets therefore ask
+more of the engine's inputs than half the spare; run E10 shows whether the
+engine meets them.
 
 .. list-table::
    :header-rows: 1
@@ -759,116 +771,162 @@ in ps and count from the mean clock arrival at the engine's registers.
      - Top's share (run T18)
      - Engine's limit (run E7)
      - Budget
+     - Earliest at FF (run T18)
+     - Minimum
    * - ``hdr_data``
      - in
      - 620.8 (engine 4)
      - 615.7
      - 620
+     - 51.0
+     - 40
    * - ``hdr_hash``
      - in
      - 537.5 (engine 4)
      - 655.2
      - 595
+     - 74.3
+     - 55
    * - ``hdr_valid``
      - in
      - 502.5 (engine 4)
      - 668.8
      - 585
+     - 61.2
+     - 45
    * - ``hdr_credit``
      - out
      - 570.2 (engine 3)
      - 642.5
      - 605
+     - -
+     - 0
    * - ``rep_data``
      - out
      - 283.9 (engine 3)
      - 617.8
      - 450
+     - -
+     - 0
    * - ``rep_valid``
      - out
      - 471.5 (engine 3)
      - 600.2
      - 535
+     - -
+     - 0
    * - ``rep_ready``
      - in
      - 397.3 (engine 2)
      - 410.9
      - 405
+     - 138.3
+     - 110
    * - ``tbl_data``
      - in
      - 211.6 (engine 2)
      - 656.5
      - 435
+     - 33.7
+     - 25
    * - ``tbl_index``
      - in
      - 192.3 (engine 6)
      - 691.4
      - 440
+     - 34.3
+     - 25
    * - ``tbl_select``
      - in
      - 189.9 (engine 6)
      - 716.8
      - 455
+     - 34.3
+     - 25
    * - ``tbl_valid``
      - in
      - 160.9 (engine 2)
      - 708.3
      - 435
+     - 37.8
+     - 30
    * - ``bist_addr``
      - in
      - 198.3 (engine 3)
      - 693.6
      - 445
+     - 34.6
+     - 25
    * - ``bist_background``
      - in
      - 169.4 (engine 6)
      - 688.2
      - 430
+     - 35.1
+     - 25
    * - ``bist_compare``
      - in
      - 163.0 (engine 6)
      - 724.2
      - 445
+     - 37.7
+     - 30
    * - ``bist_enable``
      - in
      - 158.2 (engine 2)
      - 712.8
      - 435
+     - 35.8
+     - 25
    * - ``bist_flush``
      - in
      - 161.9 (engine 2)
      - 697.6
      - 430
+     - 35.7
+     - 25
    * - ``bist_write``
      - in
      - 160.1 (engine 2)
      - 698.1
      - 430
+     - 34.7
+     - 25
    * - ``bist_fail``
      - out
      - 645.2 (engine 3)
      - 693.3
      - 670
+     - -
+     - 0
    * - ``stat_drop``
      - out
      - 474.8 (engine 3)
      - 686.0
      - 580
+     - -
+     - 0
    * - ``stat_idle``
      - out
      - 722.0 (engine 7)
      - 705.7
      - 715
+     - -
+     - 0
    * - ``stat_miss``
      - out
      - 601.5 (engine 3)
      - 631.5
      - 615
+     - -
+     - 0
    * - ``rst_n``
      - in
      - 469.7 (engine 4)
      - 722.0
      - 595
+     - 53.6
+     - 40
 
 The scan ports have no limit in the engine's functional views, since their
 setup is timed in the shift mode only. ``scan_en`` is held by case analysis in
@@ -880,7 +938,8 @@ a lockup latch on the falling edge, so its latest arrival is half a period plus
 the latch (about 50 ps) and 640 um of wire (910 ps at 888 ps; the top's share
 was 780.9 ps). Its minimum was half a period on the same argument, but engine
 0's segments come from the top's ``scan_in`` ports without a latch (14.6 ps at
-FF in run T18), so it is zero, and the engine repairs hold at these pins.
+FF in run T18), so it is 10 ps by the rule above, and the engine repairs hold
+at these pins.
 ``scan_out`` keeps 431 ps (the top's share was 59.8 ps). The budgets are in
 constraints/bier_engine_ports.sdc.
 

@@ -138,7 +138,7 @@ port-budgets-fault:
 	  > $(MEASURE_BAD)/base/port_budgets.log 2>&1 || true
 	grep -q "^tbl_in " $(MEASURE_BAD)/base/port_budgets.txt
 	! grep -q "^FAIL tbl_in" $(MEASURE_BAD)/base/port_budgets.txt
-	sed 's/-max 435 \[get_ports {tbl_data/-max 117 [get_ports {tbl_data/' constraints/bier_engine_ports.sdc > $(MEASURE_BAD)/bier_engine_ports.sdc
+	sed 's/^  {tbl_data\[\*\]}  *435 /  {tbl_data[*]}        117 /' constraints/bier_engine_ports.sdc > $(MEASURE_BAD)/bier_engine_ports.sdc
 	! cmp -s constraints/bier_engine_ports.sdc $(MEASURE_BAD)/bier_engine_ports.sdc
 	! PORT_BUDGET_SDC=$(MEASURE_BAD)/bier_engine_ports.sdc TOP_ODB=$(PORT_BUDGETS_ODB) \
 	  REPORT=$(MEASURE_BAD)/port_budgets.txt $(PORT_BUDGETS) scripts/port_budgets.tcl > $(MEASURE_BAD)/port_budgets.log 2>&1

@@ -118,17 +118,19 @@ proc dbu {microns} {
 # Flow-only hold margin on the input ports
 # Run E4 read hold at FF 20 ps worse at sign-off than after the global-route repair on paths from
 # the table ports: detailed routing lengthened some leaf clock wires by that much. Repair therefore
-# sees every data input's minimum delay 25 ps earlier than the SDC gives it. Sign-off and the
-# views read the SDC alone. scan_en is free in repair, and the chain inputs keep their half period.
+# sees every data input's earliest arrival 25 ps before the one that the SDC gives it (the port
+# budgets' table of inputs, and scan_in's). Sign-off and the views read the SDC alone. scan_en is
+# free in repair. Run E9, whose scan_in minimum had dropped from half a period to zero without
+# this margin, missed hold by 16.7 ps after routing on those pins.
 proc port_hold_margin {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![regexp {^(clk|scan_en|scan_in\[\d+\])$} [get_name $port]]} {
-      lappend inputs $port
-    }
+  set count 0
+  foreach {ports latest earliest} $::engine_input_budgets {
+    set_input_delay {*}$::core -min [expr {$earliest - 25}] [get_ports $ports]
+    incr count [llength [get_ports $ports]]
   }
-  set_input_delay {*}$::core -min -25 $inputs
-  puts "constraints: repair sees [llength $inputs] data inputs 25 ps early for hold"
+  set_input_delay {*}$::core -min [expr {$::engine_scan_in_earliest - 25}] [get_ports {scan_in[*]}]
+  incr count [llength [get_ports {scan_in[*]}]]
+  puts "constraints: repair sees $count inputs 25 ps early for hold"
 }
 
 # Flow-only fanout limit for repair

@@ -229,7 +229,8 @@ estimate_parasitics -placement
 # a trial on run T11's placement), while the tree balanced the gates' clock pins with the free
 # registers. Each group of free clk registers on one leaf net therefore gets buffers in series
 # until its mean late arrival at SS comes within 20 ps of the gated registers' mean, and each
-# engine's clock pin likewise until it is the engines' insertion delay ahead of the mean.
+# engine's clock pin gets buffers until it is the engine's insertion delay ahead of the mean at
+# both corners together (below).
 proc clk_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -324,14 +325,40 @@ dict for {net insts} $free_groups {
   incr free_buffers [delay_loads $net $pins $gated_mean]
 }
 # The engines' target counts from the registers' mean as the port budgets read it, midway between
-# the early and late arrival at SS, and is raised by the 5% late derate to compare with the late
-# arrival at the engine's pin.
+# the early and late arrival, less the engine's insertion delay, at each corner. The arrival at the
+# engine's pin is taken without its derate (late at SS, early at FF). An engine balanced at SS
+# alone came 43 to 65 ps early at FF (run T19's tree stage), since the buffers of its branch slow
+# down more from FF to SS than the top's register tree does, and its hold misses at FF were the
+# east port registers behind the replica outputs. Buffers are therefore added until the mean of
+# the two corners' offsets is at least 10 ps late, or until one more buffer (about 23 ps at SS)
+# would take the SS offset past the 44.4 ps that the clock ports check allows, that is from 20 ps
+# on. Against the tree stage's estimate, run T19's routed tree brought
+# the engines' pins 4 to 19 ps earlier at SS and up to 48 ps earlier at FF than the east port
+# registers (about 20 ps on the mean of both), without derates (a scratch comparison of the tree
+# stage's database with sign-off's parasitics), and half of that is taken in advance.
 estimate_parasitics -placement
-set engine_want [expr {1.05 * ([mean_clock_arrival clk ss] - [dict get $engine_insertion ss])}]
+set want_ss [expr {[mean_clock_arrival clk ss] - [dict get $engine_insertion ss]}]
+set want_ff [expr {[mean_clock_arrival clk ff] - [dict get $engine_insertion ff]}]
+puts [format "cts: engine pins wanted at %.1f ps at SS and %.1f ps at FF" $want_ss $want_ff]
 set engine_buffers 0
 foreach engine $engines {
-  set pin [get_pins "[[lindex $engine 0] getName]/clk"]
-  incr engine_buffers [delay_loads [[lindex $engine 0] getName] [list $pin] $engine_want]
+  set name [[lindex $engine 0] getName]
+  set pin [get_pins $name/clk]
+  for {set step 0} {$step < 12} {incr step} {
+    set off_ss [expr {[get_property $pin arrival_max_rise] / 1.05 - $want_ss}]
+    set off_ff [expr {[get_property $pin arrival_min_rise] / 0.95 - $want_ff}]
+    puts [format "cts: %s offset %+.1f ps at SS, %+.1f ps at FF" $name $off_ss $off_ff]
+    if {($off_ss + $off_ff) / 2.0 >= 10.0 || $off_ss > 20.0} {
+      break
+    }
+    set bname clock_balance_$::delay_count
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    insert_buffer -buffer_cell $::delay_cell -load_pins [list $pin] -buffer_name $bname -net_name ${bname}_net \
+      -location [list [microns $x] [microns $y]]
+    incr ::delay_count
+    incr engine_buffers
+    estimate_parasitics -placement
+  }
 }
 puts "cts: $free_buffers delay buffers before free registers, $engine_buffers before engines"
 estimate_parasitics -placement

@@ -318,8 +318,10 @@ spread_cells
 close $refinement
 
 # Count the vertical channel's tracks
-# The engines block M1 to M6 and M8 carries power, so a wire above an engine can only run north or
-# south on M7: every turn into an engine pin that faces the vertical channel is made in the channel.
+# The floorplan counts the engines as blocking M1 to M6, and M8 carries power, so a wire above an
+# engine can only run north or south on M7: every turn into an engine pin that faces the vertical
+# channel is made in the channel. (The routed engine's abstract leaves M6 open where the engine has
+# no wires, about 78% of its area; the count does not take that in.)
 # Each such pin is given the run that it needs there. Column B's header, tbl_ and bist_ pins are
 # fed from the horizontal channel below the engine (its column-A half), and its other pins from the
 # channel above when their net's other ends lie higher. Column A's replica pins rise to the

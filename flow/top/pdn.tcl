@@ -56,7 +56,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend engines [$inst getName]
   }
 }
-define_pdn_grid -name engine -voltage_domains CORE -macro -instances $engines -halo {0.5 0.5 0.5 0.5}
+# The halo is 0.4 um below and above: with 0.5 um, the mirrored engines of column B, which stand
+# 36 nm higher than column A's, took the M2-to-M5 vias of the VSS rail under their south edge
+# (PDN-0195, 80 via stacks in run T19), and the cells of that row were fed along the rail alone
+# (sign-off run T19: VSS drop 4.55% under engine 7). With 0.4 um no via is removed.
+define_pdn_grid -name engine -voltage_domains CORE -macro -instances $engines -halo {0.5 0.4 0.5 0.4}
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid engine -layers {M7 M8}

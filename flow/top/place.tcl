@@ -32,9 +32,10 @@ puts "place: [llength $flops] flops swapped for scan flops"
 global_connect
 
 # Find the columns, rows and channels from the engines
-# No track crosses an engine on M2 to M6, and M7 runs only north to south, so a net that joins the
-# two sides of a column must turn in a channel or a strip. Every group below is placed where its
-# nets reach their engine pins through a channel, not across an engine.
+# No track crosses an engine on M2 to M5, M6 only where the routed engine's abstract leaves it open,
+# and M7 runs only north to south, so a net that joins the two sides of a column turns in a channel
+# or a strip. Every group below is placed where its nets reach their engine pins through a channel,
+# not across an engine.
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -248,8 +249,12 @@ puts "place: $count nets into column B's broadcast stages relayed in two channel
 # In run T11 the placer left about 250 of the port registers in the channels and the north strip,
 # between the engine's bus and the skid entries, so that each bit crossed column B up to three
 # times. Column A's port registers stand in the box of the port's skid entries below, which spans
-# its pins, with the gates on the data pins of both. Column B's are left free: the legalizer keeps every other cell out of a box, and boxes
-# along all eight ports' pins would cover the east strip.
+# its pins, with the gates on the data pins of both. Column B's stood free until run T19, and the
+# placer had put many of them where column A's box of the same band then stood: the legalizer,
+# which keeps every other cell out of a box, packed them into a wedge below it at full density,
+# where a third of T19's routing violations lay. Column B's port now has a box of its own, below
+# column A's in the same band. Both leave the west 30% of the strip's width free, for the cells
+# that later stages add there (hold and clock buffers), which may not enter a box.
 set east_strip_x [expr {$column_b + $engine_width + [um 1.0]}]
 proc port_registers {index} {
   set registers {}
@@ -320,6 +325,15 @@ proc port_span {index} {
 # of that channel. Holding the port registers and their select gates there as well left the first
 # repair after stitching running for over an hour (run P4, and again in T9).
 set east_strip [expr {$column_b + $engine_width + [um 1.0]}]
+set east_box_x [expr {round($east_strip + 0.3 * ([$core xMax] - $east_strip))}]
+proc port_cells {index} {
+  set registers [port_registers $index]
+  set cells [concat [module_cells "g_east\[$index\].u_east_port."] $registers]
+  set east_flops [lsearch -all -inline -exact -not [lmap inst $cells {expr {[[$inst getMaster] isSequential] ? $inst : ""}}] ""]
+  return [lsort -unique [concat $cells [port_gates $east_flops]]]
+}
+set column_a_floor {}
+set column_a_ceilings {}
 foreach inst $engines {
   set box [$inst getBBox]
   if {[$box xMin] != $column_a} {
@@ -328,13 +342,31 @@ foreach inst $engines {
   set index [string range [$inst getName] [string length u_engine_] end]
   set top [expr {min([$box yMax] + $channel_height, [$core yMax])}]
   lassign [port_span $index] low high
-  set region [list $east_strip [expr {min([$box yMin] + $engine_height / 2, $low - [um 2.0])}] [$core xMax] \
-    [expr {min(max($top, $high + [um 2.0]), [$core yMax])}]]
-  set registers [port_registers $index]
-  set cells [concat [module_cells "g_east\[$index\].u_east_port."] $registers]
-  set east_flops [lsearch -all -inline -exact -not [lmap inst $cells {expr {[[$inst getMaster] isSequential] ? $inst : ""}}] ""]
-  set cells [lsort -unique [concat $cells [port_gates $east_flops]]]
-  place_in east_$index $region $cells
+  set floor [expr {min([$box yMin] + $engine_height / 2, $low - [um 2.0])}]
+  dict set column_a_floor [$box yMin] $floor
+  set ceiling [expr {min(max($top, $high + [um 2.0]), [$core yMax])}]
+  lappend column_a_ceilings $ceiling
+  set region [list $east_box_x $floor [$core xMax] $ceiling]
+  place_in east_$index $region [port_cells $index]
+}
+# Column B's box: from column A's box of the band below (the core's edge in the lowest band) up to
+# column A's box of the same band. Boxes may not overlap: the legalizer could not place a cell in
+# two regions at once (DPL-0017 in a scratch trial).
+foreach inst $engines {
+  set box [$inst getBBox]
+  if {[$box xMin] != $column_b} {
+    continue
+  }
+  set index [string range [$inst getName] [string length u_engine_] end]
+  set band [lindex [lsort -real -index 1 [lmap {key value} $column_a_floor {list $key [expr {abs($key - [$box yMin])}]}]] 0 0]
+  set ceiling [dict get $column_a_floor $band]
+  set floor [$core yMin]
+  foreach below $column_a_ceilings {
+    if {$below <= $ceiling && $below > $floor} {
+      set floor $below
+    }
+  }
+  place_in east_$index [list $east_box_x $floor [$core xMax] $ceiling] [port_cells $index]
 }
 
 # Column B's header repeater at the foot of the vertical channel
@@ -484,15 +516,44 @@ proc fix_held {} {
     }
   }
 }
+# A held group keeps the order of its cells: along each axis on which the global placer spread it
+# beyond its box, its span is mapped onto the box's. In run T19 the cells were moved to the box's
+# nearest point instead, so that those placed outside piled up along its edge, at full density in a
+# band a few rows high in the east strip, where a third of the routing violations lay.
+proc squeeze {low high group_low group_high} {
+  # scale and offset that map the group's span into the box's, or keep it where it fits
+  if {$group_low >= $low && $group_high <= $high} {
+    return [list 1.0 0.0]
+  }
+  if {$group_high - $group_low <= $high - $low} {
+    set shift [expr {$group_low < $low ? $low - $group_low : $high - $group_high}]
+    return [list 1.0 $shift]
+  }
+  set scale [expr {double($high - $low) / ($group_high - $group_low)}]
+  return [list $scale [expr {$low - $scale * $group_low}]]
+}
 foreach entry $held {
   lassign $entry name box insts
   lassign $box x0 y0 x1 y1
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  # spans of the cells' origins, against the box less a cell's size
+  lassign [squeeze $x0 [expr {$x1 - [um 1.5]}] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] scale_x shift_x
+  lassign [squeeze $y0 [expr {$y1 - [um 0.27]}] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] scale_y shift_y
   foreach inst $insts {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
+    set x [expr {round($scale_x * $x + $shift_x)}]
+    set y [expr {round($scale_y * $y + $shift_y)}]
     $inst setLocation [expr {min(max($x, $x0), $x1 - [$master getWidth])}] \
       [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
   }
+  puts [format "place: %s mapped into its box by %.2f across, %.2f up" $name $scale_x $scale_y]
 }
 hold_regions
 detailed_placement -max_displacement {2000 400}
