@@ -10,16 +10,17 @@ over all 32 SRAMs and the counters. Full scan, clock gating and synchronous rese
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
 <img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T19, not clean)">
 
-The routed engine (run E7): mask low and map on the west, mask high and port table on the
+The routed engine (run E10): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
 and status outputs on the north edge. The routed top (run T19, not clean): column A on the west,
 column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
 replica pins, and the channels and strips holding the top's logic.
 
 **Status: not signed off.** The engine is routed, has a GDS and has had a whole sign-off
-run (runs E7 and E8): SIGNOFF PASS, 27 checks passed, by margins of 1.1 ps for setup and
-0.07 ps for hold, which flat timing may not keep. The top has been taken through two full
-passes. The latest, run T19, is placed, has its clock tree, a global route (6,591 overflow
+run on the port budgets derived from the placed top (run E10): SIGNOFF PASS, 27 checks
+passed, by margins of 25.6 ps for setup and 0.69 ps for hold. The top's run T20, on E10's
+views, is being routed (see `runs/README.rst`, T20); the last top with a whole sign-off run is
+T19, built on E7's engine. T19 is placed, has its clock tree, a global route (6,591 overflow
 left after 12 rounds, review finding DR-9), three rounds of detailed routing (34,128
 violations left), fill, a GDS and a whole `signoff run` with `--record` (SIGNOFF FAIL: 22
 checks passed, `ir` failed with no pending row and is now listed, the rest open; see
@@ -46,28 +47,29 @@ the M5 grid):
 | First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 30,239 routed | runs E7 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 28,461 routed | run E10 |
 | Top cells | about 15,000 (ceiling 30,000) | 24,352 synthesized, 31,306 placed, 37,837 after the clock tree | runs T18, T19 |
-| Engine setup at SS | no miss | +1.1 ps | sign-off run E7 |
-| Engine hold at FF | no miss | +0.07 ps | sign-off run E7 |
+| Engine setup at SS | no miss | +25.6 ps | sign-off run E10 |
+| Engine hold at FF | no miss | +0.69 ps | sign-off run E10 |
+| Engine port budgets against the placed top | every group met | 10 of 12 groups on T20's placement: `rep_ready` 117.1 ps over, `stat_miss` 4.7 ps (`runs/bier_fwd_port_budgets.txt`) | `make port-budgets` (T20, E10) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +10.6 ps | run T18 (T19 uses its placement) |
 | Top after the clock tree | no miss | setup -103.7 ps, hold -52.5 ps | run T19 |
-| Top global route | no overflow | 6,591 after 12 rounds (T17: 47,317) | run T19 |
+| Top global route | no overflow | 4,001 after 12 rounds (T19: 6,591, T17: 47,317) | run T20 |
 | Top detailed route | no violation | 34,128 after three rounds (T17: 198,919) | run T19 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` failed (now on a pending row), `record` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T19, recorded |
 | Flat timing, both levels | no miss | func setup -578.4 ps at SS, hold -127.7 ps at FF; shift hold -49.9 ps; shift setup met | `make check-flat-timing` (T19, E7) |
 | Port registers' clock against the engines | within 44.4 ps | engines 0 to 6 at 52.3 to 110.3 ps (SS), 55.0 to 94.8 ps (FF) | `make check-clock-ports` (T19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 1.0%, top 1.4% (routed) | runs E7, T19 (`make check-slvt`) |
+| SLVT share | at most 32% | engine 1.3% (E10's final report), top 1.4% (routed) | runs E10, T19 (`make check-slvt` on E7, T19) |
 | Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine flops and 123 or 124 top flops, up to 780 a chain; pclk chain 90; all shift | `make check-scan-shift` on the final netlists (E7, T19) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (T19) |
 | BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T19) |
 | Top utilization | none set for the top | 73.6% (cells and macros over the core) | `make check-utilization` (T19) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the survivors change no port (test plan) | `make bench` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.206%; top VDD 1.62%, VSS 4.55% (ideal supplies on the M9 pin shapes; the VSS peak is one row under engine 7); both levels at the engines' pins 1.80% on VSS | sign-off runs E7, T19, own IR sum |
-| Power, workload at TT | none set | engine 28.84 mW; top with its eight engines 237.4 mW | sign-off runs E7, T19 |
-| Engine routing | no marker | none | sign-off run E7 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.62%, VSS 4.55% (ideal supplies on the M9 pin shapes; the VSS peak is one row under engine 7); both levels at the engines' pins 1.80% on VSS | sign-off runs E10 (engine), T19 (top), own IR sum (E7, T19) |
+| Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 237.4 mW | sign-off runs E10, T19 |
+| Engine routing | no marker | none | sign-off run E10 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -153,11 +155,15 @@ Each stage is redone only when the content of its inputs changes.
 - The engine's abstract leaves the top M6 over the engines, so top wires there couple to the
   engine's own M6 wires. Neither the engine's sign-off run nor flat timing (each level's
   parasitics apart) sees that coupling.
-- The engine's port budgets read back from T18's placement (`make port-budgets`,
-  runs/bier_fwd_port_budgets.txt) still exceed seven of twelve groups, column B's header
-  inputs by 129.8 ps (T11: 225.0) and `scan_en`, the replica outputs and the status and BIST
-  outputs by more. The budgets in constraints/bier_engine_ports.sdc still stand on estimated
-  wires and have not been changed (issue 2).
+- The engine's port budgets are derived from the placed top (doc/plan.rst, engine ports):
+  each latest arrival midway between the top's share on T18's placement and the engine's
+  limit through E7's views, each input's earliest four fifths of what T18 delivers at FF.
+  E10 meets them (sign-off). Read back on T20's placement (`make port-budgets`,
+  runs/bier_fwd_port_budgets.txt), two groups are over: `rep_ready` by 117.1 ps (the east
+  port registers moved east in T20) and `stat_miss` by 4.7 ps (`stat_idle` 4.3 ps). The
+  engine's limit is read through its views with ideal clocks, which count from the view's
+  least clock tree path and read more than the engine's own timing (a scratch check on
+  `hdr_data[104]`: 656 ps through E7's view, 565 ps in E7's own timing).
 - Three mutants survive in the mutation check (the header queue's `same_flow`, a credit
   counter's `settled` and one broadcast stage's `bist_compare` stuck); none changes a port in
   any bench run, and the first was shown equivalent at the queue by a formal check
