@@ -129,7 +129,10 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        engine has no wire, and hold repair uses delay cells, so run T19 ends
        at 6,591 overflow, mostly on M6 in the north strip and the channels
        (runs/bier_fwd_route_congestion.txt), and detailed routing leaves
-       34,128 violations, so the finding stays open)
+       34,128 violations. Run T20 gives column B's east port registers boxes
+       of their own and spreads each box's cells over it: its global route
+       ends at 4,001 overflow, the east strip's 9 of them, the north strip's
+       M6 2,131 and the channels' M6 1,015, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.

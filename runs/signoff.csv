@@ -25,16 +25,16 @@ bier_fwd,bench_loop_cycles,3
 bier_fwd,bench_replicas_per_cycle,8
 bier_fwd,bench_workload_end_ns,10807
 bier_fwd,bench_workload_start_ns,8955
-bier_fwd,cell_area_um2,6941.48
+bier_fwd,cell_area_um2,6988.5
 bier_fwd,core_area_um2,160839
 bier_fwd,die_area_um2,164650
 bier_fwd,excepted_endpoints,3702
 bier_fwd,exceptions,27
-bier_fwd,hold_slack_ns,-0.117545
+bier_fwd,hold_slack_ns,-0.033417
 bier_fwd,max_delays_ns,0.888
 bier_fwd,period_ns,0.888
-bier_fwd,power_mw,237.448
-bier_fwd,setup_slack_ns,-0.558617
+bier_fwd,power_mw,235.964
+bier_fwd,setup_slack_ns,-0.190668
 bier_fwd,synth_cells,24344
 bier_fwd,timed_endpoints,74325
-bier_fwd,wire_length_um,1.51162e+06
+bier_fwd,wire_length_um,1.53249e+06
