@@ -215,9 +215,11 @@ it cannot run.
      - DR-5
    * - flat timing
      - OpenSTA on the top's netlist with all eight engines' netlists, each
-       level's extracted parasitics and the SDC of each mode, at SS and FF.
-       It checks the engine budgets of the plan across the boundary,
-       ``rep_ready`` into the pop logic above all.
+       level's extracted parasitics and the top's SDC of each mode, at SS and
+       FF, with the engine's own exceptions on each copy (setup from its
+       ``scan_in`` and to its ``scan_out`` pins is off in func and mbist, as
+       in the engine's constraints). It checks the engine budgets of the plan
+       across the boundary, ``rep_ready`` into the pop logic above all.
      - ``make signoff``
      - DR-1, DR-12
    * - floorplan and scan check

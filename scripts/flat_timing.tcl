@@ -65,6 +65,20 @@ set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
+# The engine's own exceptions, on each copy
+# In func and mbist the engine's constraints take setup off the paths from its scan_in ports and to
+# its scan_out ports: scan_en is low, so no flop takes its scan input, and the shift mode times
+# those paths (constraints/bier_engine_func.sdc, bier_engine_mbist.sdc; the engine's sign-off run
+# E10 passes its exceptions check on them). Its views carry no such
+# arc, so the top's sign-off does not time them either. Without them here, T20's flat run read
+# -241.2 ps on engine SI pins behind the previous engine's lockup latch, a half-cycle path.
+if {$mode in {func mbist}} {
+  foreach copy $copies {
+    set_false_path -setup -through [get_pins $copy/scan_in*]
+    set_false_path -setup -through [get_pins $copy/scan_out*]
+  }
+}
+
 # Report setup at the slow corner and hold at the fast one
 set type [expr {$corner eq "SS" ? "max" : "min"}]
 set handle [open $report w]

@@ -57,7 +57,7 @@ the M5 grid):
 | Top global route | no overflow | 4,001 after 12 rounds (T19: 6,591, T17: 47,317) | run T20 |
 | Top detailed route | no violation | 22,687 after three rounds (T19: 34,128, T17: 198,919) | run T20 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
-| Flat timing, both levels | no miss | func setup -578.4 ps at SS, hold -127.7 ps at FF; shift hold -49.9 ps; shift setup met | `make check-flat-timing` (T19, E7) |
+| Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
 | Port registers' clock against the engines | within 44.4 ps | engines at -49.8 to +38.9 ps (SS, engine 3 over) and -53.6 to +4.9 ps (FF, engines 1, 2 and 6 over) | `make check-clock-ports` (T20, E10) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
 | SLVT share | at most 32% | engine 1.3%, top 1.0% (final reports); `make check-slvt` passes | runs E10, T20 |
@@ -83,8 +83,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 910e513 took about 26 minutes on this machine (4 of 4 parts
-passed, four threads, with no other run on the machine). It runs the reference model's tests,
+A clean-clone trial of commit 80b8ccc took about 26 minutes on this machine (4 of 4 parts
+passed, four threads, beside a detailed route of the top at twelve threads). It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
