@@ -760,8 +760,8 @@ ideal clocks, where the view counts its capture from its least clock tree path.
 In the engine's own frame, which counts from its registers' mean arrival, the
 same pin meets less: ``hdr_data[104]`` met 565 ps in E7's own timing against
 656 ps through its view (a scratch check). The midway budgets therefore ask
-more of the engine's inputs than half the spare; run E10 shows whether the
-engine meets them.
+more of the engine's inputs than half the spare; run E10 meets them all the same
+(sign-off: setup +25.6 ps, hold +0.69 ps).
 
 .. list-table::
    :header-rows: 1
