@@ -84,7 +84,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 A clean-clone trial of commit 5180b2d took about 22 minutes on this machine (4 of 4 parts
-passed, four threads, with only flat timing's last runs beside it). It runs the reference model's tests,
+passed, four threads, with no other run on the machine). It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
