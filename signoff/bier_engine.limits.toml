@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 fakeram_256x128 = 4.0
 fakeram_256x64 = 2.5
 fakeram7_256x32 = 1.5
+
+# Outline at RTL freeze: 102.816 x 135.54 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13936

@@ -79,3 +79,8 @@ max = 3
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# Outline at RTL freeze: 266.178 x 618.57 um, the engines in two columns with their channels and strips
+[[goal]]
+figure = "die_area_um2"
+max = 164651
