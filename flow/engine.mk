@@ -75,7 +75,7 @@ $(ENGINE_DIR)/cts.stamp: engine-always | $(ENGINE_DIR)/4_place.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/4_place.odb $(ENGINE_SETUP) flow/engine/cts.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/grt.stamp: engine-always | $(ENGINE_DIR)/5_cts.odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/global_route.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ $(ENGINE_DIR)/5_cts.odb $(ENGINE_SETUP) flow/engine/corridors.tcl flow/engine/global_route.tcl $(ENGINE_SDC_FILES)
 
 $(ENGINE_DIR)/route.stamp: engine-always | $(ENGINE_DIR)/6_grt.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_grt.odb $(ENGINE_SETUP) flow/engine/route.tcl
@@ -90,7 +90,7 @@ $(ENGINE_DIR)/gds.stamp: engine-always | $(ENGINE_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(ENGINE_DIR)/6_final.def flow/stream.py
 
 $(ENGINE_DIR)/lef.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_LEF_STAGE).odb
-	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_LEF_STAGE).odb $(ENGINE_SETUP) flow/engine/views.tcl -- \
+	@flow/stamp.sh $@ $(ENGINE_DIR)/$(ENGINE_LEF_STAGE).odb $(ENGINE_SETUP) flow/engine/corridors.tcl flow/engine/views.tcl -- \
 	  LEF_STAGE=$(ENGINE_LEF_STAGE)
 
 $(ENGINE_DIR)/timing_views.stamp: engine-always | $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb

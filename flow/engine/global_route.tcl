@@ -3,6 +3,16 @@
 source flow/engine/setup.tcl
 read_db $build_dir/5_cts.odb
 set block [ord::get_db_block]
+
+# M6 corridors for the top
+# An M6 routing blockage over each corridor keeps the engine's own wires out, so that a top wire
+# there runs between two supply straps and beside no engine signal (corridors.tcl).
+source flow/engine/corridors.tcl
+set m6 [[$block getTech] findLayer M6]
+foreach rect [corridor_rects $block] {
+  odb::dbObstruction_create $block $m6 {*}$rect
+}
+puts "route: M6 blocked over [llength $::corridor_gaps] corridors, gaps $::corridor_gaps"
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -33,7 +43,10 @@ global_route -start_incremental
 repair_fanout_limit
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+# Run E11, the first with the corridors, missed hold by 10.2 ps at FF after routing on scan links
+# between the header queue's slots (clocks 69 ps apart), which this stage had left 5 ps clear:
+# the clock wires that the corridors push aside grew. Hold is repaired here to 15 ps.
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_grt_congestion_after_repair.rpt
 estimate_parasitics -global_routing

@@ -3,14 +3,15 @@
 source flow/engine/setup.tcl
 set view $::env(VIEW)
 
-# Abstract for the top: pins, supply pins and every routing layer blocked, except M6 on the routed
-# engine. The engine's signals use about a sixth of M6 (run E7: 27,836 um of wire), and a wholly
-# blocked M6 left the top no horizontal track across a column of engines, so that column A's
-# replica buses and the broadcast crowded the channels between column B's engines (review finding
-# DR-9; run T17's global route overflowed 17,373 times on M6 over column B). On the routed
-# engine, M6 is obstructed only where the engine has shapes, each grown by one minimum spacing;
-# M1 to M5 stay wholly blocked. The placed or floorplanned engine (CI) has no M6 wires to show,
-# so its abstract blocks M6 as well.
+# Abstract for the top: pins, supply pins and every routing layer blocked, except M6 in the
+# corridors (corridors.tcl). The top routes over the engine on M7 anywhere and on M6 only between
+# two of the engine's supply straps, never beside an engine signal wire (Worksop-BFR architecture,
+# "Revision after the first full pass"). The first full pass opened M6 wherever the routed engine
+# had no shape, which put top wires beside engine wires at minimum spacing. The placed engine (CI)
+# gets the same corridors, since they follow from its straps alone. On the routed engine the
+# abstract is written only if the engine's M6 blockages are the corridors and no engine M6 wire
+# enters one.
+source flow/engine/corridors.tcl
 proc obs_layer_block {text layer} {
   # the lines of one layer's obstructions in a LEF macro's OBS section, and their place
   set obs [string first "\n  OBS\n" $text]
@@ -34,34 +35,77 @@ proc obs_layer_block {text layer} {
 
 if {$view eq "lef"} {
   set stage $::env(LEF_STAGE)
+  if {$stage ni {3_pdn 6_final}} {
+    error "views: no abstract from stage $stage"
+  }
   read_db $build_dir/$stage.odb
-  if {$stage eq "3_pdn"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-  } elseif {$stage eq "6_final"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.blocked.lef
-    write_abstract_lef -bloat_factor 1 $build_dir/$design.shapes.lef
-    set handle [open $build_dir/$design.blocked.lef]
-    set blocked [read $handle]
-    close $handle
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set corridors [corridor_rects $block]
+  if {$stage eq "6_final"} {
+    # the routed engine's M6 blockages must be the corridors
+    set blocked {}
+    foreach obs [$block getObstructions] {
+      set box [$obs getBBox]
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $blocked] ne [lsort $corridors]} {
+      error "views: the routed engine's M6 blockages ([llength $blocked]) are not its [llength $corridors] corridors"
+    }
+    # and no M6 shape of the engine may enter a corridor; the blockages themselves are taken out of
+    # this session first, since the abstract writes them as obstructions too
+    foreach obs [$block getObstructions] {
+      if {[[[$obs getBBox] getTechLayer] getName] eq "M6"} {
+        odb::dbObstruction_destroy $obs
+      }
+    }
+    write_abstract_lef -bloat_factor 0 $build_dir/$design.shapes.lef
     set handle [open $build_dir/$design.shapes.lef]
     set shapes [read $handle]
     close $handle
-    lassign [obs_layer_block $blocked M6] blocked_start blocked_end
+    file delete $build_dir/$design.shapes.lef
     lassign [obs_layer_block $shapes M6] shapes_start shapes_end
     set m6 [string range $shapes $shapes_start [expr {$shapes_end - 1}]]
-    set rects [regexp -all {\n\s+RECT } $m6]
-    if {$rects < 100} {
-      error "views: only $rects M6 obstructions on the routed engine"
+    set count 0
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $m6] {
+      incr count
+      set low [expr {round(min($y1, $y2) * $dbu)}]
+      set high [expr {round(max($y1, $y2) * $dbu)}]
+      foreach rect $corridors {
+        if {$high > [lindex $rect 1] && $low < [lindex $rect 3]} {
+          error "views: an engine M6 shape at y $y1 to $y2 um lies in a corridor"
+        }
+      }
     }
-    set lef [string replace $blocked $blocked_start [expr {$blocked_end - 1}] $m6]
-    set handle [open $build_dir/$design.lef w]
-    puts -nonewline $handle $lef
-    close $handle
-    file delete $build_dir/$design.blocked.lef $build_dir/$design.shapes.lef
-    puts "views: M6 obstructed by $rects rectangles of the routed engine"
-  } else {
-    error "views: no abstract from stage $stage"
+    if {$count < 100} {
+      error "views: only $count M6 shapes on the routed engine"
+    }
+    puts "views: none of the routed engine's $count M6 shapes enters a corridor"
   }
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.blocked.lef
+  set handle [open $build_dir/$design.blocked.lef]
+  set lef [read $handle]
+  close $handle
+  file delete $build_dir/$design.blocked.lef
+  # M6 obstructed everywhere but the corridors, across the die's full width
+  set die [$block getDieArea]
+  set m6 "\n    LAYER M6 ;"
+  set low [$die yMin]
+  foreach rect [lsort -integer -index 1 $corridors] {
+    append m6 [format "\n      RECT %.3f %.3f %.3f %.3f ;" [microns [$die xMin]] [microns $low] \
+      [microns [$die xMax]] [microns [lindex $rect 1]]]
+    set low [lindex $rect 3]
+  }
+  append m6 [format "\n      RECT %.3f %.3f %.3f %.3f ;" [microns [$die xMin]] [microns $low] \
+    [microns [$die xMax]] [microns [$die yMax]]]
+  lassign [obs_layer_block $lef M6] start end
+  set lef [string replace $lef $start [expr {$end - 1}] $m6]
+  set handle [open $build_dir/$design.lef w]
+  puts -nonewline $handle $lef
+  close $handle
+  puts "views: M6 open in [llength $corridors] corridors, gaps $::corridor_gaps"
   puts "views: wrote $build_dir/$design.lef from $stage"
   exit
 }
