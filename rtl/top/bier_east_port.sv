@@ -15,23 +15,38 @@ module bier_east_port
   output logic             empty
 );
 
-  logic [HDR_W-1:0] spare_data;
+  logic [HDR_W-1:0] first_data;
+  logic [HDR_W-1:0] second_data;
+  logic             read_second;
+  logic             write_second;
   logic             push;
   logic             pop;
-  logic             out_load;
-  logic             spare_load;
-  logic             out_clk;
-  logic             spare_clk;
+  logic             advance;
+  logic             first_load;
+  logic             second_load;
+  logic             first_clk;
+  logic             second_clk;
   logic             gate_reset;
 
   // The engine pops on engine_ready in the same cycle, so every replica shown
-  // while engine_ready is high must be taken. engine_ready is kept as the
-  // inverse of the spare entry's valid, which is exactly "room for one more".
+  // while engine_ready is high must be taken. engine_ready is low only while
+  // both entries hold a replica.
   assign push = engine_valid & engine_ready;
   assign pop = rep_valid & rep_ready;
-  assign out_load = engine_ready ? push & (~rep_valid | pop) : pop;
-  assign spare_load = push & rep_valid & ~pop;
 
+  // Load the entries from registered state only
+  // rep_ready arrives late from the receiver and must not reach a clock gate's enable, whose clock
+  // comes early (run T20's flat timing: -194.9 ps into the port register's gates). An entry loads
+  // on a push at the write select alone, and rep_ready moves only the read select and the occupancy.
+  assign first_load = push & ~write_second;
+  assign second_load = push & write_second;
+
+  // Move the read select to the other entry when the replica shown changes
+  // A pop that empties the port leaves the select where it is, so rep_data holds the replica
+  // just taken until the next push.
+  assign advance = engine_ready ? push & (~rep_valid | pop) : pop;
+
+  assign rep_data = read_second ? second_data : first_data;
   assign empty = ~rep_valid;
 
   // Track occupancy
@@ -41,44 +56,57 @@ module bier_east_port
       engine_ready <= 1'b1;
     end else begin
       rep_valid <= ~engine_ready | push | (rep_valid & ~pop);
-      engine_ready <= engine_ready ? ~spare_load : pop;
+      engine_ready <= engine_ready ? ~(push & rep_valid & ~pop) : pop;
     end
   end
 
   // Open the gates in reset, from a copy of the reset registered beside the port
-  // The gates open in reset only so that the port register and the spare entry, which have no
-  // reset, load known data. That needs no reset in the same cycle: the copy opens them one cycle
-  // later and holds them open one cycle after the reset, while neither entry holds a replica
-  // (rep_valid and engine_ready are reset directly, and the engines leave reset two cycles after
-  // the top), so the core reset need not reach the port's clock gates across the die in one cycle.
+  // The gates open in reset only so that the two entries, which have no reset, load known data.
+  // That needs no reset in the same cycle: the copy opens them one cycle later and holds them
+  // open one cycle after the reset, while neither entry holds a replica (rep_valid and
+  // engine_ready are reset directly, and the engines leave reset two cycles after the top), so
+  // the core reset need not reach the port's clock gates across the die in one cycle.
   always_ff @(posedge clk) begin
     gate_reset <= ~rst_n;
   end
 
-  // Load the port register
-  bier_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(out_load),
-    .reset(gate_reset),
-    .test_enable(scan_en),
-    .gclk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    rep_data <= engine_ready ? engine_data : spare_data;
+  // Step the selects
+  // The selects take their reset from the same copy. Its last cycle is the first after the core
+  // reset, where a push may already come: the open gates then load the replica into both entries.
+  always_ff @(posedge clk) begin
+    if (gate_reset) begin
+      read_second <= 1'b0;
+      write_second <= 1'b1;
+    end else begin
+      read_second <= read_second ^ advance;
+      write_second <= write_second ^ push;
+    end
   end
 
-  // Load the spare entry
-  bier_clock_gate u_spare_gate (
+  // Load the first entry
+  bier_clock_gate u_first_gate (
     .clk(clk),
-    .enable(spare_load),
+    .enable(first_load),
     .reset(gate_reset),
     .test_enable(scan_en),
-    .gclk(spare_clk)
+    .gclk(first_clk)
   );
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= engine_data;
+  always_ff @(posedge first_clk) begin
+    first_data <= engine_data;
+  end
+
+  // Load the second entry
+  bier_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .reset(gate_reset),
+    .test_enable(scan_en),
+    .gclk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_data <= engine_data;
   end
 
 endmodule
