@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci cases model-test bench signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top clean
+.PHONY: all ci cases model-test bench formal signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top clean handoff
 
 all: engine-place top-place
 
@@ -13,6 +13,7 @@ include flow/top.mk
 include flow/checks_sim.mk
 include flow/checks_flat.mk
 include flow/checks_measure.mk
+include flow/handoff.mk
 
 # regenerate the reference model's test cases
 cases:
@@ -20,6 +21,11 @@ cases:
 
 model-test:
 	python3 -m pytest -q model
+
+# the east port's two-entry rewrite against the port before it, and the same proof failing on a
+# planted swap of its read select
+formal:
+	sby -f -j $(THREADS) --prefix build/formal/east_port tests/formal/east_port/east_port.sby
 
 # sign-off of the function at both levels, the engine first, with coverage from the RTL freeze on
 bench:
@@ -35,7 +41,7 @@ early-runs: engine-gpl engine-views top-synth
 	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
 	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
 
-ci: model-test bench early floorplan-check
+ci: model-test bench formal early floorplan-check
 
 # the whole sign-off: both levels to GDS, then each level's run and the project's own checks
 signoff: signoff-engine signoff-top
