@@ -1,97 +1,529 @@
 Integration notes
 =================
 
-The forwarder (``bier_fwd``) is one hard block of about 256 x 600 um (planned)
-for each packet pipe, so a router with four pipes holds four copies. It takes
-headers from the parser on its west edge and sends replicas toward the traffic
-manager from its east edge. APB, test, clocks and resets enter on the south
-edge. The ports and registers are specified in the Forwarder interface.
+The forwarder (``bier_fwd``) is one hard block for each packet pipe, so a
+router with four pipes places four copies. Each copy takes headers from its
+parser on its west edge and sends replicas toward the traffic manager from its
+east edge. APB, test, clocks and resets enter on its south edge. The ports,
+registers and ordering rules are in the Forwarder interface.
 
-What the block needs
---------------------
+The engine partition inside it is signed off (run E10: SIGNOFF PASS). The top
+is not: its latest run, T20 on E10's views, is routed with 22,687 detailed-route
+violations left and misses setup by 190.7 ps and hold by 33.4 ps at sign-off.
+Every layout figure below is T20's or E10's, as named, and the top's may change
+in later runs.
+
+Outline and placement
+---------------------
+
+The outlines are the goals fixed at RTL freeze, and T20 and E10 are built on
+them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Input
-     - Requirement
-   * - ``clk``
-     - 1.125 GHz (888 ps) in function and BIST, 200 MHz in scan shift
-   * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``, 200 MHz in scan shift
-   * - ``rst_n``
-     - active low, asynchronous at the pin, low for at least 8 ``clk``
-       cycles
-   * - ``presetn``
-     - active low, asynchronous at the pin, low for at least 4 ``pclk``
-       cycles
-   * - ``scan_en``
-     - low in function and BIST
-   * - supply
-     - VDD and VSS from bumps over the block, on M9
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um, from the die's south-west corner)
+   * - forwarder (``bier_fwd``)
+     - 266.178 x 618.57
+     - 164,650
+     - 2.16 to 264.006 by 2.16 to 616.41
+   * - engine (``bier_engine``)
+     - 102.816 x 135.54
+     - 13,936
+     - 0.54 to 102.276 by 0.27 to 135.27
 
-The static drop of 3% a rail is spent inside the block, 2.5% in the top and
-0.5% in each engine. The IR analysis feeds each net at points on the M9 straps
-under the bumps, so its figure holds only for the bump positions it used. Give
-the block's analysis your chip's bump plan. The block routes signals up to M7
-and keeps M8 and M9 for its own power mesh.
+Four copies take 0.659 mm2. The block was built and checked unrotated. A copy
+mirrored top to bottom would keep headers west and replicas east but move the
+south pins to the north edge, and no run has checked one. Nothing of the chip
+can route over the block: it uses M1 to M7 for signals and M8 and M9 for its
+own power mesh.
+
+In T20 the engines stand in two columns of four, with a 12 um channel between
+the columns and 11.34 um between rows (rows repeat every 146.88 um). Column A
+(engines 0 to 3 from the south) is unrotated at x = 26.352 um. Column B
+(engines 7 to 4 from the south) is at x = 141.168 um, each copy mirrored top
+to bottom and 0.036 um higher than its neighbor in column A. The floorplan
+chose each column-B orientation by the wirelength of the copy's pin nets (MX
+shorter for all four, by 7% to 12.5%).
+
+Pins
+----
+
+Signal pins sit at the die edge, 0.4 um long and 0.024 um wide, at a pitch of
+0.192 um. Positions are pin centres in um from the die's south-west corner, as
+placed in T20 (flow/top/floorplan.tcl).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pins, in order along the edge
      - Count
+     - Position (um)
    * - west
-     - ``hdr_valid``, ``hdr_ready``, ``hdr_data[319:0]``
+     - M4
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data[0]`` to ``hdr_data[319]``
      - 322
+     - y 278.364 to 339.996
    * - east
-     - ``rep_valid[7:0]``, ``rep_ready[7:0]``, ``rep_data[2559:0]``
+     - M4
+     - ``rep_valid[e]``, ``rep_ready[e]`` and ``rep_data[320e+319:320e]`` of
+       each engine ``e``, in a group of its own (table below)
      - 2,576
+     - y 34.044 to 609.756
    * - south
-     - ``clk``, ``rst_n``, APB (``pclk``, ``presetn``, ``paddr``, ``psel``,
-       ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
-       ``pslverr``), ``scan_en``, ``scan_in[72:0]``, ``scan_out[72:0]``
-     - 216
+     - M5
+     - ``scan_in[0]`` to ``scan_in[72]``
+     - 73
+     - x 30.348 to 44.172
+   * - south
+     - M5
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pready``,
+       ``pslverr``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``
+     - 83
+     - x 111.228 to 126.972
+   * - south
+     - M5
+     - ``rst_n``, ``clk``, ``scan_en``
+     - 3
+     - x 134.988 to 135.372
+   * - south
+     - M5
+     - ``scan_out[0]`` to ``scan_out[72]``
+     - 73
+     - x 225.948 to 239.772
 
-Every output comes from a flip-flop. Headers and ``rep_ready`` must be valid
-at the block within 356 ps of the clock edge, and replicas and ``hdr_ready``
-are valid at least 444 ps before the next edge. APB has 4.5 ns each way. The east pins are
-grouped by engine at the height where each engine's replicas reach the east
-strip, not in bit order.
+Each east group spans 61.632 um beside the row of its engine. Within a group
+the pins follow the engine's own east pin order, not bit order, so that each
+wire runs straight from the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - East group, y (um)
+     - Engine
+     - East group, y (um)
+   * - 0
+     - 107.484 to 169.116
+     - 7
+     - 34.044 to 95.676
+   * - 1
+     - 254.364 to 315.996
+     - 6
+     - 180.924 to 242.556
+   * - 2
+     - 401.244 to 462.876
+     - 5
+     - 327.804 to 389.436
+   * - 3
+     - 548.124 to 609.756
+     - 4
+     - 474.684 to 536.316
+
+Power
+-----
+
+The supply pins (T20) are vertical M9 straps, 1.6 um wide, running from
+y = 2.151 to 616.419 um: 13 for VSS at x = 3.36 + 21.6k um (k = 0 to 12) and 12 for VDD at
+x = 6.56 + 21.6k um (k = 0 to 11), each given by its left edge. There are no
+other supply pins. Feed them from above, VDD bumps over VDD straps and VSS
+bumps over VSS straps.
+
+The static drop limit of 3% a rail covers the whole block and is shared
+between the levels, because their drops add: 0.5% in each engine and 2.5% in
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - engine's own drop
+     - 0.182%
+     - 0.170%
+     - sign-off E10
+   * - top's own drop
+     - 1.61%
+     - 2.00%
+     - sign-off T20
+   * - both levels at the worst engine's pins
+     - 1.79% (12.53 mV)
+     - 1.76% (12.29 mV)
+     - ``make check-ir-split-signoff`` on E10 and T20
+   * - left of the 3% (derived)
+     - 1.21%
+     - 1.24%
+     -
+
+The top's figures assume an ideal supply along every M9 strap: its sign-off
+configuration names no feed points, so the IR check feeds each net over the
+whole of its M9 pin shapes. The drop along the straps between your bumps is
+therefore not in these figures and must fit in what is left. To check a bump
+plan, give its bump positions as feed points on the M9 straps in the ``[power]``
+table of signoff/bier_fwd.toml and rerun the ``ir`` check into an output folder
+of your own (``--only ir --out``).
+
+Power on the workload at TT is 236.0 mW for one forwarder with its eight
+engines (sign-off T20), so four take about 944 mW (derived). The macro power
+in the IR analysis is the specification's estimate (4.0 mW for a 256x128,
+2.5 mW for the 256x64, 1.5 mW for the 256x32), not a measurement.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 888 ps in function and BIST and at 5 ns in scan shift.
+``pclk`` runs at 10 ns in function and BIST and at 5 ns in scan shift. The two
+are asynchronous. The block has no generated, divided or outgoing clock.
+
+The top's port budgets count from the mean arrival of ``clk`` at its port
+registers, so you must know that insertion. ``make check-clock-ports`` read it
+on the extracted wires, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the ``clk`` pin to
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - the top's port registers
+     - 762.2 to 847.4, mean 810.3
+     - 488.3 to 557.2, mean 529.3
+     - T20
+   * - an engine's port registers, from its own ``clk`` pin
+     - 314.2 to 350.3, mean 334.1
+     - 164.3 to 188.0, mean 177.8
+     - E10
+
+Balance your clock tree so that the registers on your side of the ports see
+the edge at the mean, or time the ports with the top's Liberty view, which
+carries the insertion in its arcs. The insertion of ``pclk`` has not been
+measured.
+
+Both resets are asynchronous at the pins and enter two-flop synchronizers.
+Every flip-flop behind them has a synchronous reset, so each clock must run
+while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Pin to synchronizer
+   * - ``rst_n``
+     - 8 ``clk`` cycles (7.1 ns)
+     - at most 888 ps
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - at most 888 ps
+
+At power-on, assert ``presetn`` no later than ``rst_n`` rises. The core refuses
+APB accesses until 66 ``clk`` cycles and two or three ``pclk`` cycles after
+``rst_n`` rises (Forwarder interface, Resets).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - Entered by
+   * - ``func``
+     - 888 ps
+     - 10 ns
+     - low
+     - resets released, tables written, ``CTRL.ENABLE`` set
+   * - ``mbist``
+     - 888 ps
+     - 10 ns
+     - low
+     - a write of ``BIST_CTRL.START``; left when March ends or on
+       ``BIST_CTRL.ABORT``
+   * - ``shift``
+     - 5 ns
+     - 5 ns
+     - high
+     - the test program; ``scan_en`` also opens every clock gate
+
+``scan_en`` is static within a mode. Leave more than one ``clk`` period between
+a change of ``scan_en`` and the next clock edge, since it fans out to every
+engine. A scan test leaves the tables unknown.
+
+Port budgets
+------------
+
+The top's ports take these budgets in every mode, counted from the mean clock
+arrival at the top's port registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block, latest (ps)
+     - Earliest (ps)
+     - Source
+   * - ``hdr_valid``, ``hdr_data``, ``rep_ready`` in
+     - 356
+     - 0
+     - specification
+   * - ``hdr_ready``, ``rep_valid``, ``rep_data`` out
+     - 444
+     - 0
+     - specification
+   * - APB in and out
+     - 4,500
+     - 0
+     - specification
+   * - ``scan_in[71:0]`` in, ``scan_out[71:0]`` out, in ``func`` and ``mbist``
+     - 356 in, 444 out
+     - 0
+     - project
+   * - ``scan_in[72]``, ``scan_out[72]`` (``pclk``), in ``func`` and ``mbist``
+     - 4,500
+     - 0
+     - project
+   * - every scan port, in ``shift``
+     - 2,000
+     - 0
+     - project
+   * - ``rst_n``, ``presetn``
+     - 888 from the pin to its synchronizer
+     - no hold check
+     - project
+
+T20 does not meet all of them yet: flat timing of T20 with E10 reads -194.9 ps
+at SS from ``rep_ready[0]`` into east port 0's clock-gate enables.
+
+The engine's own port budgets are derived from the placed top: each latest
+arrival lies midway between the top's share on run T18's placement and the
+limit that run E7's views met (the plan, Timing budgets). E10 signs off on
+them. Read back on T20's placement with E10's views (``make port-budgets``),
+three ports are over: ``rep_ready`` by 117.1 ps, ``stat_miss`` by 4.7 ps and
+``stat_idle`` by 4.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine inputs
+     - Latest (ps)
+     - Earliest (ps)
+   * - ``hdr_data``
+     - 620
+     - 40
+   * - ``hdr_hash``
+     - 595
+     - 55
+   * - ``hdr_valid``
+     - 585
+     - 45
+   * - ``rst_n``
+     - 595
+     - 40
+   * - ``rep_ready``
+     - 405
+     - 110
+   * - ``tbl_data``, ``tbl_valid``
+     - 435
+     - 25 and 30
+   * - ``tbl_index``, ``tbl_select``
+     - 440, 455
+     - 25
+   * - ``bist_addr``, ``bist_compare``
+     - 445
+     - 25 and 30
+   * - ``bist_enable``
+     - 435
+     - 25
+   * - ``bist_background``, ``bist_flush``, ``bist_write``
+     - 430
+     - 25
+   * - ``scan_en`` (held by case analysis in every mode)
+     - 1,400
+     - 0
+   * - ``scan_in``, in ``func`` and ``mbist``
+     - 910
+     - 10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine outputs
+     - The top's share after the port (ps)
+   * - ``hdr_credit``
+     - 605
+   * - ``rep_data``, ``rep_valid``
+     - 450, 535
+   * - ``bist_fail``
+     - 670
+   * - ``stat_drop``, ``stat_idle``, ``stat_miss``
+     - 580, 715, 615
+   * - ``scan_out``
+     - 431
+
+Timing views and corners
+------------------------
+
+Setup is signed off at SS and hold at FF, in each of the three modes, with
+27 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - setup, at the level and flat
+   * - FF
+     - 0.77 V, 0 C
+     - hold, at the level and flat
+   * - TT
+     - 0.7 V, 25 C
+     - power and static IR drop
+
+The three SRAM macros (``fakeram_256x64``, ``fakeram_256x128``,
+``fakeram7_256x32``) have a typical Liberty view only. It is used at every
+corner with a 10% derate in place of the cells' 5%, so every figure on a path
+through a macro is an estimate.
 
 Hand-off views
 --------------
 
-Each level (the engine and the top) is handed off as the views below. Every
-view is built by make from a clean checkout, and none is committed.
+``make handoff`` builds these views for each level from a clean checkout. None
+is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
+     - Engine
+     - Top
+     - What is an estimate or open
    * - GDS
-     - the layout, for the chip's assembly and decks
-   * - LEF
-     - abstract with pins and obstructions, for the chip's floorplan and route
-   * - Liberty
-     - timing views at SS and FF, for the chip's timing
+     - routed engine
+     - routed top with the engine's GDS in each copy
+     - The kit has no layout of the SRAMs, so their cells are empty. The
+       top's GDS carries T20's routing violations.
    * - netlist
-     - final Verilog, for the chip's netlist and gate simulation
-   * - SPEF
-     - parasitics of the final layout, for flat timing
+     - final Verilog
+     - final Verilog, the engine as a black box
+     -
+   * - LEF abstract
+     - pins, M6 supply pins, M1 to M6 blocked except the M6 corridors
+       (Engine abstract)
+     - pins and M9 supply pins
+     -
+   * - Liberty at SS, TT and FF
+     - from the routed engine and its extraction
+     - from the routed top, its extraction and the engine's views
+     - SRAMs typical only at every corner. The top's views rest on an
+       unclean layout.
+   * - SPEF at SS, TT and FF
+     - the engine alone
+     - the top alone, over the engine's abstract
+     - Neither level's extraction sees the other's shapes.
    * - SDC
-     - constraints for ``func``, ``shift`` and ``mbist``
+     - ``func``, ``shift``, ``mbist`` (constraints/bier_engine_*.sdc)
+     - ``func``, ``shift``, ``mbist`` (constraints/bier_fwd_*.sdc)
+     -
+   * - port budgets
+     - constraints/bier_engine_ports.sdc, and the table of each port from
+       ``make port-budgets``
+     - in the top's SDC (Port budgets above)
+     - derived from T18 and E7
+   * - flat timing
+     -
+     - ``make check-flat-timing``: every mode, setup at SS and hold at FF,
+       both levels' netlists and parasitics
+     - optimistic by the coupling between the levels
+
+Flat timing of T20 with E10 reads -194.9 ps of setup at SS in ``func`` and
+``mbist`` and -44.2 ps of hold at FF, and in ``shift`` -31.2 ps of hold with
+setup met (+303.9 ps). It joins each level's own extraction, so it misses the
+coupling between a top wire over an engine and the engine's own shapes (the
+plan, Block-level method).
+
+Engine abstract
+---------------
+
+The top routes over an engine on M7 anywhere and on M6 only in the corridors
+that the engine keeps free for it. A corridor is one whole gap between two
+neighbouring M6 supply straps, across the engine's full width. The straps are
+0.288 um wide and alternate VSS and VDD every 2.7 um, the first (VSS) at
+y = 0.126 um, so 51 straps leave 50 gaps of 2.412 um, each with 35 M6 tracks.
+The corridors are gaps 4, 6, ..., 16 and 33, 35, ..., 45
+(flow/engine/corridors.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - y (um)
+     - Gap
+     - y (um)
+   * - 4
+     - 11.214 to 13.626
+     - 33
+     - 89.514 to 91.926
+   * - 6
+     - 16.614 to 19.026
+     - 35
+     - 94.914 to 97.326
+   * - 8
+     - 22.014 to 24.426
+     - 37
+     - 100.314 to 102.726
+   * - 10
+     - 27.414 to 29.826
+     - 39
+     - 105.714 to 108.126
+   * - 12
+     - 32.814 to 35.226
+     - 41
+     - 111.114 to 113.526
+   * - 14
+     - 38.214 to 40.626
+     - 43
+     - 116.514 to 118.926
+   * - 16
+     - 43.614 to 46.026
+     - 45
+     - 121.914 to 124.326
+
+Gap ``k`` mirrors onto gap ``49 - k``, so a copy mirrored top to bottom has the
+same corridors. The fourteen give 490 tracks, 28% of the engine's M6, and stay
+out of 48 to 84 um, where the BitString crosses the macro columns. The engine's
+routing stages put an M6 blockage over each corridor, and its abstract opens
+M6 only there: M1 to M5 and the rest of M6 are blocked. E10 was routed before
+the corridors, so its abstract opens M6 wherever it has no shape instead. The
+corridor abstract comes from the next engine run, and ``make engine-views``
+stops if an engine M6 shape enters a corridor.
+
+The engine's signal pins are on M4 on the west (331) and east (322) edges and
+on M5 on the south (228) and north (79) edges.
 
 Software
 --------
 
 After a core reset the tables keep their contents, but ``VARIANTS``, the
 counters and the BIST states are cleared and forwarding is off. After
-power-on the tables hold unknown data. To start forwarding:
+power-on or a scan test the tables hold unknown data. To start forwarding:
 
-#. Read ``ID`` (0x42465201) to check that the core is out of reset.
+#. Read ``ID`` (0x42465201) until the access ends with OKAY, which shows that
+   the core has left reset and its settle window.
 #. Run BIST first if you want it, because BIST destroys the tables.
 #. Write every table word that your sets and variants use. For each word,
    write ``TBL_DATA0`` to ``TBL_DATA3`` (only ``TBL_DATA0`` and ``TBL_DATA1``
@@ -106,17 +538,18 @@ takes 3,840 accesses, about 0.31 ms (derived).
 To run BIST, write ``BIST_CTRL.START``. ``STATUS.BIST_WAIT`` is high while the
 forwarder drains, ``STATUS.BIST_RUN`` while March runs, and
 ``STATUS.BIST_DONE`` once it has ended. Then read ``BIST_MACRO[m]`` for the
-state and the first failing address of each macro, and ``BIST_CYCLES``. Rewrite
-the tables and set ``CTRL.ENABLE`` again. If a ``rep_ready`` stays low, the wait
-does not end, and ``BIST_CTRL.ABORT`` is the way out. Rewrite the tables after
-an abort too, because it may have come after March began.
+state and the first failing address of each macro, and ``BIST_CYCLES``.
+Rewrite the tables and set ``CTRL.ENABLE`` again. If a ``rep_ready`` stays
+low, the wait does not end, and ``BIST_CTRL.ABORT`` is the way out. Rewrite the
+tables after an abort too, because it may have come after March began.
 
 BIST and scan map
 -----------------
 
-The BIST controller in the top tests all 32 macros at once. Macro ``m = 4e +
-k`` is macro ``k`` of engine ``e`` (instance ``u_engine_e``), and its result is
-``BIST_MACRO[m]`` at offset ``0x100 + 4m``.
+The BIST controller in the top tests all 32 macros at once, in 5,129 cycles
+(bench ``+test=mbist``). Macro ``m = 4e + k`` is macro ``k`` of engine ``e``
+(instance ``u_engine_e``), and its result is ``BIST_MACRO[m]`` at offset
+``0x100 + 4m``.
 
 .. list-table::
    :header-rows: 1
@@ -145,26 +578,27 @@ k`` is macro ``k`` of engine ``e`` (instance ``u_engine_e``), and its result is
 Chain ``k`` (0 to 71) runs on ``clk`` from ``scan_in[k]`` through segment
 ``k`` of ``u_engine_0`` to ``u_engine_7`` in turn, each segment ending on a
 lockup latch, and then through a segment of top flip-flops to
-``scan_out[k]``. Chain 72 holds the ``pclk`` flip-flops of the top. The planned
-lengths are about 82 flip-flops in each engine segment and about 103 in each
-top segment, about 760 in all, and about 90 in chain 72. The lengths of the
-stitched chains are to be measured by the scan shift simulation.
+``scan_out[k]``. Chain 72 holds the ``pclk`` flip-flops of the top. On the
+final netlists of E10 and T20 (``make check-scan-shift``), each engine segment
+holds 81 or 82 flip-flops and each top segment 123 or 124, up to 780 a chain,
+and chain 72 holds 90. Every chain shifts.
 
 Known limits
 ------------
 
 * One flow is served at one replica every three cycles. The full rate of one
   replica a cycle for each engine needs at least three flows on that engine.
+* A header for an engine with no free header queue entry holds back the
+  headers for every engine behind it, so a ``rep_ready`` held low on one east
+  port stops the west port once a header for that engine reaches dispatch.
 * Replicas of different flows on one east port may interleave.
 * A core reset drops every header and replica inside the forwarder without
   counting them.
 * A table word rewritten during traffic may give a mixed lookup for a header
   in flight. Stop the traffic of that set first, or write an unused variant and
   then raise the set's variant count.
-* A core reset of less than 3 ``pclk`` cycles may not be seen on the APB side,
-  and an access in flight then completes after the reset. A ``TBL_WRITE``
-  completed that way broadcasts the staged word as the reset left it (zero).
-  After a short core reset, rewrite the staging registers and repeat the table
-  write that was in flight.
-* The fakeram macros have an abstract LEF and a typical-only Liberty view, so
+* A core reset that acts while an APB answer is crossing can end a read with
+  the register's reset value and OKAY, and a refused access with OKAY
+  (Forwarder interface, Where requests meet).
+* The SRAMs have an abstract LEF, no layout and a typical-only Liberty view, so
   timing, power and IR figures that include them are estimates.

@@ -2,78 +2,51 @@ Forwarder interface
 ===================
 
 The forwarder (``bier_fwd``) takes one BIER header a cycle on its west port and
-sends one replica for each target neighbor on one of eight east ports. It is
-configured over APB. Inside it, eight copies of the engine partition
-(``bier_engine``, instances ``u_engine_0`` to ``u_engine_7``) do the lookups.
-This page gives what is seen at the ports and in the registers of both levels,
-with the outcome wherever two requests meet on one resource.
+sends one replica for each target neighbor on one of eight east ports. You
+configure it over APB. Inside it, eight copies of the engine partition
+(``bier_engine``, instances ``u_engine_0`` to ``u_engine_7``) do the lookups,
+and engine ``e`` feeds east port ``e``. This page gives what is seen at the
+ports and in the registers of both levels. Cycle counts are of ``clk`` unless
+they name ``pclk``.
 
-Clocks and resets
------------------
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - ``func`` and ``mbist``
+     - ``shift``
      - Use
    * - ``clk``
-     - 1.125 GHz (888 ps), 200 MHz in scan shift
-     - every port but APB, all tables, BIST
+     - 888 ps (1.125 GHz)
+     - 5 ns
+     - every port but APB, the tables, BIST
    * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``, 200 MHz in scan shift
-     - APB ports
+     - 10 ns, asynchronous to ``clk``
+     - 5 ns
+     - APB ports, and scan chain 72
 
-Both resets are active low and asynchronous at the pins. Each enters through
-a two-flop synchronizer in its own domain, and every flip-flop behind it uses a
-synchronous reset.
+The two clocks are asynchronous. The only path between them is the APB
+handshake (APB, below).
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Minimum length
-     - What it clears
-     - What it leaves
-   * - ``rst_n``
-     - 8 ``clk`` cycles
-     - Every core register: skid buffers, queues, loop contexts, credits,
-       counters, variant counts, BIST state (all macros read "not run"), the
-       forwarding enable, and the core half of the APB handshake.
-     - SRAM contents, the table staging registers, and every register of the
-       ``pclk`` domain.
-   * - ``presetn``
-     - 4 ``pclk`` cycles
-     - The APB half of the handshake and the APB read data register.
-     - All core state, tables and forwarding.
-
-From the third cycle after ``rst_n`` falls until two cycles after it rises
-(the synchronizer's delay), ``hdr_ready`` and every ``rep_valid`` are low.
-Forwarding stays off after a core reset until software sets ``CTRL.ENABLE``. From the third ``pclk`` cycle after
-``presetn`` falls until it rises again, ``pready`` is low and ``psel`` is
-ignored.
-
-A core reset drops every header and replica inside the forwarder, without
-counting them. The eight engines leave reset in the same cycle, two cycles after
-the top's core logic (one register in the top and one in the engine), so the
-engines take ``hdr_`` and ``tbl_`` transfers from the second cycle after their
-``rst_n`` rises. Forwarding stays off until software sets ``CTRL.ENABLE``, which
-comes much later.
-
-A reset of either domain alone leaves the APB handshake idle. An APB access
-that a core reset cuts ends either with OKAY, when the core had finished it and
-its acknowledge was already on the way, or with ``pslverr``. The core half
-answers a request that is still up when it leaves reset with an error, and the
-APB half ends the access once it has seen the core in reset for four ``pclk``
-cycles in a row. A write that ends with ``pslverr`` this way may or may not
-have taken effect, and software repeats it. An access sampled from the third
-``pclk`` cycle after ``rst_n`` falls until 70 ``clk`` and four ``pclk`` cycles
-after it rises ends with ``pslverr`` at once and has no effect. Earlier in a
-core reset the APB half has not yet seen it, and the access ends as one that
-the reset cuts. The core half waits 64
-``clk`` cycles after its reset before it takes a request, longer than the APB
-half's reset synchronizer, so that after both resets at once (at power-on, from
-any state) it never takes a request that an APB half not yet reset left up.
+   * - Mode
+     - How it is set
+     - What runs
+   * - ``func``
+     - ``scan_en`` low, BIST idle
+     - forwarding and APB
+   * - ``mbist``
+     - ``scan_en`` low, from a write of ``BIST_CTRL.START`` until March ends
+       or is aborted
+     - March C- on all 32 macros, APB
+   * - ``shift``
+     - ``scan_en`` high
+     - the 73 scan chains; ``scan_en`` also opens every clock gate
 
 Top ports
 ---------
@@ -176,7 +149,7 @@ Top ports
      - out
      - ``pclk``
      - south
-     - transfer done
+     - transfer done, high for exactly one cycle
    * - ``pslverr``
      - 1
      - out
@@ -186,29 +159,36 @@ Top ports
    * - ``scan_en``
      - 1
      - in
-     - none
+     - static
      - south
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable and the clock gates' test enable
    * - ``scan_in``
      - 73
      - in
-     - none
+     - ``clk``, ``pclk``
      - south
-     - chain inputs; chains 0 to 71 are ``clk`` chains, chain 72 is the
-       ``pclk`` chain
+     - chain inputs; chains 0 to 71 on ``clk``, chain 72 on ``pclk``
    * - ``scan_out``
      - 73
      - out
-     - none
+     - ``clk``, ``pclk``
      - south
      - chain outputs
 
 Every output of the top comes from a flip-flop. ``hdr_ready`` is the west skid
-buffer's "not full" register, and ``rep_valid[e]`` and ``rep_data`` come from
-engine ``e``'s east skid buffer.
+buffer's registered "room for a header" flag, and ``rep_valid[e]`` and its
+slice of ``rep_data`` come from engine ``e``'s east skid buffer. Neither
+``hdr_ready`` nor ``rep_valid`` depends on ``hdr_valid`` or ``rep_ready`` in
+the same cycle.
 
-Stream formats
---------------
+Streams
+-------
+
+Both streams are valid/ready. A transfer happens at a rising edge of ``clk``
+where valid and ready are both high. The forwarder holds ``rep_valid[e]`` and
+its data until the transfer, and ``rep_ready`` may change at any time. The
+forwarder needs no such rule from the parser: a header whose ``hdr_valid``
+falls before a transfer is simply not taken.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +198,7 @@ Stream formats
      - Replica (``rep_data`` slice)
    * - 255:0
      - BitString
-     - BitString for this neighbor: header bits that are in the neighbor's mask
+     - the header's bits still to serve that are in the neighbor's mask
    * - 275:256
      - entropy
      - neighbor's label
@@ -228,10 +208,6 @@ Stream formats
    * - 319:288
      - packet handle
      - packet handle
-
-Both streams are valid/ready: a transfer happens at a rising edge of ``clk``
-where valid and ready are both high. Valid, once high, is held with its data
-until the transfer. Ready may change at any time.
 
 Forwarding rules
 ----------------
@@ -248,7 +224,8 @@ Drops
 
 Variant
   Each set has a variant count of 1 to 4, stored as count minus one in
-  ``VARIANTS``. The variant of a header is ``hash[7:0] mod count``.
+  ``VARIANTS``. A header's variant is ``hash[7:0] mod count``, fixed when the
+  header enters its engine's input register.
 
 Lookup
   The map word at the lowest set bit position ``b`` of the remaining BitString
@@ -257,11 +234,11 @@ Lookup
 
 Replica and clear
   If the neighbor's 256-bit mask holds bit ``b``, a replica is sent with
-  BitString ``bits & mask``, label and port from the port table, and the
-  header's handle, and the remaining BitString becomes ``bits & ~mask``. If
-  the mask does not hold bit ``b``, no replica is sent, only bit ``b`` is
-  cleared, and ``MISS_COUNT`` counts the event. Every header therefore ends, and no
-  other bit is lost.
+  BitString ``bits & mask`` (``bits`` being the remaining BitString), label and
+  port from the port table, and the header's handle, and the remaining
+  BitString becomes ``bits & ~mask``. If the mask does not hold bit ``b``, no
+  replica is sent, only bit ``b`` is cleared, and ``MISS_COUNT`` counts the
+  event. Every header therefore ends, and no other bit is lost.
 
 Order
   Replicas of one header leave in increasing order of ``b`` on one east port.
@@ -271,59 +248,60 @@ Order
 Rate
   Each engine sends at most one replica a cycle. One header is served at one
   replica every three cycles, and three headers of different flows together
-  give one replica a cycle.
+  give one replica a cycle. The top dispatches from one register shared by all
+  engines, so a header for an engine that has no header queue entry free holds
+  back the headers behind it for every engine, and ``hdr_ready`` falls once
+  the west skid buffer is full.
 
 Latency
-  With no contention, the first replica of a header is at the east port
-  register (``rep_valid`` high at the port) at most 15 cycles after the edge
-  where the header was taken at the west port. The planned figure is ten
-for engines 0 to 3 and eleven for engines 4 to 7, whose headers pass the
-header repeater (plan, Latency). Headers of one flow go to one engine, so the
-repeater changes no order within a flow.
+  With no contention, the first replica of a header is valid at its east port
+  at most 15 cycles after the edge where the header was taken at the west port.
+  Headers for engines 4 to 7 pass one more register than those for engines 0
+  to 3, which changes no order within a flow.
 
 Forwarding enable
-  While ``CTRL.ENABLE`` is clear, ``hdr_ready`` is low. It is cleared by a core
-  reset and by a BIST start, and only software sets it.
+  ``hdr_ready`` is low while ``CTRL.ENABLE`` is clear. It falls one cycle after
+  the enable is cleared, so one more header can be taken in that cycle, and
+  rises one cycle after the enable is set. A core reset and a BIST start clear
+  the enable, and only software sets it. Headers already inside the forwarder
+  are served normally when software clears it.
 
 Fairness
   A context refused a replica queue entry in its decision cycle is served
   before any context that was refused later, so no header waits without limit
-  while ``rep_ready`` is high at least one cycle in every N, for any pattern.
+  while ``rep_ready`` is high at least one cycle in every ``N``, for any
+  pattern.
 
 APB
 ---
 
-The APB port follows the AMBA APB protocol with wait states. A transfer is
-sampled when ``psel`` is high and ``penable`` low (setup phase), and ends in the
-first access-phase cycle with ``pready`` high. Every register lives in the core
-domain, so each access crosses to ``clk`` by a four-phase handshake (request
-up, acknowledge up, request down, acknowledge down) with two-flop
-synchronizers. The address, write data and read data that cross are held
-stable by the handshake and have no reset. An access takes about eight
-``pclk`` cycles.
+The APB port follows the AMBA APB protocol with wait states. The slave takes a
+transfer when ``psel`` is high while it is idle, so ``penable`` and
+``paddr[1:0]`` are not read. It ends the transfer with ``pready`` high for one
+cycle, never in the setup phase. Every register lives in the core domain, so
+each access crosses to ``clk`` by a four-phase handshake (request up,
+acknowledge up, request down, acknowledge down) with two-flop synchronizers.
+The address and write data are held in ``pclk`` registers from the setup phase
+until the next transfer or APB reset. An access takes about eight ``pclk``
+cycles.
+
+The core serves an access in one ``clk`` cycle, the core cycle of the access:
+a write takes effect, and a read samples the register, at that edge.
 
 A transfer ends with ``pslverr`` high, and with no effect, when:
 
 * the address is not in the table below,
 * it writes a read-only register or reads a write-only one,
-* the core is in reset when the access is sampled,
-* it is a table write (``TBL_WRITE`` or ``VARIANTS``) while BIST is waiting or
-  running,
+* the core is in reset or in its settle window when the access is sampled
+  (Resets),
+* it writes ``TBL_WRITE`` or ``VARIANTS`` while BIST is waiting or running,
 * it sets ``CTRL.ENABLE`` while BIST is waiting or running,
-* it starts BIST while BIST is waiting or running, or writes an illegal table
-  select.
-
-A write of ``BIST_CTRL`` with both ``START`` and ``ABORT`` set starts BIST when
-it is idle, and ends with ``pslverr`` and no abort when it is busy.
-
-A transfer is taken when ``psel`` is high while the slave is idle, so
-``penable`` and ``paddr[1:0]`` are not read. ``pready`` never rises in the
-setup phase, because the handshake takes several cycles.
+* it sets ``BIST_CTRL.START`` while BIST is waiting or running, with or
+  without ``ABORT``,
+* it writes ``TBL_WRITE`` with a table select of 4 to 7.
 
 Reads have no side effects, and table writes are idempotent. An access cut by a
-core reset can therefore be repeated after the reset. The staging registers
-have no reset, so a ``TBL_WRITE`` repeated after a core reset still writes the
-staged word.
+core reset can therefore be repeated after the reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -352,21 +330,21 @@ Register map
      - 0x40
      - bit 0 ``ENABLE``; bit 1 ``BIST_WAIT``: BIST waits for the forwarder to
        drain; bit 2 ``BIST_RUN``: March running; bit 3 ``BIST_DONE``: the last
-       BIST ran to its end; bit 4 ``BIST_FAIL``: a macro failed in the last
-       BIST; bit 5 ``BIST_ABORTED``: the last BIST was aborted; bit 6
-       ``IDLE``: no header or replica is inside the forwarder
+       BIST ran to its end; bit 4 ``BIST_FAIL``: a macro reads "failed"; bit 5
+       ``BIST_ABORTED``: the last BIST was aborted; bit 6 ``IDLE``: no header
+       or replica is inside the forwarder and every credit has returned
    * - 0x00C
      - ``BIST_CTRL``
      - WO
      - none
      - bit 0 ``START``: write 1 to start; bit 1 ``ABORT``: write 1 to abort.
-       Reads end with ``pslverr``.
+       ``ABORT`` alone while BIST is idle has no effect.
    * - 0x010
      - ``TBL_WRITE``
      - WO
      - none
      - bits 7:0 word index, bits 10:8 table (0 map, 1 mask low, 2 mask high,
-       3 port). A write broadcasts the staged data to every engine.
+       3 port). A write broadcasts the staged word to every engine.
    * - 0x014
      - ``VARIANTS``
      - RW
@@ -377,7 +355,8 @@ Register map
      - ``BIST_CYCLES``
      - RO
      - 0
-     - core cycles of the last BIST, from the start to the end of March
+     - core cycles of the last BIST, from the start through the drain wait to
+       the end of March or the abort
    * - 0x020 to 0x02C
      - ``TBL_DATA0`` to ``TBL_DATA3``
      - RW
@@ -399,6 +378,7 @@ Register map
      - RO
      - 0
      - headers dropped: bad set, zero BitString, or flushed by a BIST start
+       (also a header that had sent some of its replicas)
    * - 0x04C
      - ``MISS_COUNT``
      - RO
@@ -412,7 +392,11 @@ Register map
        first failing address. ``m = 4e + k`` for engine ``e`` and macro ``k``
        (0 map, 1 mask low, 2 mask high, 3 port).
 
-Counters are 32 bits, wrap, and are cleared only by a core reset.
+Unused bits read as zero and are ignored on write. ``VARIANTS`` reads back
+the top's copy of the counts. The counters are 32 bits, wrap, and are cleared
+only by a core reset. A port transfer enters ``HDR_COUNT`` or ``REP_COUNT``
+two cycles after the edge that makes it, and engine events a few cycles after
+they happen inside the engine.
 
 The staged word is laid out by table:
 
@@ -438,40 +422,212 @@ The staged word is laid out by table:
 Table writes and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A table write is broadcast to every engine in one cycle, and each engine
-applies it within four cycles by skipping one loop slot. Each read of a macro
-sees either the whole old word or the whole new one. A header in a context when
-the write arrives may see the old word on some iterations and the new one on
-later ones, and the two halves of a mask are written by two transfers. To
+A ``TBL_WRITE`` reaches every engine in the same cycle, and every engine
+applies it at the same core edge, in the order of the APB writes. An engine
+takes the write by starting no iteration in one slot, so each read of a macro
+returns the whole old word or the whole new one (Engine timing rules give the
+cycles). A header in a context may read the old word on one iteration and the
+new one on a later one, and the two halves of a mask take two writes. To
 change a neighbor's entry without a mixed lookup, stop the traffic of that set,
-or write a variant that no set uses yet and then raise the set's variant count.
-A change of ``VARIANTS`` applies to headers that enter an engine after it.
+or write a variant that no set uses yet and then raise the set's count.
+
+A ``VARIANTS`` write applies to every header that enters an engine's input
+register after the write reaches that engine. Headers already queued or in a
+context keep their variant.
 
 BIST
 ----
 
 ``BIST_CTRL.START`` clears ``CTRL.ENABLE``, sets every macro's state to
-"running" and starts the flush. During the flush the top drops the headers in
-its west skid buffer, hash and dispatch stages, and each engine drops its queued
-headers and ends its contexts at their next decision cycle. Every dropped
-header is counted in ``DROP_COUNT``. Replicas already formed leave normally.
-``STATUS.BIST_WAIT`` is high until the top's header stages are empty, every
-credit has returned, every engine is idle and every east skid buffer is empty.
-March then starts, and ``STATUS.BIST_RUN`` is high.
+"running", clears ``BIST_DONE`` and ``BIST_ABORTED`` and starts the flush. The
+top drops the headers in its west skid buffer, hash and dispatch stages, and
+each engine drops the headers arriving at it and in its queue, and ends each
+context at its next decision cycle. Every dropped header is counted in
+``DROP_COUNT``. Replicas already formed leave normally. ``STATUS.BIST_WAIT``
+is high until the forwarder reads idle in two cycles in a row during the
+wait. March then starts, and ``STATUS.BIST_RUN`` is high.
 
 March C- runs on all 32 macros at once, with a solid and a checkerboard data
 background, 5,120 operations in all. In the checkerboard, bit ``i`` at address
 ``a`` is the background bit XOR ``i[0]`` XOR ``a[0]``. When it ends, each macro's
-state is "passed" or "failed", with the first failing address. The tables'
-contents are then lost: software must rewrite them and set
-``CTRL.ENABLE``.
+state is "passed" or "failed". The first failing address is that of the
+macro's earliest failing read in the run, not its lowest failing address. The
+tables' contents are then lost, and ``CTRL.ENABLE`` stays clear until software
+sets it.
 
-``BIST_CTRL.ABORT`` ends a wait or a March at once. The macros then read "not
-run", ``STATUS.BIST_ABORTED`` is set, and forwarding stays off. After an abort
-during March the tables are partly overwritten and must be rewritten; an abort
-during the wait leaves them intact. A forwarder
-whose ``rep_ready`` is held low can stay in the wait without limit, and an
-abort is the way out.
+``BIST_CTRL.ABORT`` ends a wait or a March at the core cycle of the access.
+Every macro then reads "not run" with address 0, ``STATUS.BIST_ABORTED`` is
+set, and the enable stays clear. A forwarder whose ``rep_ready`` is held low
+stays in the wait without limit, and an abort is the way out.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each enters through a
+two-flop synchronizer in its own domain, and every flip-flop behind it has a
+synchronous reset, so its clock must run while the reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What it leaves
+   * - ``rst_n``
+     - low at 8 ``clk`` edges
+     - Every core register: skid buffers, queues, loop contexts, credits,
+       counters, variant counts, BIST state (every macro "not run"), the
+       forwarding enable, and the core half of the APB handshake.
+     - SRAM contents, the staging registers ``TBL_DATA0`` to ``TBL_DATA3``,
+       and every ``pclk`` register.
+   * - ``presetn``
+     - low at 4 ``pclk`` edges
+     - The APB half of the handshake and ``prdata``.
+     - All core state, tables and forwarding.
+
+In the rest of this section, ``r`` is the first ``clk`` edge that samples
+``rst_n`` low and ``s`` the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``r + 2``
+     - The top's core logic takes its reset: ``hdr_ready`` and every
+       ``rep_valid`` fall, and the core's alive flag to the APB half falls.
+   * - ``r + 4``
+     - The engines take their reset.
+   * - ``s + 2``
+     - The top's core logic leaves reset. ``hdr_ready`` stays low until
+       software sets ``CTRL.ENABLE``.
+   * - ``s + 4``
+     - The engines leave reset, all eight at this edge.
+   * - ``s + 66``
+     - The core's alive flag rises, after a settle window of 64 cycles.
+   * - ``s + 68``
+     - The core serves its first new access.
+
+The settle window is longer than the APB half's own reset synchronizer, so
+that after both resets at once the core never takes a request that an APB half
+not yet reset left up. At power-on, assert ``presetn`` no later than ``rst_n``
+rises.
+
+The APB half sees the alive flag through two ``pclk`` flip-flops. An access
+sampled from the third ``pclk`` edge after the flag falls until the second
+``pclk`` edge after it rises (each one edge later when a synchronizer resolves
+late) ends with ``pslverr`` in its first access cycle and has no effect. The
+flag stays low for at least 72 cycles (64 ns), so at the 10 ns ``pclk`` the
+APB half always sees a core reset.
+
+For ``presetn``, let ``q`` be the first ``pclk`` edge that samples it low and
+``u`` the first that samples it high. The APB half is in reset from edge
+``q + 2`` (``pready`` low, ``psel`` not sampled) until ``u + 2``. A transfer
+whose setup phase falls before ``u + 2`` is taken at ``u + 2`` in its access
+phase, and the master waits for it as usual.
+
+Where requests meet
+-------------------
+
+Each row gives the outcome when two requests meet on one address, resource or
+clock crossing. Rows marked S are set by the specification. Every other
+outcome is the design's own choice, read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 62 8
+
+   * - Requests
+     - Outcome
+     - Set by
+   * - Table write and a lookup on the same word
+     - Each read of a macro returns the whole old word or the whole new one
+       (Table writes and traffic).
+     - design
+   * - ``VARIANTS`` write and arriving headers
+     - The new counts apply to headers that enter an engine after the write
+       (Table writes and traffic).
+     - design
+   * - APB and BIST on one macro
+     - They never meet. APB reaches a macro only through ``TBL_WRITE``, which
+       ends with ``pslverr`` and no effect while BIST waits or runs, and no
+       register read touches a macro.
+     - design
+   * - BIST start and headers in flight
+     - The header taken one cycle after the core cycle of the START write is
+       dropped with the others. Every header inside is dropped and counted,
+       including one that had sent some of its replicas. Replicas already
+       formed are delivered, and no replica carries March data.
+     - design
+   * - BIST start and a ``rep_ready`` held low
+     - The wait lasts until the replicas are taken or an ``ABORT`` write.
+     - design
+   * - ``ABORT`` during the wait
+     - The flush stops. Headers not yet dropped are forwarded normally, and
+       the tables are intact.
+     - design
+   * - ``ABORT`` during March, or a core reset during March
+     - BIST ends at once and every macro reads "not run". The tables are
+       partly overwritten and must be rewritten.
+     - design
+   * - ``START`` and ``ABORT`` in one write
+     - Starts BIST when it is idle. Ends with ``pslverr`` and no abort when it
+       is busy.
+     - design
+   * - Core reset and headers or replicas inside
+     - Dropped and not counted. Headers taken at edges ``r`` and ``r + 1``
+       are lost the same way.
+     - design
+   * - Core reset and the ports
+     - No transfer while the logic behind a port is in reset: ``hdr_ready``
+       and ``rep_valid`` are low from edge ``r + 2``, and an APB access ends
+       with ``pslverr`` (Resets).
+     - S
+   * - Core reset and a table write in flight
+     - Applied in all eight engines or in none. The APB response follows the
+       rows below.
+     - design
+   * - Core reset before the core serves an access
+     - Ends with ``pslverr`` and has no effect. Either the APB half sees the
+       core in reset for four ``pclk`` cycles in a row, or the core answers the
+       request with an error when its settle window ends.
+     - design
+   * - Core reset after the core answered an access
+     - A write that the core took has taken effect, and one that it refused
+       has none. The access ends with the core's answer when the APB half's
+       synchronizer took the acknowledge before the reset dropped it, and with
+       ``pslverr`` otherwise, except as in the next row.
+     - design
+   * - Core reset acting in the two ``pclk`` cycles between the APB half's
+       synchronizer taking the acknowledge and the end of the access
+     - The reset has reloaded the core's response registers, so the access
+       ends with OKAY whatever the answer was. A read returns the addressed
+       register's value when the reset acted, or its reset value. An access
+       that the core refused ends with OKAY and has no effect.
+     - design
+   * - APB reset with a request up
+     - With the core out of reset, the core has served it, because the
+       request is up for at least one ``pclk`` period, longer than the core's
+       synchronizer. The access has taken effect and gets no response.
+     - design
+   * - APB reset before the request is up
+     - The access has no effect and gets no response.
+     - design
+   * - Counter read and events
+     - The read returns the count at the core cycle of the read. Events still
+       on their way to the counter are counted later, never lost.
+     - design
+   * - Headers of one flow
+     - Leave in header order. A header whose flow is busy in a context, or
+       queued ahead of it, waits without holding back other flows in that
+       engine.
+     - S
+   * - Scan shift and the tables
+     - The macros' enables are not held off by ``scan_en``, so a shift may
+       write any macro. After a scan test the tables are unknown: run BIST or
+       rewrite them.
+     - design
 
 Engine ports
 ------------
@@ -497,7 +653,7 @@ and enters the replica queue's pop logic directly.
    * - ``rst_n``
      - 1
      - in
-     - west
+     - south
      - synchronous reset, active low, from a top register
    * - ``hdr_valid``
      - 1
@@ -537,118 +693,126 @@ and enters the replica queue's pop logic directly.
    * - ``tbl_valid``
      - 1
      - in
-     - west
+     - south
      - table write
    * - ``tbl_select``
      - 3
      - in
-     - west
+     - south
      - 0 map, 1 mask low, 2 mask high, 3 port, 4 variant counts
    * - ``tbl_index``
      - 8
      - in
-     - west
+     - south
      - word index
    * - ``tbl_data``
      - 128
      - in
-     - west
+     - south
      - word, laid out as the staged word; variant counts in bits 7:0
    * - ``bist_enable``
      - 1
      - in
-     - west
+     - south
      - BIST owns the macros
    * - ``bist_flush``
      - 1
      - in
-     - west
+     - south
      - drop every header, queued or arriving
    * - ``bist_addr``
      - 8
      - in
-     - west
+     - south
      - March address
    * - ``bist_write``
      - 1
      - in
-     - west
+     - south
      - write the background to every macro
    * - ``bist_compare``
      - 1
      - in
-     - west
+     - south
      - read every macro and compare with the background
    * - ``bist_background``
      - 2
      - in
-     - west
+     - south
      - bit 1 checkerboard, bit 0 data value
    * - ``bist_fail``
      - 4
      - out
-     - east
+     - north
      - compare failed, one bit for each macro (0 map, 1 mask low, 2 mask
        high, 3 port)
    * - ``stat_idle``
      - 1
      - out
-     - east
-     - no header queued or in a context, replica queue and output register
-       empty, no credit owed
+     - north
+     - no header arriving, queued or in a context, replica queue and output
+       register empty, no credit or drop pulse owed
    * - ``stat_drop``
      - 1
      - out
-     - east
+     - north
      - one pulse for each dropped header
    * - ``stat_miss``
      - 1
      - out
-     - east
+     - north
      - one pulse for each mask that lacked its own bit
    * - ``scan_en``
      - 1
      - in
-     - west
+     - south
      - scan enable, clock gates' test enable
    * - ``scan_in``
      - 72
      - in
-     - west
+     - south
      - chain segment inputs
    * - ``scan_out``
      - 72
      - out
-     - east
+     - north
      - chain segment outputs
 
 Engine timing rules
 ~~~~~~~~~~~~~~~~~~~
 
-* The top sends a header to an engine only with a credit. Its credit count for
-  each engine starts at the header queue depth after a core reset.
-* ``stat_idle`` is low in reset, and also while a drop pulse is owed.
-* A replica queue entry is one of the queue's ``QUEUE_DEPTH`` slots; the output
-  register is not counted. A slot is freed when its replica moves to the output
-  register, and can be reserved again in that cycle.
+Cycle ``c`` is the cycle in which the input is high at the engine's port.
+
+* ``rst_n`` is registered on entry, so the engine takes and leaves reset one
+  cycle after its port. ``stat_idle`` is low in reset.
+* The top sends a header only with a credit. Its credit count for each engine
+  starts at the header queue depth (6) after a core reset.
 * ``hdr_credit`` is a single-cycle pulse. An engine owes at most one credit for
   each header it was sent, and returns them at most one a cycle.
+* A replica queue entry is one of the queue's six slots; the output register
+  is not counted. A slot is freed when its replica moves to the output
+  register, and can be reserved again in that cycle.
 * ``rep_valid`` and ``rep_data`` change only after a transfer, or when the
   output register is empty.
-* A ``bist_compare`` command at the port in cycle ``c`` gives its result on
-  ``bist_fail`` in cycle ``c + 3``, one cycle long. A ``bist_write`` and a
-  ``bist_compare`` can come in consecutive cycles to one address.
+* A table write in cycle ``c`` takes the map at the end of cycle ``c + 1`` and
+  a mask or the port table at the end of cycle ``c + 2``. No read of that
+  macro happens in that cycle. Reads before it return the old word and reads
+  after it the new one. A ``tbl_select`` of 4 loads the variant counts at the
+  end of cycle ``c + 1`` and takes no macro cycle.
+* A ``bist_compare`` in cycle ``c`` gives its result on ``bist_fail`` in cycle
+  ``c + 3``, one cycle long. A ``bist_write`` and a ``bist_compare`` can come in
+  consecutive cycles to one address.
 * ``bist_enable`` is raised only while the engine is idle and ``bist_flush`` is
   high. While it is high the engine makes no functional access to a macro.
-* A table write at the port in cycle ``c`` is applied to the macro by cycle
-  ``c + 4``. Writes may come in consecutive cycles.
 
 Scan
 ----
 
-Chains hold at most 800 flip-flops. Chain ``k`` (0 to 71) runs from
+Chains hold at most 800 flip-flops. Chain ``k`` (0 to 71) runs on ``clk`` from
 ``scan_in[k]`` through segment ``k`` of engines 0 to 7 in turn and then
 through a segment of top ``clk`` flip-flops to ``scan_out[k]``. Each engine
-segment ends on a lockup latch. Chain 72 holds the ``pclk`` flip-flops. The
-chains are stitched in the flow; in the RTL the engine's ``scan_out`` is tied
-low and the top's ``scan_out`` carries engine 7's.
+segment ends on a lockup latch that opens on the falling edge. Chain 72 holds
+the ``pclk`` flip-flops. The chains are stitched in the flow. In the RTL the
+engine's ``scan_out`` is tied low and the top's ``scan_out`` carries engine
+7's. Leave more than one ``clk`` period between a change of ``scan_en`` and
+the next clock edge.

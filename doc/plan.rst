@@ -1009,3 +1009,57 @@ on the M9 straps under each bump.
      - 3.5 mV in an engine, 17.5 mV in the top
    * - logic power
      - to be measured on the workload run
+
+Block-level method
+------------------
+
+The forwarder is built by the block-level method of High-Density Integration
+of Functional Modules Using Monolithic 3D-IC Technology. Each block is placed,
+routed and timed on its own under constraints taken from its context, which
+fixes its pins, and the top is then floorplanned around the hardened blocks
+and timed flat with every block's parasitics (Section IV-A, Experimental
+Setup). Three of its steps apply here, each in the form below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - The reference
+     - This design
+   * - Orientation of hard blocks with peripheral pins
+     - Post-floorplan refinement (Section III-C): with the blocks' places
+       fixed, each block's orientation is changed one block at a time and the
+       one with the shorter wirelength is kept. It matters because the pins
+       lie on the blocks' edges.
+     - Every engine pin lies on an edge. A copy may only be unrotated or
+       mirrored top to bottom, so that its inputs face west, and column A is
+       fixed unrotated (review finding DR-11). The top's floorplan tries R0
+       and MX for each column-B copy in turn, spreads the top's cells by
+       wirelength alone, and keeps the orientation with the shorter wirelength
+       of the copy's pin nets (flow/top/floorplan.tcl). In run T20 all four
+       copies took MX.
+   * - Block constraints from placed context
+     - Each block's timing constraints come from the overall frequency by
+       characterizing its context (Section IV-A).
+     - The engine's port budgets are read on the placed top by ``make
+       port-budgets``: the top's share at each port against the engine's limit
+       through its views, with the budget midway (Timing budgets, Engine
+       ports). They are the engine's input and output delays in every mode,
+       run E10 signs off on them, and each new top placement reads them back.
+   * - Flat timing from block and top parasitics
+     - Each part is routed and extracted on its own, and the whole design is
+       timed from the part netlists, a top netlist and the SPEF of every part
+       (Section IV-A).
+     - ``make check-flat-timing`` links the top's final netlist with the
+       engine's, reads the top's SPEF and the engine's on each of the eight
+       copies, and times every mode with the top's constraints, setup at SS
+       and hold at FF.
+
+The flat run inherits one limit of the reference's method. Each level is
+extracted alone, so a top wire in an engine's M6 corridor is extracted with no
+engine strap beside it and no M5 below, and an engine wire with no top wire
+above it. The revision of the plan (Worksop-BFR architecture, Revision after
+the first full pass) asks the flat run to take its parasitics over the engines
+from an extraction that holds both levels' shapes, or to carry a coupling
+allowance measured on one. Neither has been made, so the flat figures of run
+T20 with E10 are optimistic by that coupling.
