@@ -65,4 +65,5 @@ floorplan-check: engine-gpl
 	! CHECK_LEVEL=bier_engine CHECK_ODB=build/check/bad_floorplan.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/check/bad_floorplan.log 2>&1
 	grep -q "macro u_map.u_macro is R0, planned R180" build/check/bad_floorplan.log
 	grep -q "pin hdr_valid on east" build/check/bad_floorplan.log
-	@echo "floorplan check: caught both planted faults"
+	grep -q "M6 blockages over gaps 5, planned corridors" build/check/bad_floorplan.log
+	@echo "floorplan check: caught the three planted faults"

@@ -177,6 +177,40 @@ foreach {name allowed} $orientations {
   }
 }
 
+# the engine's M6 corridors: the planned set, symmetric and out of the BitString band, and any M6
+# blockage in the database over exactly those gaps
+if {$level eq "bier_engine"} {
+  source flow/engine/corridors.tcl
+  set straps [m6_straps $block]
+  set blocked {}
+  foreach obs [$block getObstructions] {
+    set box [$obs getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    set gap -1
+    for {set k 0} {$k < [llength $straps] - 1} {incr k} {
+      if {[$box yMin] == [lindex $straps $k 1] && [$box yMax] == [lindex $straps [expr {$k + 1}] 0]} {
+        set gap $k
+      }
+    }
+    if {$gap < 0} {
+      fail [format "M6 blockage at %.3f to %.3f um is not one whole gap between straps" [microns [$box yMin]] [microns [$box yMax]]]
+    } else {
+      lappend blocked $gap
+    }
+  }
+  set gaps [expr {[llength $blocked] ? [lsort -integer $blocked] : $::corridor_gaps}]
+  if {[llength $blocked] && $gaps ne [lsort -integer $::corridor_gaps]} {
+    fail "M6 blockages over gaps $gaps, planned corridors $::corridor_gaps"
+  }
+  if {[catch {corridor_rects $block $gaps} message]} {
+    fail $message
+  } else {
+    pass "[llength $gaps] M6 corridors at gaps $gaps, symmetric and out of the BitString band"
+  }
+}
+
 # the top: engine columns and channels of at most 12 um
 if {$level eq "bier_fwd"} {
   set engines {}
