@@ -262,3 +262,50 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        end keep the repeater's inputs in the south strip.
      - bench (latency 10 cycles, within 15; passed), top global route with no
        overflow (open)
+   * - R5-1
+     - The top's M6 strap pairs at a fixed 5.4 um pitch across the vertical
+       channel and the east strip stand across some corridor mouths in every
+       row, because the rows repeat every 146.88 um.
+     - serious
+     - In the channel and the east strip, each row band's pairs are replaced
+       by straps in line with column B's own, with the same M5 and M7 vias;
+       pdngen's pieces that ran on into an engine are cut back 0.5 um short
+       of it (run T20 had 318 of them, 4.1 mm of top M6 over the engines).
+     - top power grid stage, which counts the free M6 tracks at all 50 gap
+       mouths of each column-B engine on both sides and stops on any loss
+       (reports/3_pdn_corridor_mouths.rpt; run T21: every mouth keeps its
+       tracks); top global route with the corridor abstract (run T21); top
+       ir check after the change (open until T21's sign-off)
+   * - R5-2
+     - Neither level's extraction sees the other's shapes, so a corridor wire
+       and an engine wire below it read a few fF low each.
+     - serious
+     - Flat timing takes its parasitics over the engines from an extraction
+       with both levels' shapes, or carries an allowance measured on one.
+     - flat timing run (open: neither the merged extraction nor an allowance
+       has been made; the flat figures say so)
+   * - R5-3
+     - A set of corridors stepping evenly across the engine is not symmetric,
+       since gap k mirrors onto gap 49 - k.
+     - minor
+     - Gaps 4 to 16 and 33 to 45 at a step of two, breaking at the middle
+       (flow/engine/corridors.tcl).
+     - engine global route and abstract, which stop on a set that has no
+       mirror image; floorplan check in CI, seen failing on a planted
+       blockage over gap 5 alone (passed)
+   * - R5-4
+     - Corridors inside the BitString band (48 to 84 um) leave the engine's
+       own M6 too few tracks there.
+     - minor
+     - No corridor in the band or in its mirror image (gaps 17 to 32 free).
+     - engine global route with the corridors (run E11: no overflow, M6 at
+       26.8%; passed); vertical channel track count (run T21's floorplan:
+       peak 331 wires against 772 tracks; passed)
+   * - R5-5
+     - Column A's port boxes sat away from the corridor exits.
+     - minor
+     - Column A's box spans the upper corridors' exits (89.5 to 124.3 um
+       above its engine's foot). A bus of 322 wires needs more than the seven
+       corridors of one half (245 tracks), so some of it leaves column B
+       through the lower half, at the height of column B's own port box.
+     - top detailed route with no violation in the east strip (open)

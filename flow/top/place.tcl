@@ -259,15 +259,49 @@ set east_strip_x [expr {$column_b + $engine_width + [um 1.0]}]
 proc port_registers {index} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^rep_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 320 == $index &&
+    if {[regexp "^g_east\\\\?\\\[$index\\\\?\\\]\\.u_east_port\\.(first|second)_data" [$inst getName]] &&
         [[$inst getMaster] isSequential]} {
       lappend registers $inst
     }
   }
-  if {[llength $registers] != 320} {
-    error "place: [llength $registers] port registers of rep_data for engine $index, 320 expected"
+  if {[llength $registers] != 640} {
+    error "place: [llength $registers] entry registers in east port $index, 640 expected"
   }
   return $registers
+}
+# the select between the two entries and its buffers, back from each rep_data pin: three levels
+# of gates, stopping at flops
+proc output_gates {index} {
+  set gates {}
+  set front {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^rep_data\[(\d+)\]$} [$bterm getName] -> bit] && $bit / 320 == $index} {
+      set net [$bterm getNet]
+      if {$net ne "NULL"} {
+        lappend front $net
+      }
+    }
+  }
+  for {set level 0} {$level < 3 && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+            [dict exists $gates $inst]} {
+          continue
+        }
+        dict set gates $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $gates]
 }
 # the gates that drive the data pins of the skid entries and port registers, three levels deep:
 # the selects between the bus and the entries and the select's buffers, which runs T12 and T13 left
@@ -330,7 +364,7 @@ proc port_cells {index} {
   set registers [port_registers $index]
   set cells [concat [module_cells "g_east\[$index\].u_east_port."] $registers]
   set east_flops [lsearch -all -inline -exact -not [lmap inst $cells {expr {[[$inst getMaster] isSequential] ? $inst : ""}}] ""]
-  return [lsort -unique [concat $cells [port_gates $east_flops]]]
+  return [lsort -unique [concat $cells [port_gates $east_flops] [output_gates $index]]]
 }
 set column_a_floor {}
 set column_a_ceilings {}
@@ -519,7 +553,10 @@ proc fix_held {} {
 # A held group keeps the order of its cells: along each axis on which the global placer spread it
 # beyond its box, its span is mapped onto the box's. In run T19 the cells were moved to the box's
 # nearest point instead, so that those placed outside piled up along its edge, at full density in a
-# band a few rows high in the east strip, where a third of the routing violations lay.
+# band a few rows high in the east strip, where a third of the routing violations lay. The span runs
+# from the 2nd to the 98th percentile: in run T20 a few stray cells of engine 5's port set it, the
+# group was squeezed to 0.07 of its height, and its box held most of the east strip's markers. The
+# strays are clamped to the box's edge.
 proc squeeze {low high group_low group_high} {
   # scale and offset that map the group's span into the box's, or keep it where it fits
   if {$group_low >= $low && $group_high <= $high} {
@@ -532,6 +569,11 @@ proc squeeze {low high group_low group_high} {
   set scale [expr {double($high - $low) / ($group_high - $group_low)}]
   return [list $scale [expr {$low - $scale * $group_low}]]
 }
+proc span_of {values} {
+  set sorted [lsort -integer $values]
+  set last [expr {[llength $sorted] - 1}]
+  return [list [lindex $sorted [expr {int(floor(0.02 * $last))}]] [lindex $sorted [expr {int(ceil(0.98 * $last))}]]]
+}
 foreach entry $held {
   lassign $entry name box insts
   lassign $box x0 y0 x1 y1
@@ -543,8 +585,8 @@ foreach entry $held {
     lappend ys $y
   }
   # spans of the cells' origins, against the box less a cell's size
-  lassign [squeeze $x0 [expr {$x1 - [um 1.5]}] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] scale_x shift_x
-  lassign [squeeze $y0 [expr {$y1 - [um 0.27]}] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] scale_y shift_y
+  lassign [squeeze $x0 [expr {$x1 - [um 1.5]}] {*}[span_of $xs]] scale_x shift_x
+  lassign [squeeze $y0 [expr {$y1 - [um 0.27]}] {*}[span_of $ys]] scale_y shift_y
   foreach inst $insts {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
@@ -951,6 +993,30 @@ rebuild_tree $reset_inverse reset_placed_inverse
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_electrical
+detailed_placement -max_displacement {2000 400}
+
+# Buffer every port
+# A hand-off block meets each pin with a buffer of its own, so that the chip sees one known load
+# and drive there (run T20's sign-off named 154 ports that met logic directly). The trees of
+# scan_en and the reset are built by then, so each port buffer drives the tree's root. buffer_ports
+# skips an input under case analysis, so scan_en is freed around it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set_case_analysis 0 [get_ports scan_en]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+if {[llength $unbuffered]} {
+  error "place: [llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+}
 detailed_placement -max_displacement {2000 400}
 
 # Repair setup at SS, legalize, and repair twice more what legalization moved
