@@ -1003,20 +1003,43 @@ detailed_placement -max_displacement {2000 400}
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set_case_analysis 0 [get_ports scan_en]
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+      continue
+    }
+    # inputs that no logic reads (penable, paddr[1:0]) need none
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+# buffer_ports left scan_en to its tree's trunk buffers in run T21's first try
+set count 0
+foreach bterm [unbuffered_ports] {
+  if {[$bterm getIoType] ne "INPUT"} {
     continue
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    lappend unbuffered [$bterm getName]
+  set pins {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name port_buffer_$count \
+    -net_name port_buffer_${count}_net
+  incr count
 }
+set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
 if {[llength $unbuffered]} {
   error "place: [llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
 }
+puts "place: every read port has a buffer of its own, $count of them inserted one by one"
 detailed_placement -max_displacement {2000 400}
 
 # Repair setup at SS, legalize, and repair twice more what legalization moved
