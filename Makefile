@@ -14,6 +14,7 @@ include flow/checks_sim.mk
 include flow/checks_flat.mk
 include flow/checks_measure.mk
 include flow/handoff.mk
+include flow/checks_gds.mk
 
 # regenerate the reference model's test cases
 cases:

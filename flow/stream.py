@@ -27,8 +27,23 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 print(f"stream: read {def_file} with {len(lefs)} LEF files")  # noqa: F821
 
-# Empty the cells that the LEF abstracts made, keeping vias and the top
+# Draw each pin's metal
+# The DEF reader puts pin shapes on the pin purpose (datatype 251) alone, and the router ends the
+# wires on either side of a pin at its edges, so without this copy the drawn metal has a gap of
+# about 0.13 um at every pin of the engine (7,680 in run T20's GDS) that only the pin shape bridges.
 top_index = layout.cell(top).cell_index()  # noqa: F821
+copied = 0
+for info in list(layout.layer_infos()):
+    if info.datatype != 251:
+        continue
+    pin_layer = layout.find_layer(info)
+    metal_layer = layout.layer(info.layer, 0)
+    shapes = layout.cell(top_index).shapes(pin_layer)  # noqa: F821
+    copied += shapes.size()
+    layout.cell(top_index).shapes(metal_layer).insert(shapes)
+print(f"stream: {copied} pin shapes drawn on their metal layers")
+
+# Empty the cells that the LEF abstracts made, keeping vias and the top
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
