@@ -55,7 +55,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload +pclk_ns=1",
+      "+test=workload +case=workload,random +pclk_ns=1",
       "+test=latency +case=latency",
       "+test=mbist +case=basic",
       "+test=mbist +case=basic +bist_fault=u_engine_3.u_mask_high.u_macro +bist_fault_addr=77 +bist_fault_bit=5",

@@ -68,6 +68,10 @@ in that folder gives the file formats and each case's counts.
      - four flows on every engine in bursts of same-flow headers, with drops
        after about one header in four
      - DR-3, R2-1
+   * - ``random``
+     - the ``workload`` layout with every entropy drawn at random, so that the
+       hash alone picks each header's engine
+     -
 
 ``make model-test`` runs the model's own checks under pytest. They include the
 CRC of two entropies worked by hand, the case of DR-2, a drop, ``mod 3`` near
@@ -86,6 +90,24 @@ any mismatch, which it reports with the expected and actual value and the
 cycle, and on a watchdog. All twelve runs together must finish in under 40
 seconds, because gate simulation and mutants repeat them.
 
+A probe bound to the handshake registers (for one run, not part of the
+bench) showed where the per-cycle sweeps land. The core reset sweep acts on
+the core half in every state it takes in an access: each stage of the request
+synchronizer rising and falling, the acknowledge held, and the acknowledge
+down while the APB half still sees it. The APB reset sweep, over both
+periods, acts on the APB half in every state with each stage of the
+acknowledge synchronizer, before and after the core answered. The APB half's
+one-cycle wait state before it raises the request is reached only at the
+1 ns ``pclk``, because at 10 ns it ends before a reset that falls with
+``psel`` can act.
+
+The new reset checks were seen to fail on two faults planted in a scratch copy
+of the RTL. A core half that takes a request still up after its settle window
+as new, instead of refusing it, fails the ``VARIANTS`` check of the 14 ns
+sweep in ``+test=core_reset`` (seven errors). An APB half whose alive flag
+resets low refuses the access in the first ``pclk`` cycle after an APB reset,
+and fails that check in ``+test=apb_reset`` along with older ones.
+
 The design's own assertions are turned off at time zero and on again just
 before the power-on reset is released. Gate-level runs start every register
 from random values or all ones, and the engines' queue checks would otherwise
@@ -101,10 +123,16 @@ top's goals hold four of them to the specification.
      - What it checks
      - Figure
      - Findings
-   * - ``+test=workload +case=workload``
+   * - ``+test=workload +case=workload,random``
      - Every engine loaded, ``rep_ready`` high, a header offered every cycle.
-       Every replica is checked. Its activity gives the power figure.
-     - ``replicas_per_cycle``, at least 7.8 over the steady window
+       Every replica is checked. The run with ``+case=workload`` alone gives
+       the activity for power. The ``random`` case then runs the same way, with
+       the engines in hash order, and its rate is a measurement with no target.
+       Its one dispatch register waits behind whichever engine is out of
+       credits, so it reads below the balanced figure.
+     - ``replicas_per_cycle``, at least 7.8 over the steady window.
+       ``replicas_per_cycle_random``, 6.58 in the bench run
+       ``test=workload,case=workload,random,pclk_ns=1`` of ``make bench``
      - DR-4
    * - ``+test=latency +case=latency``
      - Cycles from the edge where a header is taken at the west port to the
@@ -148,15 +176,38 @@ top's goals hold four of them to the specification.
        zero, an APB access and a header right after the reset. Also a core
        reset in each phase of an APB read and write, which must end with
        PSLVERR or a correct access, never wrong data with OKAY, swept again at
-       a 14 ns ``pclk``. A write sampled about 30 ns after ``rst_n`` rises,
-       inside the 64-cycle settle window, must end with PSLVERR in its first
-       access cycle and have no effect.
+       a 14 ns ``pclk`` with a write of ``VARIANTS`` added (see below), where
+       the request outlasts the settle window. A write sampled about 30 ns
+       after ``rst_n`` rises, inside the 64-cycle settle window, must end with
+       PSLVERR in its first access cycle and have no effect. Then ``rst_n``
+       falls once on every ``clk`` cycle from the rise of ``psel`` to three
+       ``pclk`` cycles past its fall (107 cycles at 10 ns), with a read of
+       ``ID``, a write of
+       ``TBL_DATA0`` (kept by the reset) and a write of ``VARIANTS`` (cleared
+       by it) each time. A cut ``VARIANTS`` write must leave it clear whatever
+       the response, since the core takes it only before its reset. Last, an
+       access whose setup phase is the first ``pclk`` cycle after ``rst_n``
+       rises must end with PSLVERR, and a header offered from the first
+       ``clk`` cycle after it must wait for ``CTRL.ENABLE`` and then forward.
      -
      - DR-5, DR-6, DR-7
    * - ``+test=apb_reset``
      - ``presetn`` low for its minimum of 4 ``pclk`` cycles in mid-access
        and in mid-traffic, traffic going on, and the first access after it.
-       Both resets together from a random state.
+       Both resets together from a random state. Then ``presetn`` falls once
+       on every ``pclk`` cycle from the rise of ``psel`` to three ``pclk`` and
+       four ``clk`` cycles past its fall, for a read and a write, at the run's
+       1 ns ``pclk`` and at 10 ns. A write driven in the third and fourth
+       cycles of an APB reset must be ignored, and a read and a write whose
+       setup phase is the first ``pclk`` cycle after ``presetn`` rises must end
+       OKAY with their effect. Last, eight rounds of one reset at its minimum
+       length from a random state (``rst_n`` alone, ``presetn`` alone or both
+       at random offsets, random ``rep_ready`` and gaps, an engine stalled, an
+       access in flight, and in two rounds a BIST start before the reset). A
+       core reset must give the reset values and every macro "not run". After
+       an APB reset alone the traffic must finish with exact counters, and a
+       BIST must end with every macro "passed". Each round ends with a checked
+       traffic pass.
      -
      - DR-6
    * - ``+test=tables``
@@ -312,15 +363,29 @@ for a few such survivors.
      - A queued header waits for every older queued header of its flow. The
        queue also takes the oldest eligible header, and headers of one flow
        meet the same busy contexts, so the older one is taken first anyway.
-       The head of the queue is the same in every cycle.
+       The head of the queue is the same in every cycle. Proved below.
    * - ``settled`` of the engine's credit counter (``u_credit``)
      - stuck at 1
-     - ``stat_idle`` can then rise while the engine still owes a credit. The
-       top's own credit count stays below full until that credit has reached
-       the dispatch, so ``STATUS.IDLE`` and the BIST wait do not change.
+     - ``stat_idle`` can then rise while the engine still owes a credit. It
+       feeds only the forwarder's idle flag, which also needs every credit
+       count of the dispatch at its reset value. A credit that the engine owes
+       is one that the dispatch has not yet counted back, so the flag rises in
+       the same cycle as before, and ``STATUS.IDLE``, the BIST wait and
+       ``BIST_CYCLES`` do not change. Not proved: a proof needs the engine and
+       the top's dispatch together.
    * - ``bist_compare`` of a broadcast stage
      - stuck at 1
      - The engine then also compares in March write cycles and in the cycles
-       just before and after March. The BIST controller records ``bist_fail``
-       only in the cycle that belongs to one of its own compares, so these
-       extra results are never seen.
+       just before and after March, and reads the macros in them. A read does
+       not change a macro, and the read fault of the macro models acts only on
+       reads that are not writes. The BIST controller records ``bist_fail``
+       only in the cycle that belongs to one of its own compares, where the
+       result is the same, so the extra results are never seen. Outside BIST
+       the engine ignores the line. Not proved: a proof needs the controller,
+       the broadcast stage and the engine's BIST port with its macros.
+
+The first claim is proved by SymbiYosys in tests/formal/same_flow/, whose
+README gives the command, the assumptions and the results. A check module bound
+into the header queue asserts, in every state reachable from a reset, that the
+queue picks the same head with the ``same_flow`` bits held at 0. The same
+proof fails, as it must, with one bit held at 1.

@@ -179,6 +179,30 @@ def workload_case():
     return case
 
 
+def random_case():
+    case = CaseBuilder("random")
+
+    # the workload layout: bit b to neighbor p(b mod 16), masks exactly the mapped bits
+    permutation = list(range(NEIGHBORS))
+    case.random.shuffle(permutation)
+    masks = {neighbor: [] for neighbor in range(NEIGHBORS)}
+    for bit in range(BITS):
+        case.assign(0, 0, bit, permutation[bit % NEIGHBORS])
+        masks[permutation[bit % NEIGHBORS]].append(bit)
+    for neighbor in range(NEIGHBORS):
+        case.neighbor_entry(0, 0, neighbor, masks[neighbor])
+
+    # Draw every entropy at random, so that the hash alone picks the engine of each header.
+    residue_masks = [bits_of(range(residue, BITS, NEIGHBORS)) for residue in range(NEIGHBORS)]
+    for _ in range(1200):
+        while True:
+            bits = case.random.getrandbits(BITS)
+            if all(bits & mask for mask in residue_masks):
+                break
+        case.header(bits, case.entropy(), 0)
+    return case
+
+
 def latency_case():
     case = CaseBuilder("latency")
     positions = spread_positions(case, 16)
@@ -477,13 +501,13 @@ def stress_case():
 
 def check(name, outcomes):
     replicas = [len(outcome.replicas) for outcome in outcomes]
-    if name in ("workload", "stress"):
+    if name in ("workload", "random", "stress"):
         engines = {outcome.engine for outcome in outcomes}
         require(len(engines) == ENGINES, f"{name}: an engine gets no header")
-    if name == "workload":
-        require(replicas == [16] * len(outcomes), "workload: a header without 16 replicas")
+    if name in ("workload", "random"):
+        require(replicas == [16] * len(outcomes), f"{name}: a header without 16 replicas")
         require(len({outcome.header.entropy for outcome in outcomes}) == len(outcomes),
-                "workload: entropies repeat")
+                f"{name}: entropies repeat")
     if name == "latency":
         require(replicas == [16, 16], "latency: headers without 16 replicas")
     if name == "miss":
@@ -521,7 +545,7 @@ def main():
     builders = [basic_case, workload_case, latency_case, order_case, miss_case, drops_case,
                 lambda: variants_case("variants", 0), lambda: variants_case("variants1", 1),
                 lambda: variants_case("variants2", 2), lambda: variants_case("variants3", 3),
-                stress_case, sweep_case, flows_case, lossy_case]
+                stress_case, sweep_case, flows_case, lossy_case, random_case]
     for build in builders:
         case = build()
         writes = case.writes()

@@ -16,7 +16,7 @@ from forwarder import (SELECT_MAP, SELECT_MASK_HIGH, SELECT_MASK_LOW, SELECT_POR
 MODEL = Path(__file__).resolve().parent
 CASES = MODEL.parent / "tests" / "cases"
 CASE_NAMES = ["basic", "workload", "latency", "order", "miss", "drops", "variants", "variants1",
-              "variants2", "variants3", "stress", "sweep", "flows", "lossy"]
+              "variants2", "variants3", "stress", "sweep", "flows", "lossy", "random"]
 
 
 def load_entry(forwarder, address, mask_positions, port, label):

@@ -704,6 +704,12 @@ module bier_fwd_tb;
   // One access, driven and sampled on falling pclk edges. done is clear when presetn cut it.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error, output bit done);
+    apb_access_from(1'b0, write, address, wdata, rdata, error, done);
+  endtask
+
+  // With at_once set, the setup phase starts now, and the caller must stand on a falling pclk edge.
+  task automatic apb_access_from(input bit at_once, input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                 output logic [31:0] rdata, output bit error, output bit done);
     int waited;
     rdata = '0;
     error = 1'b0;
@@ -712,7 +718,9 @@ module bier_fwd_tb;
       @(negedge pclk);
     end
     apb_lock = 1'b1;
-    @(negedge pclk);
+    if (!at_once) begin
+      @(negedge pclk);
+    end
     if (!presetn) begin
       apb_lock = 1'b0;
       return;
@@ -846,6 +854,12 @@ module bier_fwd_tb;
   // Resets
 
   task automatic core_reset(int length);
+    core_reset_fall();
+    repeat (length) @(negedge clk);
+    core_reset_rise();
+  endtask
+
+  task automatic core_reset_fall();
     @(negedge clk);
     rst_n = 1'b0;
     rst_fall_cycle = cycle;
@@ -862,7 +876,9 @@ module bier_fwd_tb;
     staged_known = 1'b0;
     expect_closed = 1'b1;
     closed_reported = 1'b0;
-    repeat (length) @(negedge clk);
+  endtask
+
+  task automatic core_reset_rise();
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
     rst_rise_time = $realtime;
@@ -879,6 +895,11 @@ module bier_fwd_tb;
 
   task automatic apb_reset(int length);
     @(negedge pclk);
+    apb_reset_now(length);
+  endtask
+
+  // The caller stands on a falling pclk edge.
+  task automatic apb_reset_now(int length);
     presetn = 1'b0;
     preset_in_traffic |= outstanding > 0;
     pclk_reset_fall = pclk_cycle;
@@ -1078,6 +1099,18 @@ module bier_fwd_tb;
   int fault_macro = -1;
   int fault_address = 0;
 
+  // split a +case list at its commas
+  function automatic void case_names_into(string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   function automatic int limited(int count);
     return header_limit > 0 && header_limit < count ? header_limit : count;
   endfunction
@@ -1103,7 +1136,9 @@ module bier_fwd_tb;
     return best;
   endfunction
 
-  task automatic test_workload();
+  // Offer every header of the loaded case back to back with rep_ready high, and measure the
+  // replicas taken a cycle between the first eighth of the headers and the last one.
+  task automatic measure_rate(string figure, bit judged);
     longint fill;
     longint window_start;
     longint window_end;
@@ -1111,15 +1146,9 @@ module bier_fwd_tb;
     longint replicas_end;
     longint total;
     real rate;
-    expect_check("replicas");
-    expect_check("counters");
-    expect_check("throughput");
-    start_up();
-    configure();
     phase_handles.delete();
-    resync_counters();
-
-    phase($sformatf("workload: %0d passes of %0d headers, rep_ready high, a header offered every cycle", passes, n_headers));
+    phase($sformatf("case %s: %0d passes of %0d headers, rep_ready high, a header offered every cycle", case_name, passes,
+                    n_headers));
     total = longint'(passes) * n_headers;
     fill = total / 8 > 64 ? total / 8 : 64;
     for (int p = 0; p < passes; p++) begin
@@ -1135,22 +1164,46 @@ module bier_fwd_tb;
     end
     window_end = cycle;
     replicas_end = replicas_taken;
-    wait_quiet(20000 + total * 8, "workload");
+    wait_quiet(20000 + total * 8, case_name);
     if (window_end - window_start < 300) begin
-      fail($sformatf("workload: steady-state window of %0d cycles is too short to measure", window_end - window_start));
+      fail($sformatf("case %s: steady-state window of %0d cycles is too short to measure", case_name, window_end - window_start));
     end else begin
       rate = real'(replicas_end - replicas_start) / real'(window_end - window_start);
-      $display("workload: %0d replicas in cycles %0d to %0d", replicas_end - replicas_start, window_start, window_end);
-      $display("FIGURE replicas_per_cycle %0.2f", rate);
-      $display("FIGURE workload_start_ns %0d", longint'(real'(window_start) * clk_period));
-      $display("FIGURE workload_end_ns %0d", longint'(real'(window_end) * clk_period));
-      if (rate < RATE_TARGET) begin
-        fail($sformatf("workload: %0.2f replicas a cycle, the specification needs at least %0.1f", rate, RATE_TARGET));
+      $display("case %s: %0d replicas in cycles %0d to %0d", case_name, replicas_end - replicas_start, window_start, window_end);
+      $display("FIGURE %s %0.2f", figure, rate);
+      if (judged) begin
+        $display("FIGURE workload_start_ns %0d", longint'(real'(window_start) * clk_period));
+        $display("FIGURE workload_end_ns %0d", longint'(real'(window_end) * clk_period));
+        if (rate < RATE_TARGET) begin
+          fail($sformatf("case %s: %0.2f replicas a cycle, the specification needs at least %0.1f", case_name, rate, RATE_TARGET));
+        end
       end
-      mark_check("throughput");
+      mark_check($sformatf("throughput on %s", case_name));
     end
-    wait_idle("workload");
-    check_counters("workload");
+    wait_idle(case_name);
+    check_counters(case_name);
+  endtask
+
+  // The first case is the balanced workload, held to the specification's rate. Each later case
+  // only reports its rate under its own name, such as replicas_per_cycle_random.
+  task automatic test_workload();
+    string names [$];
+    case_names_into(case_list, names);
+    expect_check("replicas");
+    expect_check("counters");
+    foreach (names[n]) begin
+      expect_check($sformatf("throughput on %s", names[n]));
+    end
+    start_up();
+    foreach (names[n]) begin
+      load_case(names[n]);
+      if (!case_ok) begin
+        continue;
+      end
+      configure();
+      resync_counters();
+      measure_rate(n == 0 ? "replicas_per_cycle" : $sformatf("replicas_per_cycle_%s", names[n]), n == 0);
+    end
     mark_check("replicas");
   endtask
 
@@ -1619,47 +1672,165 @@ module bier_fwd_tb;
     reg_expect(REG_STATUS, 32'd0, 32'h3f, what);
   endtask
 
-  // A core reset lands in some phase of one APB access. A read of ID must end with PSLVERR or
-  // with ID. A write of TBL_DATA0, which the core reset leaves alone, must end OKAY with the new
-  // value in place, or PSLVERR with the old one.
+  // A core reset lands in some phase of one APB access. A read of ID must end with PSLVERR or with
+  // ID. A write of TBL_DATA0, which the core reset leaves alone, must end OKAY with the new value in
+  // place, or PSLVERR with either value. A write of VARIANTS, which the core reset clears, must
+  // leave it clear whatever the response, because an OKAY write was done before the reset and a
+  // refused one was done then or not at all.
+  localparam int CUT_READ = 0;
+  localparam int CUT_KEPT = 1;
+  localparam int CUT_CLEARED = 2;
+
   int cut_okay = 0;
   int cut_refused = 0;
 
   task automatic core_reset_across_access(bit write, real offset, int length, logic [31:0] value);
+    core_reset_in_access(write ? CUT_KEPT : CUT_READ, offset, -1, length, value);
+  endtask
+
+  // With clk_step of 0 or more, rst_n falls on the clk_step-th falling clk edge after psel rises.
+  task automatic core_reset_in_access(int target, real offset, int clk_step, int length, logic [31:0] value);
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] readback;
+    logic [11:0] address;
+    bit write;
     bit error;
     bit done;
-    reg_read(REG_TBL_DATA0, old_value);
+    string moment;
+    moment = clk_step < 0 ? $sformatf("%0.1f ns", offset) : $sformatf("clk cycle %0d after psel rose", clk_step);
+    write = target != CUT_READ;
+    address = target == CUT_READ ? REG_ID : (target == CUT_KEPT ? REG_TBL_DATA0 : REG_VARIANTS);
+    if (target == CUT_CLEARED) begin
+      value[31:8] = '0;
+      value[0] = 1'b1;
+    end
+    old_value = '0;
+    if (target == CUT_KEPT) begin
+      reg_read(REG_TBL_DATA0, old_value);
+    end
     fork
-      apb_access(write, write ? REG_TBL_DATA0 : REG_ID, value, data, error, done);
+      apb_access(write, address, value, data, error, done);
       begin
-        #(offset);
+        if (clk_step < 0) begin
+          #(offset);
+        end else begin
+          wait (psel);
+          repeat (clk_step) @(negedge clk);
+        end
         core_reset(length);
       end
     join
     wait_core_settled();
     if (!done) begin
-      fail($sformatf("APB %s cut by a core reset at %0.1f ns did not complete", access_kind(write), offset));
+      fail($sformatf("APB %s of %h cut by a core reset at %s did not complete", access_kind(write), address, moment));
     end else if (!write && !error && data != ID_VALUE) begin
-      fail($sformatf("APB read of ID with a core reset at %0.1f ns into it: OKAY with %h, expected %h or PSLVERR", offset, data,
+      fail($sformatf("APB read of ID with a core reset at %s into it: OKAY with %h, expected %h or PSLVERR", moment, data,
                      ID_VALUE));
     end
     if (done) begin
       cut_okay += int'(!error);
       cut_refused += int'(error);
     end
-    reg_read(write ? REG_TBL_DATA0 : REG_ID, readback);
-    // a write cut by a core reset and refused may or may not have been done; an OKAY one was done
-    if (write && done && readback != value && (!error || readback != old_value)) begin
-      fail($sformatf("APB write of %h to TBL_DATA0 with a core reset at %0.1f ns into it ended %s, then TBL_DATA0 reads %h", value,
-                     offset, response(error), readback));
+    reg_read(address, readback);
+    if (target == CUT_KEPT && done && readback != value && (!error || readback != old_value)) begin
+      fail($sformatf("APB write of %h to TBL_DATA0 with a core reset at %s into it ended %s, then TBL_DATA0 reads %h", value,
+                     moment, response(error), readback));
     end
-    if (!write && readback != ID_VALUE) begin
+    if (target == CUT_CLEARED && readback[7:0] != 8'd0) begin
+      fail($sformatf("APB write of %h to VARIANTS with a core reset at %s into it ended %s, then VARIANTS reads %h, expected the reset value 0 since the core can take the write only before its reset",
+                     value, moment, done ? response(error) : "without pready", readback));
+    end
+    if (target == CUT_READ && readback != ID_VALUE) begin
       fail($sformatf("ID reads %h after a core reset cut an access, expected %h", readback, ID_VALUE));
     end
     staged_known = 1'b0;
+  endtask
+
+  // Time one undisturbed read of ID from the rise of psel to its fall, in both clocks.
+  task automatic handshake_span(output int clk_cycles, output int pclk_cycles);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    longint clk_start;
+    longint pclk_start;
+    fork
+      apb_access(1'b0, REG_ID, '0, data, error, done);
+      begin
+        wait (psel);
+        clk_start = cycle;
+        pclk_start = pclk_cycle;
+        wait (!psel);
+        clk_cycles = int'(cycle - clk_start);
+        pclk_cycles = int'(pclk_cycle - pclk_start);
+      end
+    join
+    if (!done || error || data != ID_VALUE) begin
+      fail($sformatf("undisturbed read of ID ended %s with %h", done ? response(error) : "without pready", data));
+    end
+    $display("one access from psel up to psel down: %0d clk and %0d pclk cycles at a %0.1f ns pclk", clk_cycles, pclk_cycles,
+             pclk_period);
+  endtask
+
+  // A core reset of minimum length whose rst_n rises on a falling pclk edge. An access whose setup
+  // phase is the first pclk cycle after it, and a header offered from the first clk cycle after it,
+  // follow. The APB half has not yet seen the reset, so the access is one that the reset cut, and
+  // since the core never took it, it must end with PSLVERR. The header waits for CTRL.ENABLE.
+  task automatic core_reset_then_access(bit write);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    bit error;
+    bit done;
+    int unsigned handle;
+    int index;
+    longint start;
+    reg_read(REG_TBL_DATA0, old_value);
+    index = 0;
+    while (index < n_headers - 1 && (rep_count[index] == 0 || header_misses[index] > 0)) begin
+      index++;
+    end
+    core_reset_fall();
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    @(negedge pclk);
+    core_reset_rise();
+    phase_handles.delete();
+    handle = pass_handle(epoch, index);
+    epoch++;
+    offered = handle;
+    hdr_data = header_of(handle);
+    hdr_valid = 1'b1;
+    apb_access_from(1'b1, write, write ? REG_TBL_DATA0 : REG_ID, ~old_value, data, error, done);
+    if (!done || !error) begin
+      fail($sformatf("APB %s in the first pclk cycle after a core reset ended %s, expected PSLVERR", access_kind(write),
+                     done ? response(error) : "without pready"));
+    end
+    wait_core_settled();
+    if (write) begin
+      reg_read(REG_TBL_DATA0, readback);
+      if (readback != old_value && readback != ~old_value) begin
+        fail($sformatf("TBL_DATA0 reads %h after a refused write of %h, expected either value or %h", readback, ~old_value,
+                       old_value));
+      end
+      staged_known = 1'b0;
+    end
+    if (headers_taken != 0) begin
+      fail("the header offered in the first clk cycle after a core reset was taken before CTRL.ENABLE was set");
+    end
+    write_tables(0, n_tables - 1, 1'b1);
+    enable_forwarding();
+    start = cycle;
+    while (headers_taken == 0 && cycle - start < 2000) begin
+      @(negedge clk);
+    end
+    if (headers_taken == 0) begin
+      fail("the header offered since the first clk cycle after a core reset was not taken after CTRL.ENABLE");
+    end
+    expected_misses += header_misses[index];
+    wait_quiet(3000, "header offered in the first cycle after a core reset");
+    wait_idle("header offered in the first cycle after a core reset");
+    check_counters("header offered in the first cycle after a core reset");
+    mark_check("first cycle after a core reset");
   endtask
 
   task automatic test_core_reset();
@@ -1676,6 +1847,8 @@ module bier_fwd_tb;
     expect_check("staging kept");
     expect_check("refused in the settle window");
     expect_check("reset across access, slow pclk");
+    expect_check("reset on every handshake cycle");
+    expect_check("first cycle after a core reset");
     start_up();
     configure();
     resync_counters();
@@ -1770,7 +1943,9 @@ module bier_fwd_tb;
       refused_before = cut_refused;
       pclk_period = 14.0;
       for (int step = 0; step < 8; step++) begin
-        core_reset_across_access(step % 2 == 1, 0.35 * pclk_period * step, CORE_RESET_CYCLES, 32'h5100_0000 | 32'(step));
+        for (int target = CUT_READ; target <= CUT_CLEARED; target++) begin
+          core_reset_in_access(target, 0.35 * pclk_period * step, -1, CORE_RESET_CYCLES, 32'h5100_0000 | 32'(step));
+        end
       end
       pclk_period = nominal;
       repeat (2) @(negedge pclk);
@@ -1781,14 +1956,51 @@ module bier_fwd_tb;
       end
     end
 
+    // The window runs from the rise of psel to three pclk cycles past its fall, when the dropped
+    // acknowledge has reached the APB half, so rst_n falls once in every clk cycle of all four
+    // phases of the handshake.
+    phase("core reset on every clk cycle of an APB read and write handshake");
+    begin
+      int span_clk;
+      int span_pclk;
+      int last;
+      int okay_before;
+      int refused_before;
+      okay_before = cut_okay;
+      refused_before = cut_refused;
+      handshake_span(span_clk, span_pclk);
+      last = span_clk + int'(3.0 * pclk_period / clk_period) + 4;
+      for (int step = 0; step <= last; step++) begin
+        for (int target = CUT_READ; target <= CUT_CLEARED; target++) begin
+          core_reset_in_access(target, 0.0, step, CORE_RESET_CYCLES, 32'h7e00_0000 | 32'(step));
+        end
+      end
+      $display("core resets on clk cycles 0 to %0d of a handshake: %0d accesses ended OKAY, %0d PSLVERR", last,
+               cut_okay - okay_before, cut_refused - refused_before);
+      if (cut_okay == okay_before || cut_refused == refused_before) begin
+        fail("the core reset sweep over a handshake did not give both outcomes");
+      end else begin
+        mark_check("reset on every handshake cycle");
+      end
+    end
+
+    phase("APB read, APB write and a header in the first cycle after a core reset");
+    core_reset_then_access(1'b0);
+    core_reset_then_access(1'b1);
+
     phase("traffic after the reset sweep");
     write_tables(0, n_tables - 1, 1'b1);
     enable_forwarding();
     run_pass(0, count, "after reset sweep");
   endtask
 
-  // An APB reset lands in some phase of one access, while traffic runs on.
+  // An APB reset lands in some phase of one access, while traffic runs on. With pclk_step of 0
+  // or more, presetn falls pclk_step falling pclk edges after the one that raised psel.
   task automatic apb_reset_across_access(bit write, real offset, logic [31:0] value);
+    apb_reset_in_access(write, offset, -1, value);
+  endtask
+
+  task automatic apb_reset_in_access(bit write, real offset, int pclk_step, logic [31:0] value);
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] readback;
@@ -1798,11 +2010,18 @@ module bier_fwd_tb;
     fork
       apb_access(write, write ? REG_TBL_DATA0 : REG_ID, value, data, error, done);
       begin
-        #(offset);
-        apb_reset(APB_RESET_CYCLES);
+        if (pclk_step < 0) begin
+          #(offset);
+          apb_reset(APB_RESET_CYCLES);
+        end else begin
+          wait (psel);
+          repeat (pclk_step) @(negedge pclk);
+          apb_reset_now(APB_RESET_CYCLES);
+        end
       end
     join
-    first_access_after_reset(1'b0, $sformatf("APB reset at %0.1f ns into an access", offset));
+    first_access_after_reset(1'b0, pclk_step < 0 ? $sformatf("APB reset at %0.1f ns into an access", offset) :
+                             $sformatf("APB reset from pclk cycle %0d after psel rose", pclk_step));
     if (done && !error && !write && data != ID_VALUE) begin
       fail($sformatf("APB read of ID before an APB reset: OKAY with %h", data));
     end
@@ -1812,6 +2031,149 @@ module bier_fwd_tb;
                      write ? $sformatf(" or %h", value) : ""));
     end
     staged_known = 1'b0;
+  endtask
+
+  // A write driven in the third and fourth pclk cycles of an APB reset must be ignored. The read
+  // that follows at once has its setup phase in the first pclk cycle after presetn rises, and must
+  // end OKAY with the value from before the reset. A write in that cycle must take effect.
+  task automatic apb_reset_then_access();
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit error;
+    bit done;
+    reg_read(REG_TBL_DATA0, old_value);
+    @(negedge pclk);
+    fork
+      apb_reset_now(APB_RESET_CYCLES);
+      begin
+        repeat (2) @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = 1'b1;
+        paddr = REG_TBL_DATA0;
+        pwdata = ~old_value;
+        @(negedge pclk);
+        penable = 1'b1;
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+      end
+    join
+    apb_access_from(1'b1, 1'b0, REG_TBL_DATA0, '0, data, error, done);
+    if (!done || error || data != old_value) begin
+      fail($sformatf("read of TBL_DATA0 in the first pclk cycle after an APB reset ended %s with %h, expected OKAY with %h (the write inside the reset ignored)",
+                     done ? response(error) : "without pready", data, old_value));
+    end
+    mark_check("first cycle after an APB reset");
+
+    apb_reset(APB_RESET_CYCLES);
+    apb_access_from(1'b1, 1'b1, REG_TBL_DATA0, ~old_value, data, error, done);
+    if (!done || error) begin
+      fail($sformatf("write of TBL_DATA0 in the first pclk cycle after an APB reset ended %s, expected OKAY",
+                     done ? response(error) : "without pready"));
+    end
+    reg_expect(REG_TBL_DATA0, ~old_value, '1, "TBL_DATA0 after a write in the first pclk cycle after an APB reset");
+    staged_known = 1'b0;
+  endtask
+
+  // One reset from a random state: kind 0 is rst_n alone, 1 presetn alone, 2 both. Traffic runs
+  // with random rep_ready and gaps, one engine may be stalled, an APB access is in flight, and with
+  // bist set a BIST start lands some time before the reset, in its wait, in March or after it.
+  task automatic reset_from_random_state(int kind, bit bist, int count);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] address;
+    logic [31:0] value;
+    bit write;
+    bit error;
+    bit done;
+    int stalled;
+    int choice;
+    real core_skew;
+    real apb_skew;
+    string what;
+    string what_bist;
+    what_bist = "";
+    what = kind == 0 ? "core reset alone" : (kind == 1 ? "APB reset alone" : "both resets");
+    set_ready_all(READY_RANDOM, 30 + random_below(70), 1, 0);
+    gap_percent = random_below(50);
+    stalled = chance(40) ? random_below(ENGINES) : -1;
+    if (stalled >= 0) begin
+      ready_mode[stalled] = READY_LOW;
+    end
+    choice = random_below(5);
+    write = choice >= 3;
+    address = choice == 0 ? REG_ID : (choice == 1 ? REG_STATUS : (choice == 2 ? REG_HDR_COUNT :
+              (choice == 3 ? REG_TBL_DATA0 : REG_VARIANTS)));
+    value = choice == 3 ? random_word() : {24'd0, tables[0][7:0]};
+    if (bist) begin
+      what_bist = ", BIST started before it";
+    end
+    phase($sformatf("%s from a random state: stalled engine %0d, %s of %h in flight%s", what, stalled, access_kind(write), address,
+                    what_bist));
+    phase_handles.delete();
+    queue_pass(0, count);
+    repeat (50 + random_below(400)) @(negedge clk);
+    if (bist) begin
+      bist_start();
+      source_hold = 1'b1;
+      send_queue.delete();
+      drops_known = 1'b0;
+      repeat (random_below(6000)) @(negedge clk);
+    end
+    core_skew = real'(random_below(400)) / 10.0;
+    apb_skew = real'(random_below(400)) / 10.0;
+    fork
+      apb_access(write, address, value, data, error, done);
+      begin
+        if (kind != 1) begin
+          #(core_skew);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      end
+      begin
+        if (kind != 0) begin
+          #(apb_skew);
+          apb_reset(APB_RESET_CYCLES);
+        end
+      end
+    join
+    if (done && !error && !write && address == REG_ID && data != ID_VALUE) begin
+      fail($sformatf("%s: read of ID in flight ended OKAY with %h", what, data));
+    end
+    staged_known = 1'b0;
+    if (stalled >= 0) begin
+      ready_mode[stalled] = READY_HIGH;
+    end
+    first_access_after_reset(kind != 1, what);
+
+    if (kind != 1) begin
+      check_reset_values($sformatf("after %s", what));
+      if (bist) begin
+        check_bist_states(BIST_NOT_RUN, -1, 0, $sformatf("after %s in BIST", what));
+      end
+    end else if (bist) begin
+      wait_bist_end(40000, status);
+      if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL]) begin
+        fail($sformatf("STATUS %h after an APB reset in BIST, expected DONE set and FAIL clear", status));
+      end
+      check_bist_states(BIST_PASSED, -1, 0, "after an APB reset in BIST");
+      void_headers();
+      resync_counters();
+    end else begin
+      wait_quiet(2000 + longint'(count) * (max_replicas + 4) * 20, $sformatf("traffic across %s", what));
+      wait_idle(what);
+      check_counters($sformatf("traffic across %s", what));
+    end
+
+    // restore the tables that a March may have overwritten, then run a pass
+    set_ready_all(READY_HIGH, 100, 1, 0);
+    gap_percent = 0;
+    source_hold = 1'b0;
+    write_tables(0, n_tables - 1, !bist);
+    enable_forwarding();
+    run_pass(0, count, $sformatf("after %s", what));
+    mark_check($sformatf("%s from a random state", what));
   endtask
 
   task automatic test_apb_reset();
@@ -1825,6 +2187,11 @@ module bier_fwd_tb;
     expect_check("APB reset in traffic");
     expect_check("APB reset across access");
     expect_check("resets together");
+    expect_check("reset on every handshake cycle");
+    expect_check("first cycle after an APB reset");
+    expect_check("core reset alone from a random state");
+    expect_check("APB reset alone from a random state");
+    expect_check("both resets from a random state");
     start_up();
     configure();
     resync_counters();
@@ -1881,7 +2248,42 @@ module bier_fwd_tb;
       run_pass(0, count, "after both resets");
     end
     mark_check("resets together");
+
+    // The window runs from the rise of psel to three pclk and four clk cycles past its fall, so
+    // presetn falls once in every pclk cycle of all four phases of the handshake. It is swept at
+    // the run's pclk and at the nominal 10 ns.
+    begin
+      real run_period;
+      run_period = pclk_period;
+      foreach (apb_sweep_periods[k]) begin
+        int span_clk;
+        int span_pclk;
+        int last;
+        pclk_period = apb_sweep_periods[k] > 0.0 ? apb_sweep_periods[k] : run_period;
+        repeat (2) @(negedge pclk);
+        phase($sformatf("APB reset on every pclk cycle of an APB read and write handshake, pclk %0.1f ns", pclk_period));
+        handshake_span(span_clk, span_pclk);
+        last = span_pclk + 3 + int'(4.0 * clk_period / pclk_period) + 1;
+        for (int step = 0; step <= last; step++) begin
+          apb_reset_in_access(1'b0, 0.0, step, '0);
+          apb_reset_in_access(1'b1, 0.0, step, 32'h6b00_0000 | 32'(step));
+        end
+      end
+      pclk_period = run_period;
+      repeat (2) @(negedge pclk);
+      mark_check("reset on every handshake cycle");
+    end
+
+    phase("APB accesses in and just after an APB reset");
+    apb_reset_then_access();
+
+    for (int round = 0; round < 8; round++) begin
+      reset_from_random_state(round % 3, round == 3 || round == 4, count);
+    end
   endtask
+
+  // pclk periods of the APB reset sweep; zero stands for the run's own period
+  real apb_sweep_periods [2] = '{0.0, 10.0};
 
   task automatic test_tables();
     logic [31:0] value;
@@ -2150,16 +2552,9 @@ module bier_fwd_tb;
 
   task automatic test_directed();
     string names [$];
-    int start;
+    case_names_into(case_list, names);
     expect_check("replicas");
     expect_check("counters");
-    start = 0;
-    for (int i = 0; i <= case_list.len(); i++) begin
-      if (i == case_list.len() || case_list[i] == ",") begin
-        names.push_back(case_list.substr(start, i - 1));
-        start = i + 1;
-      end
-    end
     start_up();
     foreach (names[n]) begin
       load_case(names[n]);
@@ -2305,7 +2700,7 @@ module bier_fwd_tb;
     $display("run: test %s, case %s, clk %0.3f ns, pclk %0.3f ns, header limit %0d", test_name, case_list, clk_period, pclk_period,
              header_limit);
 
-    if (test_name != "directed") begin
+    if (test_name != "directed" && test_name != "workload") begin
       load_case(case_list);
       if (!case_ok) begin
         fail($sformatf("case %s could not be read", case_list));
