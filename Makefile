@@ -15,6 +15,7 @@ include flow/checks_flat.mk
 include flow/checks_measure.mk
 include flow/handoff.mk
 include flow/checks_gds.mk
+include flow/checks_coupling.mk
 
 # regenerate the reference model's test cases
 cases:
@@ -23,10 +24,13 @@ cases:
 model-test:
 	python3 -m pytest -q model
 
-# the east port's two-entry rewrite against the port before it, and the same proof failing on a
-# planted swap of its read select
+# the east port's two-entry rewrite against the port before it, the header queue's same_flow
+# mutants shown equivalent, and an APB access cut by a core reset ending with PSLVERR (review
+# DR-6); each proof is also seen failing on a planted difference
 formal:
 	sby -f -j $(THREADS) --prefix build/formal/east_port tests/formal/east_port/east_port.sby
+	sby -f -j $(THREADS) --prefix build/formal/same_flow tests/formal/same_flow/same_flow.sby
+	sby -f -j $(THREADS) --prefix build/formal/apb_reset tests/formal/apb_reset/apb_reset.sby
 
 # sign-off of the function at both levels, the engine first, with coverage from the RTL freeze on
 bench:

@@ -83,9 +83,14 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
      - The address and data that cross are held by the handshake and have no
        reset. Reads have no side effects and table writes are idempotent, so a
        cut access may be repeated. An access while the core is in reset ends
-       with PSLVERR.
+       with PSLVERR. A reading of the RTL found a window where a reset that
+       acted after the APB half had taken the acknowledge still ended the
+       access OKAY with the reset value, which a simulation sweep confirmed.
+       The reset now sets the error flag and no longer reloads the read word.
      - bench runs ``+test=core_reset`` (a reset in each phase of a read and a
-       write) and ``+test=apb_reset`` (passed)
+       write) and ``+test=apb_reset`` (passed); formal proof
+       ``tests/formal/apb_reset`` that every access a core reset cuts ends
+       with PSLVERR, seen failing on the earlier core half (passed)
    * - DR-7
      - After power-on, a core reset or BIST, ``hdr_ready`` rises and headers
        use random tables. A variant count of 0 or above 4 gives ``hash mod 0``

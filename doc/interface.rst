@@ -455,7 +455,12 @@ macro's earliest failing read in the run, not its lowest failing address. The
 tables' contents are then lost, and ``CTRL.ENABLE`` stays clear until software
 sets it.
 
-``BIST_CTRL.ABORT`` ends a wait or a March at the core cycle of the access.
+``BIST_CTRL.START`` and ``BIST_CTRL.ABORT`` act one core cycle after the core
+cycle of the access, since the core registers each command once before the
+controller sees it. ``BIST_CTRL.ABORT`` then ends a wait or a March, and
+``BIST_CYCLES`` counts that cycle too. An ``ABORT`` that lands in the last
+cycle of March loses to the finish: BIST reads done and the write has no
+effect.
 Every macro then reads "not run" with address 0, ``STATUS.BIST_ABORTED`` is
 set, and the enable stays clear. A forwarder whose ``rep_ready`` is held low
 stays in the wait without limit, and an abort is the way out.
@@ -595,16 +600,10 @@ outcome is the design's own choice, read from the RTL.
      - design
    * - Core reset after the core answered an access
      - A write that the core took has taken effect, and one that it refused
-       has none. The access ends with the core's answer when the APB half's
-       synchronizer took the acknowledge before the reset dropped it, and with
-       ``pslverr`` otherwise, except as in the next row.
-     - design
-   * - Core reset acting in the two ``pclk`` cycles between the APB half's
-       synchronizer taking the acknowledge and the end of the access
-     - The reset has reloaded the core's response registers, so the access
-       ends with OKAY whatever the answer was. A read returns the addressed
-       register's value when the reset acted, or its reset value. An access
-       that the core refused ends with OKAY and has no effect.
+       has none. The access ends with the core's answer when the reset acts
+       (edge ``r + 2``) after the ``pclk`` edge that raises ``pready``, and
+       with ``pslverr`` otherwise. A read that ends with ``pslverr`` shows the
+       core's held word on ``prdata``, which is then not valid.
      - design
    * - APB reset with a request up
      - With the core out of reset, the core has served it, because the

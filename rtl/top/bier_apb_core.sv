@@ -55,12 +55,14 @@ module bier_apb_core (
   assign access = (state == IDLE) & request_sync;
   assign read_load = access & ~hold_write;
 
+  // A core reset sets the response error. The APB half may have taken the acknowledge into its
+  // synchronizer before the reset dropped it, and then ends the access with this flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SETTLE;
       settle_count <= 6'd0;
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else begin
       case (state)
         // Wait out the APB half's own reset synchronizer, so that after both resets
@@ -101,10 +103,12 @@ module bier_apb_core (
   end
 
   // Hold read data for the APB side
+  // The gate stays shut in reset, so that a core reset never changes the word while the APB half
+  // may be sampling it.
   bier_clock_gate u_read_gate (
     .clk(clk),
     .enable(read_load),
-    .reset(~rst_n),
+    .reset(1'b0),
     .test_enable(scan_en),
     .gclk(read_clk)
   );

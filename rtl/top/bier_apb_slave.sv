@@ -69,7 +69,11 @@ module bier_apb_slave (
   // transfer whose setup phase fell in the last cycles of an APB reset, and is
   // taken too so that the master is not left waiting.
   assign start = (state == IDLE) & psel;
-  assign read_done = (state == WAITING) & acknowledge_sync & ~hold_write & ~response_error;
+
+  // Take the read word with every read response, error or not. A core reset can set
+  // response_error just as it is sampled, so pslverr alone takes it, and prdata then holds
+  // the core's word whichever way that flop settles.
+  assign read_done = (state == WAITING) & acknowledge_sync & ~hold_write;
 
   // Hold the transfer for the core
   bier_clock_gate u_hold_gate (

@@ -58,14 +58,29 @@ module bier_bist_control
   logic                          results_pending;
   logic                          finish;
   logic                          active;
+  logic                          start_command;
+  logic                          abort_command;
+
+  // Register the commands
+  // start and abort are decoded from the APB hold registers on pclk. Registering them here ends
+  // that crossing at two flops, so that the fan-out to every macro's state starts from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_command <= 1'b0;
+      abort_command <= 1'b0;
+    end else begin
+      start_command <= start;
+      abort_command <= abort;
+    end
+  end
 
   assign waiting = state == DRAIN_WAIT;
   assign running = (state == MARCH) | (state == MARCH_END);
   assign active = state != OFF;
 
   // Watch the forwarder drain. Two idle samples in a row are needed, the
-  // later one taken inside the wait, because the cycle of the start can
-  // still take a header at the west port.
+  // later one taken inside the wait, because the edge that starts the wait
+  // can still take a header at the west port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
@@ -86,7 +101,7 @@ module bier_bist_control
   assign op_data = (element == 3'd1) | (element == 3'd3) ? second_op : ((element == 3'd2) | (element == 3'd4)) & ~second_op;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != MARCH || abort) begin
+    if (!rst_n || state != MARCH || abort_command) begin
       background_phase <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
@@ -109,7 +124,7 @@ module bier_bist_control
 
   // Drive the engines' BIST ports
   always_ff @(posedge clk) begin
-    if (!rst_n || state != MARCH || abort) begin
+    if (!rst_n || state != MARCH || abort_command) begin
       bist_addr <= 8'd0;
       bist_write <= 1'b0;
       bist_compare <= 1'b0;
@@ -153,7 +168,7 @@ module bier_bist_control
       bist_flush <= 1'b0;
       done <= 1'b0;
       aborted <= 1'b0;
-    end else if (abort && active) begin
+    end else if (abort_command && active) begin
       state <= OFF;
       bist_enable <= 1'b0;
       bist_flush <= 1'b0;
@@ -161,7 +176,7 @@ module bier_bist_control
     end else begin
       case (state)
         OFF: begin
-          if (start) begin
+          if (start_command) begin
             state <= DRAIN_WAIT;
             bist_flush <= 1'b1;
             done <= 1'b0;
@@ -193,7 +208,7 @@ module bier_bist_control
 
   // Count the cycles of a run
   always_ff @(posedge clk) begin
-    if (!rst_n || (start && !active)) begin
+    if (!rst_n || (start_command && !active)) begin
       cycles <= '0;
     end else if (active) begin
       cycles <= cycles + 32'd1;
@@ -207,10 +222,10 @@ module bier_bist_control
       macro_fail_address <= '0;
     end else begin
       for (int m = 0; m < BIST_MACROS; m++) begin
-        if (abort && active) begin
+        if (abort_command && active) begin
           macro_state[m] <= MACRO_NOT_RUN;
           macro_fail_address[m] <= 8'd0;
-        end else if (start && !active) begin
+        end else if (start_command && !active) begin
           macro_state[m] <= MACRO_RUNNING;
           macro_fail_address[m] <= 8'd0;
         end else if (result_valid && fail_q[m] && macro_state[m] == MACRO_RUNNING) begin
