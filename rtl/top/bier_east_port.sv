@@ -15,18 +15,21 @@ module bier_east_port
   output logic             empty
 );
 
-  logic [HDR_W-1:0] first_data;
-  logic [HDR_W-1:0] second_data;
-  logic             read_second;
-  logic             write_second;
-  logic             push;
-  logic             pop;
-  logic             advance;
-  logic             first_load;
-  logic             second_load;
-  logic             first_clk;
-  logic             second_clk;
-  logic             gate_reset;
+  localparam int SLICE_W = 20;
+  localparam int READ_COPIES = HDR_W / SLICE_W;
+
+  logic [HDR_W-1:0]       first_data;
+  logic [HDR_W-1:0]       second_data;
+  logic [READ_COPIES-1:0] read_second;
+  logic                   write_second;
+  logic                   push;
+  logic                   pop;
+  logic                   advance;
+  logic                   first_load;
+  logic                   second_load;
+  logic                   first_clk;
+  logic                   second_clk;
+  logic                   gate_reset;
 
   // The engine pops on engine_ready in the same cycle, so every replica shown
   // while engine_ready is high must be taken. engine_ready is low only while
@@ -46,7 +49,6 @@ module bier_east_port
   // just taken until the next push.
   assign advance = engine_ready ? push & (~rep_valid | pop) : pop;
 
-  assign rep_data = read_second ? second_data : first_data;
   assign empty = ~rep_valid;
 
   // Track occupancy
@@ -66,6 +68,8 @@ module bier_east_port
   // open one cycle after the reset, while neither entry holds a replica (rep_valid and
   // engine_ready are reset directly, and the engines leave reset two cycles after the top), so
   // the core reset need not reach the port's clock gates across the die in one cycle.
+  // Every port keeps its own copy through synthesis, which would otherwise merge the eight.
+  (* keep *)
   always_ff @(posedge clk) begin
     gate_reset <= ~rst_n;
   end
@@ -75,12 +79,29 @@ module bier_east_port
   // reset, where a push may already come: the open gates then load the replica into both entries.
   always_ff @(posedge clk) begin
     if (gate_reset) begin
-      read_second <= 1'b0;
       write_second <= 1'b1;
     end else begin
-      read_second <= read_second ^ advance;
       write_second <= write_second ^ push;
     end
+  end
+
+  // Select each slice of rep_data with its own copy of the read select
+  // One select for all 320 bits missed the output budget across the port's 60 um of pins in the
+  // top's placement (run T21), so every copy steps as that select did and drives only its own 20
+  // bits. Each copy is a kept register of its own, since synthesis merges equal bits inside one
+  // multi-bit register even when it is kept.
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (gate_reset) begin
+        read_second[copy] <= 1'b0;
+      end else begin
+        read_second[copy] <= read_second[copy] ^ advance;
+      end
+    end
+
+    assign rep_data[copy*SLICE_W +: SLICE_W] = read_second[copy] ? second_data[copy*SLICE_W +: SLICE_W]
+                                                                 : first_data[copy*SLICE_W +: SLICE_W];
   end
 
   // Load the first entry
