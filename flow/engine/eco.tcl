@@ -105,8 +105,10 @@ puts [format "eco: %d launching cells changed flavor for hold, %.1f ps hold at F
 
 # Strengthen the drivers of pins over the slew limit
 set strengthened 0
+# Run E11's sign-off found two pins over the limit at FF alone (0.3246 ns), so both corners are read.
 utl::teeStringBegin
 report_check_types -max_slew -violators -corner ss
+report_check_types -max_slew -violators -corner ff
 set slew_report [utl::teeStringEnd]
 foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-?\d} $slew_report] {
   foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
@@ -117,6 +119,117 @@ foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-?\d} $slew
   }
 }
 puts "eco: $strengthened slew drivers to SLVT"
+
+# Buffer the data of the last hold misses, and route their nets again
+# After the swaps, run E11 had 76 scan links between the header queue's slots short of hold at FF,
+# by up to 10.2 ps: the slots' gated clocks stood up to 69 ps apart once routed. A hold margin of
+# 15 ps at global route (run E12) took 668 buffers and 22 ps of setup and left the same misses.
+# Each missing pin gets a buffer of its own, up to three deep, and only the nets whose pins
+# changed are routed again. Every other cell stays where it is.
+set hold_target 5.0
+set added {}
+set touched {}
+if {[hold_slack] < $hold_target} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  global_route -start_incremental
+}
+for {set round 0} {$round < 3 && [hold_slack] < $hold_target} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -corner ff -slack_max [expr {$hold_target * 1e-12}] -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach pin $pins {
+    set load [sta::sta_to_db_pin $pin]
+    lappend touched [[$load getNet] getName]
+    set name eco_hold_[llength $added]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
+    # the buffer is the new driver of the load's net, whatever name it was given
+    set net [$load getNet]
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+      error "eco: no hold buffer in front of [$load getInst] [[$load getMTerm] getName]"
+    }
+    lappend added [$inst getName]
+    lappend touched [$net getName]
+    lassign [[$load getInst] getLocation] x y
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts [format "eco: round %d, %d hold buffers, %.1f ps hold at FF" $round [llength $pins] [hold_slack]]
+}
+if {[llength $added]} {
+  # legalize the new buffers alone
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # Route again, freeing the nets of any pin that the router finds without access
+  # Run E13's first try stopped with DRT-1231 on a flop's SE pin beside a new buffer, on a net that
+  # was not touched. That net's wires are taken up and the route starts again.
+  proc eco_route {} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $::reports_dir/6_eco_drc.rpt -droute_end_iter 12 -verbose 1} message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+        error "eco: detailed route failed: $message"
+      }
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      puts "eco: [$net getName] routed again, since $inst_name/$pin_name had no access point"
+      global_route -start_incremental
+      odb::dbWire_destroy [$net getWire]
+      global_route -end_incremental
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+    return [expr {[llength $counts] ? [lindex $counts end] : 0}]
+  }
+  set violations [eco_route]
+
+  # Route every signal net again from its guide if the new buffers' nets could not be finished
+  # In run E13 the 76 buffers' nets ended with 120 M2 spacing and short markers against the wires
+  # around them, which the incremental route does not move. The clock nets keep their wires, so
+  # the clock arrivals that hold was judged on stay as they were.
+  if {$violations > 0} {
+    set freed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    puts "eco: $violations markers after the incremental route; $freed signal nets routed again from their guides"
+    set violations [eco_route]
+  }
+  puts "eco: $violations routing markers after the ECO"
+  puts "eco: [llength $added] hold buffers placed and [llength [lsort -unique $touched]] nets routed again"
+}
 
 puts [format "eco: after the ECO %.1f ps setup at SS, %.1f ps hold at FF" [setup_slack] [hold_slack]]
 report_check_types -max_slew -max_capacitance -violators -corner ss > $reports_dir/6_eco_electrical.rpt

@@ -43,10 +43,7 @@ global_route -start_incremental
 repair_fanout_limit
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal
-# Run E11, the first with the corridors, missed hold by 10.2 ps at FF after routing on scan links
-# between the header queue's slots (clocks 69 ps apart), which this stage had left 5 ps clear:
-# the clock wires that the corridors push aside grew. Hold is repaired here to 15 ps.
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_grt_congestion_after_repair.rpt
 estimate_parasitics -global_routing
