@@ -135,9 +135,12 @@ if {[hold_slack] < $hold_target} {
 }
 for {set round 0} {$round < 3 && [hold_slack] < $hold_target} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -corner ff -slack_max [expr {$hold_target * 1e-12}] -group_path_count 1000 \
+  foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_target -group_path_count 1000 \
       -endpoint_path_count 1] {
     lappend pins [get_property $path endpoint]
+  }
+  if {![llength $pins]} {
+    break
   }
   foreach pin $pins {
     set load [sta::sta_to_db_pin $pin]
