@@ -278,17 +278,21 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        of it (run T20 had 318 of them, 4.1 mm of top M6 over the engines).
      - top power grid stage, which counts the free M6 tracks at all 50 gap
        mouths of each column-B engine on both sides and stops on any loss
-       (reports/3_pdn_corridor_mouths.rpt; run T21: every mouth keeps its
-       tracks); top global route with the corridor abstract (run T21); top
-       ir check after the change (open until T21's sign-off)
+       (reports/3_pdn_corridor_mouths.rpt; runs T21 and T22: every mouth keeps
+       its tracks; passed); top global route with the corridor abstract (open:
+       T21 6,423 and T22 5,318 overflow, about 1,500 of it in the gcells of the
+       engines' east-edge pins); top ir check after the change (open: no routed
+       top on the new straps yet)
    * - R5-2
      - Neither level's extraction sees the other's shapes, so a corridor wire
        and an engine wire below it read a few fF low each.
      - serious
      - Flat timing takes its parasitics over the engines from an extraction
        with both levels' shapes, or carries an allowance measured on one.
-     - flat timing run (open: neither the merged extraction nor an allowance
-       has been made; the flat figures say so)
+     - flat timing run (open: the allowance is measured on one engine with
+       every corridor track filled, ``make check-coupling``, engine WNS 33.3 to
+       32.4 ps and +0.021 fF/um on a corridor edge wire, but flat timing does
+       not read it yet)
    * - R5-3
      - A set of corridors stepping evenly across the engine is not symmetric,
        since gap k mirrors onto gap 49 - k.
@@ -313,4 +317,5 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        above its engine's foot). A bus of 322 wires needs more than the seven
        corridors of one half (245 tracks), so some of it leaves column B
        through the lower half, at the height of column B's own port box.
-     - top detailed route with no violation in the east strip (open)
+     - top detailed route with no violation in the east strip (open: T21 and
+       T22 were not detailed-routed)
