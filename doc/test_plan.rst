@@ -239,6 +239,24 @@ top's goals hold four of them to the specification.
      -
      -
 
+Three RTL changes after the first full pass are proved by SymbiYosys and pass
+every run above: the east port's two-entry rewrite (tests/formal/east_port,
+equal at every port to the earlier port), and an APB access that a core reset
+cuts ending with ``pslverr`` (tests/formal/apb_reset, review DR-6). The third,
+the BIST commands registered once, moves a start and an abort one core cycle
+later. These bench checks for them are not yet written:
+
+* a read of ``VARIANTS`` with ``rst_n`` low for 8 cycles at offsets across the
+  whole access, at ``pclk`` 10 ns and 1 ns: ``pslverr`` when the reset acts
+  before the ``pclk`` edge that raises ``pready``, the written value otherwise,
+  and never OKAY with 0;
+* the same sweep on a refused access (a write to ``ID``), which must always end
+  with ``pslverr``;
+* an access right after ``START`` (refused ``TBL_WRITE``, ``STATUS`` in wait or
+  run) and right after ``ABORT`` (aborted, every macro "not run");
+* an ``ABORT`` near the last March cycle, which must end either fully aborted
+  or fully done.
+
 Project scripts
 ---------------
 
