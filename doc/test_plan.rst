@@ -244,18 +244,68 @@ every run above: the east port's two-entry rewrite (tests/formal/east_port,
 equal at every port to the earlier port), and an APB access that a core reset
 cuts ending with ``pslverr`` (tests/formal/apb_reset, review DR-6). The third,
 the BIST commands registered once, moves a start and an abort one core cycle
-later. These bench checks for them are not yet written:
+later. The bench checks the last two in these runs:
 
-* a read of ``VARIANTS`` with ``rst_n`` low for 8 cycles at offsets across the
-  whole access, at ``pclk`` 10 ns and 1 ns: ``pslverr`` when the reset acts
-  before the ``pclk`` edge that raises ``pready``, the written value otherwise,
-  and never OKAY with 0;
-* the same sweep on a refused access (a write to ``ID``), which must always end
-  with ``pslverr``;
-* an access right after ``START`` (refused ``TBL_WRITE``, ``STATUS`` in wait or
-  run) and right after ``ABORT`` (aborted, every macro "not run");
-* an ``ABORT`` near the last March cycle, which must end either fully aborted
-  or fully done.
+* ``+test=core_reset`` writes ``VARIANTS`` to 0xb4 and reads it with ``rst_n``
+  low for 8 cycles. The fall of ``rst_n`` is stepped by a tenth of a ``pclk``
+  period from the rise of ``psel`` to three periods past the end of an
+  undisturbed access, at ``pclk`` 10, 14 and 1 ns. The reset acts at edge
+  ``r + 2``, 2.5 ``clk`` periods after ``rst_n`` falls. If that is before the
+  ``pclk`` edge that raises ``pready`` the access must end with ``pslverr``,
+  and if after it, OKAY with 0xb4. OKAY with 0 or any other value is an error,
+  and an instant where the two edges coincide is not judged. The same sweep
+  over a write of ``ID``, which the core refuses, must end with ``pslverr`` at
+  every offset. Each sweep must place the reset both before and after the
+  ``pready`` edge.
+* Both ``+test=mbist`` runs switch to a 1 ns ``pclk``. A ``TBL_WRITE`` right
+  after ``START`` must end with ``pslverr``, and ``STATUS`` must then show wait
+  or run. Right after ``ABORT``, ``STATUS`` must show ``BIST_ABORTED`` with
+  wait, run and done clear, and every ``BIST_MACRO`` must read "not run" with
+  address 0.
+* The same runs then place an ``ABORT`` at the end of March. One abort in
+  mid-March calibrates the delay, because ``BIST_CYCLES`` names the cycle an
+  abort acted in. The ``ABORT`` is then stepped a cycle at a time until one
+  run is aborted in its last cycle (5,129 in both runs) and one finishes, in at
+  most 14 runs. Every run must read fully aborted (every macro "not run" at
+  address 0, at most the full count) or fully done (every macro passed, or the
+  planted one failed at its address, and the full count), never a mix.
+
+The new checks were run on faults planted in scratch copies of the RTL, built
+and run outside sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Run
+     - Result
+   * - ``response_error`` resets to 0 in the core half
+     - ``+test=core_reset``
+     - 115 errors. The 60 printed are OKAY after a reset that acted before
+       the ``pready`` edge, and OKAY for the refused ``ID`` write, at the
+       10 ns and 14 ns periods.
+   * - A request still up after the settle window served as new
+     - ``+test=core_reset``
+     - Not caught by the new sweeps. At all three periods the APB half gives
+       up on a core seen in reset for four ``pclk`` cycles before the settle
+       window ends, so the read served late is never answered. The older
+       ``VARIANTS`` write check of the 14 ns sweep fails (seven errors).
+   * - A finish that beats an abort in the macro states
+     - both ``+test=mbist`` runs
+     - One error each: aborted in BIST cycle 5,129 with the running macros
+       read as passed.
+   * - An abort that clears only half of the macros, and ``TBL_WRITE`` not
+       refused while BIST is busy
+     - both ``+test=mbist`` runs
+     - Errors from the access after ``START``, the access after ``ABORT``,
+       and every abort in the end-of-March steps.
+
+Still missing: no planted fault has reached the check against OKAY with 0 in
+the ``VARIANTS`` read sweep. The bench cannot see the core cycle of an access,
+so the one cycle between that cycle and the action of ``START`` or ``ABORT``
+is not measured, only its outcome. ``prdata`` after a read that ends with
+``pslverr`` is not judged. In the RTL runs every synchronizer resolves at its
+first edge, so a late resolution is not exercised.
 
 Project scripts
 ---------------

@@ -1281,16 +1281,83 @@ module bier_fwd_tb;
     closed_reported = 1'b0;
   endtask
 
+  // Read every macro's state and address, and sort the outcome of a BIST that an ABORT may have
+  // ended. A run must read either fully aborted or fully done, never a mix of the two.
+  task automatic bist_outcome(int faulty, int fault_address, int full_cycles, bit judge_cycles, string what,
+                              output bit aborted, output int count);
+    logic [31:0] status;
+    logic [31:0] value;
+    int not_run;
+    int finished;
+    int wrong;
+    read_status(status);
+    reg_read(REG_BIST_CYCLES, value);
+    count = int'(value);
+    not_run = 0;
+    finished = 0;
+    wrong = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      logic [31:0] macro;
+      reg_read(REG_BIST_MACRO + 12'(4 * m), macro);
+      if (macro[1:0] == BIST_NOT_RUN && macro[15:8] == 8'd0) begin
+        not_run++;
+      end else if (m == faulty ? (macro[1:0] == BIST_FAILED && macro[15:8] == 8'(fault_address)) : macro[1:0] == BIST_PASSED) begin
+        finished++;
+      end else begin
+        wrong++;
+      end
+    end
+    aborted = status[ST_BIST_ABORTED];
+    if (status[ST_BIST_WAIT] || status[ST_BIST_RUN] || status[ST_BIST_DONE] == status[ST_BIST_ABORTED]) begin
+      fail($sformatf("%s: STATUS %h, expected exactly one of DONE and ABORTED, WAIT and RUN clear", what, status));
+    end else if (aborted && (not_run != MACROS || status[ST_BIST_FAIL])) begin
+      fail($sformatf("%s: aborted at BIST cycle %0d, but %0d macros read done, %0d otherwise, FAIL %0d; expected all %0d \"not run\" with address 0",
+                     what, count, finished, wrong, status[ST_BIST_FAIL], MACROS));
+    end else if (!aborted && (finished != MACROS || status[ST_BIST_FAIL] != (faulty >= 0))) begin
+      fail($sformatf("%s: done after %0d BIST cycles, but %0d macros read \"not run\", %0d otherwise, FAIL %0d", what, count, not_run,
+                     wrong, status[ST_BIST_FAIL]));
+    end else if (judge_cycles && (aborted ? count > full_cycles : count != full_cycles)) begin
+      fail($sformatf("%s: %s with BIST_CYCLES %0d, a full run takes %0d", what, bist_end(aborted), count, full_cycles));
+    end
+  endtask
+
+  function automatic string bist_end(bit aborted);
+    if (aborted) begin
+      return "aborted";
+    end
+    return "done";
+  endfunction
+
+  // Start BIST, then write ABORT on the first pclk edge delay clk cycles after the START write began.
+  task automatic bist_abort_after(int delay, int faulty, int fault_address, int full_cycles, output bit aborted,
+                                  output int count);
+    longint start;
+    logic [31:0] status;
+    @(negedge pclk);
+    start = cycle;
+    bist_start();
+    while (cycle < start + delay) begin
+      @(negedge clk);
+    end
+    reg_write(REG_BIST_CTRL, 32'd2);
+    wait_bist_end(40000, status);
+    bist_outcome(faulty, fault_address, full_cycles, 1'b1, $sformatf("ABORT %0d clk cycles after START", delay), aborted, count);
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] value;
     int faulty;
     int probes;
+    int full_cycles;
     expect_check("not run before BIST");
     expect_check("BIST states");
     expect_check("BIST refusals");
     expect_check("BIST cycles");
     expect_check("not run after core reset");
+    expect_check("access right after START");
+    expect_check("access right after ABORT");
+    expect_check("abort at the end of March");
     if (fault_engine < 0) begin
       expect_check("replicas");
       expect_check("tables lost");
@@ -1336,6 +1403,7 @@ module bier_fwd_tb;
     mark_check("BIST states");
     reg_read(REG_BIST_CYCLES, value);
     $display("FIGURE bist_cycles %0d", value);
+    full_cycles = int'(value);
     if (value < MARCH_OPERATIONS || value >= BIST_CYCLE_LIMIT) begin
       fail($sformatf("BIST_CYCLES is %0d, expected at least %0d March operations and under %0d", value, MARCH_OPERATIONS,
                      BIST_CYCLE_LIMIT));
@@ -1406,6 +1474,79 @@ module bier_fwd_tb;
       end
       check_bist_states(BIST_NOT_RUN, -1, 0, "after ABORT");
       mark_check("abort in March");
+    end
+
+    // Run these on a 1 ns pclk, so that each access follows the command by a few clk cycles.
+    phase("accesses right after START and ABORT, pclk 1 ns");
+    begin
+      real nominal;
+      logic [31:0] data;
+      bit error;
+      bit done;
+      bit aborted;
+      int count;
+      nominal = pclk_period;
+      pclk_period = 1.0;
+      repeat (4) @(negedge pclk);
+      bist_start();
+      apb_access(1'b1, REG_TBL_WRITE, 32'h0000_0105, data, error, done);
+      if (!done || !error) begin
+        fail($sformatf("TBL_WRITE right after BIST_CTRL.START ended %s, expected PSLVERR", done ? response(error) : "without pready"));
+      end
+      read_status(status);
+      if (!(status[ST_BIST_WAIT] || status[ST_BIST_RUN]) || status[ST_BIST_DONE] || status[ST_BIST_ABORTED]) begin
+        fail($sformatf("STATUS %h right after START and one access, expected WAIT or RUN set, DONE and ABORTED clear", status));
+      end
+      mark_check("access right after START");
+      reg_write(REG_BIST_CTRL, 32'd2);
+      read_status(status);
+      if (!status[ST_BIST_ABORTED] || status[ST_BIST_WAIT] || status[ST_BIST_RUN] || status[ST_BIST_DONE]) begin
+        fail($sformatf("STATUS %h right after ABORT, expected ABORTED set, WAIT, RUN and DONE clear", status));
+      end
+      bist_outcome(faulty, fault_address, 0, 1'b0, "right after ABORT", aborted, count);
+      if (!aborted) begin
+        fail("BIST right after ABORT reads done, expected aborted");
+      end
+      mark_check("access right after ABORT");
+
+      // Find the clk delay that lands the ABORT on a given BIST cycle from one abort in mid-March,
+      // then step it over the end of March. BIST_CYCLES after an abort names the cycle it acted in.
+      phase($sformatf("ABORT stepped over the end of March (%0d BIST cycles), pclk 1 ns", full_cycles));
+      begin
+        int delay;
+        int aborted_last;
+        int done_runs;
+        int latest;
+        bist_abort_after(full_cycles / 2, faulty, fault_address, full_cycles, aborted, count);
+        if (!aborted) begin
+          fail($sformatf("ABORT %0d clk cycles after START did not end BIST", full_cycles / 2));
+        end
+        delay = full_cycles / 2 + full_cycles - count - 3;
+        aborted_last = 0;
+        done_runs = 0;
+        latest = 0;
+        for (int attempt = 0; attempt < 14 && !(aborted_last > 0 && done_runs > 0); attempt++) begin
+          bist_abort_after(delay, faulty, fault_address, full_cycles, aborted, count);
+          $display("ABORT %0d clk cycles after START: %s, BIST_CYCLES %0d", delay, bist_end(aborted), count);
+          if (aborted) begin
+            latest = count > latest ? count : latest;
+            aborted_last += int'(count == full_cycles);
+            delay += count < full_cycles - 1 ? full_cycles - 1 - count : 1;
+          end else begin
+            done_runs++;
+            delay -= 1;
+          end
+        end
+        $display("ABORT over the end of March: latest abort at BIST cycle %0d, %0d aborts in the last cycle, %0d runs done",
+                 latest, aborted_last, done_runs);
+        if (aborted_last == 0 || done_runs == 0) begin
+          fail($sformatf("the ABORT sweep did not reach both an abort in the last BIST cycle (%0d) and a finished run", full_cycles));
+        end else begin
+          mark_check("abort at the end of March");
+        end
+      end
+      pclk_period = nominal;
+      repeat (2) @(negedge pclk);
     end
 
     phase("core reset after BIST");
@@ -1833,6 +1974,103 @@ module bier_fwd_tb;
     mark_check("first cycle after a core reset");
   endtask
 
+  // A core reset of minimum length falls offset ns after psel rises, in a read of VARIANTS or in a
+  // write of ID that the core refuses. The reset acts at edge r + 2, which is 2.5 clk periods
+  // after rst_n falls on a falling clk edge. Before the pclk edge that raises pready the access
+  // must end with PSLVERR, after it with the core's answer. A refused access ends with PSLVERR
+  // whenever the reset falls.
+  realtime pready_rise_time = 0;
+  int sweep_okay = 0;
+  int sweep_refused = 0;
+  int sweep_cut = 0;
+
+  always @(posedge pready) begin
+    pready_rise_time = $realtime;
+  end
+
+  function automatic string swept_access(bit refused);
+    if (refused) begin
+      return "write of ID";
+    end
+    return "read of VARIANTS";
+  endfunction
+
+  task automatic core_reset_at_offset(bit refused, real offset, logic [31:0] variants);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    realtime start;
+    realtime fall_time;
+    realtime act_time;
+    string what;
+    what = $sformatf("%s with rst_n falling %0.1f ns after psel, pclk %0.1f ns", swept_access(refused), offset, pclk_period);
+    @(negedge pclk);
+    start = $realtime;
+    pready_rise_time = 0;
+    fork
+      apb_access_from(1'b1, refused, refused ? REG_ID : REG_VARIANTS, 32'h0000_005a, data, error, done);
+      begin
+        #(offset);
+        core_reset_fall();
+        fall_time = $realtime;
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        core_reset_rise();
+      end
+    join
+    wait_core_settled();
+    act_time = fall_time + 2.5 * clk_period;
+    if (!done || pready_rise_time < start) begin
+      fail($sformatf("%s: no pready", what));
+    end else if (refused && !error) begin
+      fail($sformatf("%s: ended OKAY, expected PSLVERR for a refused write", what));
+    end else if (!refused && !error && data == 32'd0) begin
+      fail($sformatf("%s: ended OKAY with the reset value 0, expected %h or PSLVERR", what, variants));
+    end else if (!refused && !error && data != variants) begin
+      fail($sformatf("%s: ended OKAY with %h, expected %h", what, data, variants));
+    end else if (!refused && !error && act_time < pready_rise_time) begin
+      fail($sformatf("%s: the reset acted at %0.3f ns, before the pclk edge at %0.3f ns that raised pready, yet the access ended OKAY",
+                     what, act_time, pready_rise_time));
+    end else if (!refused && error && act_time > pready_rise_time) begin
+      fail($sformatf("%s: the reset acted at %0.3f ns, after the pclk edge at %0.3f ns that raised pready, yet the access ended PSLVERR",
+                     what, act_time, pready_rise_time));
+    end
+    if (done) begin
+      sweep_okay += int'(!error);
+      sweep_refused += int'(error);
+      sweep_cut += int'(act_time < pready_rise_time);
+    end
+  endtask
+
+  // Sweep the reset over one access in steps of a tenth of a pclk period, from the rise of psel to
+  // three pclk periods past the end of an undisturbed access.
+  task automatic core_reset_sweep(bit refused, real period, logic [31:0] variants);
+    real nominal;
+    int span_clk;
+    int span_pclk;
+    int steps;
+    nominal = pclk_period;
+    pclk_period = period;
+    repeat (4) @(negedge pclk);
+    handshake_span(span_clk, span_pclk);
+    steps = 10 * (span_pclk + 3);
+    sweep_okay = 0;
+    sweep_refused = 0;
+    sweep_cut = 0;
+    for (int step = 0; step <= steps; step++) begin
+      reg_write(REG_VARIANTS, variants);
+      core_reset_at_offset(refused, 0.1 * pclk_period * step, variants);
+    end
+    $display("core reset over a %s at pclk %0.1f ns: %0d offsets, reset acted before pready in %0d, %0d ended OKAY, %0d PSLVERR",
+             swept_access(refused), pclk_period, steps + 1, sweep_cut, sweep_okay, sweep_refused);
+    if (sweep_cut == 0 || sweep_cut == steps + 1 || (!refused && (sweep_okay == 0 || sweep_refused == 0))) begin
+      fail($sformatf("the core reset sweep at pclk %0.1f ns did not fall both before and after pready with both outcomes", period));
+    end else begin
+      mark_check($sformatf("reset sweep over a %s", swept_access(refused)));
+    end
+    pclk_period = nominal;
+    repeat (2) @(negedge pclk);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     bit error;
@@ -1849,6 +2087,8 @@ module bier_fwd_tb;
     expect_check("reset across access, slow pclk");
     expect_check("reset on every handshake cycle");
     expect_check("first cycle after a core reset");
+    expect_check("reset sweep over a read of VARIANTS");
+    expect_check("reset sweep over a write of ID");
     start_up();
     configure();
     resync_counters();
@@ -1987,6 +2227,15 @@ module bier_fwd_tb;
     phase("APB read, APB write and a header in the first cycle after a core reset");
     core_reset_then_access(1'b0);
     core_reset_then_access(1'b1);
+
+    phase("core reset swept over a read of VARIANTS and a refused write of ID");
+    begin
+      real periods [3] = '{10.0, 14.0, 1.0};
+      foreach (periods[k]) begin
+        core_reset_sweep(1'b0, periods[k], 32'h0000_00b4);
+        core_reset_sweep(1'b1, periods[k], 32'h0000_00b4);
+      end
+    end
 
     phase("traffic after the reset sweep");
     write_tables(0, n_tables - 1, 1'b1);
