@@ -169,7 +169,10 @@ for {set round 0} {$round < 3 && [hold_slack] < $hold_target} {incr round} {
   puts [format "eco: round %d, %d hold buffers, %.1f ps hold at FF" $round [llength $pins] [hold_slack]]
 }
 if {[llength $added]} {
-  # legalize the new buffers alone
+  # legalize the new buffers alone, two sites clear of their neighbours
+  # In run E13 the 295 buffers, legalized against their neighbours, left 150 M2 spacing and short
+  # markers around them, even after every signal net was routed again.
+  set_placement_padding -instances $added -left 2 -right 2
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
