@@ -9,28 +9,36 @@ over all 32 SRAMs and the counters. Full scan, clock gating and synchronous rese
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
 <img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T20, not clean)">
+<img src="runs/bier_fwd_place_t22.png" width="120" alt="top placed on the corridor abstract (run T22)">
 
-The routed engine (run E10): mask low and map on the west, mask high and port table on the
+The routed engine (run E13, with its M6 corridors, not clean): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
 and status outputs on the north edge. The routed top (run T20, not clean): column A on the west,
 column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
-replica pins, and the channels and strips holding the top's logic.
+replica pins, and the channels and strips holding the top's logic. The placed top on the corridor abstract (run T22):
+each engine's M6 is blocked but for its 14 corridors, seven in each half, and the east
+strip holds the port boxes.
 
-**Status: not signed off.** The engine is routed, has a GDS and has had a whole sign-off
-run on the port budgets derived from the placed top (run E10): SIGNOFF PASS, 27 checks
-passed, by margins of 25.6 ps for setup and 0.69 ps for hold. The top has been taken through
-three full passes. The latest, run T20 on E10's views, is placed, has its clock tree, a global
-route (4,001 overflow left after 12 rounds, review finding DR-9), three rounds of detailed
-routing (22,687 violations left), fill, a GDS and a whole `signoff run` with `--record`
-(SIGNOFF FAIL: 22 checks passed; `ir` failed only on its pending row, since the drop now
-passes, and the row is removed; the rest open; see `runs/README.rst`, T20). It is not clean:
-setup misses by 190.7 ps and hold by 33.4 ps at sign-off, and the routing violations come from
-the overflow that the global route hands over and from the east strip's port boxes. Every
-miss is listed in `signoff/pending`.
+**Status: not signed off.** The engine keeps M6 corridors free for the top's wires (the
+plan's revision after the first full pass). Run E11 routed clean with them and its whole
+sign-off failed hold by 10.2 ps on 76 scan links, slew on two pins at FF by 4.6 ps, and the
+wire-length record. Hold buffers put in by the ECO on the routed database (run E13) closed hold
+before routing but left 150 routing markers beside them. The last engine signed off, run E10,
+has no corridors. The top has been taken through three full passes on the earlier abstract; the
+latest, run T20, is routed but not clean (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps,
+22,687 routing violations; `runs/README.rst`, T20). On the corridor abstract the top has been
+taken to global route twice (runs T21 and T22): T22 meets setup at placement (+13.3 ps) and
+leaves 5,318 overflow, so it was not detailed-routed. Every miss is listed in
+`signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
-Later RTL changes need a reason from a report, a review or a failing test. The outlines,
+Later RTL changes need a reason from a report, a review or a failing test. Three were made,
+each in the top and each with its proof and the function sign-off run again: the east port
+as a two-entry buffer with sixteen copies of its read select (T20's flat timing, T21's
+placement), the BIST commands registered once (T20's bounded pclk-to-clk paths), and an APB
+access cut by a core reset ending with PSLVERR (review DR-6, which the RTL did not meet). T21
+has the two-entry port alone, and T22 all three. The outlines,
 derived from 53% starting utilization (the top from runs T9 to T11, whose columns sit on
 the M5 grid):
 
@@ -44,18 +52,19 @@ the M5 grid):
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Replicas a cycle, every engine loaded | at least 7.8 | 8.00 | bench `+test=workload` |
+| Replicas a cycle, engines chosen by the hash | none set (a measurement) | 6.58 | bench `+test=workload +case=workload,random` |
 | First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 28,461 routed | run E10 |
-| Top cells | about 15,000 (ceiling 30,000) | 24,344 synthesized, 37,528 after the clock tree | run T20 |
-| Engine setup at SS | no miss | +25.6 ps | sign-off run E10 |
-| Engine hold at FF | no miss | +0.69 ps | sign-off run E10 |
-| Engine port budgets against the placed top | every group met | 10 of 12 groups on T20's placement: `rep_ready` 117.1 ps over, `stat_miss` 4.7 ps (`runs/bier_fwd_port_budgets.txt`) | `make port-budgets` (T20, E10) |
-| Top setup at SS, placed | within 44 ps of 888 ps | +12.3 ps | run T20 |
-| Top after the clock tree | no miss | setup -156.8 ps, hold -14.8 ps | run T20 |
-| Top global route | no overflow | 4,001 after 12 rounds (T19: 6,591, T17: 47,317) | run T20 |
-| Top detailed route | no violation | 22,687 after three rounds (T19: 34,128, T17: 198,919) | run T20 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 29,197 placed and routed with the corridors | run E11 |
+| Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,756 after the clock tree | run T22 |
+| Engine setup at SS | no miss | +33.3 ps with the corridors (E10 without them: +25.6 ps, signed off) | sign-off run E11 |
+| Engine hold at FF | no miss | -10.2 ps with the corridors, 76 scan links between header-queue slots (E10: +0.69 ps) | sign-off run E11 |
+| Engine port budgets against the placed top | every group met | on T22's placement `rep_valid` 25.9 ps over and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest now met (335.6 of 405 ps) (`runs/bier_fwd_port_budgets_t22.txt`) | `make port-budgets` (T22, E11 views) |
+| Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
+| Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
+| Top global route | no overflow | 5,318 after 12 rounds on the corridor abstract (T21: 6,423; T20 with M6 open over the engines: 4,001) | run T22 |
+| Top detailed route | no violation | 22,687 after three rounds (T19: 34,128); T21 and T22 not detailed-routed | run T20 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
 | Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
 | Port registers' clock against the engines | within 44.4 ps | engines at -49.8 to +38.9 ps (SS, engine 3 over) and -53.6 to +4.9 ps (FF, engines 1, 2 and 6 over) | `make check-clock-ports` (T20, E10) |
@@ -66,10 +75,10 @@ the M5 grid):
 | BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T20) |
 | Top utilization | none set for the top | 73.7% (cells and macros over the core) | `make check-utilization` (T20) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the survivors change no port (test plan) | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; `same_flow` proved equivalent, two survivors listed (test plan) | `make bench`, `make formal` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS | sign-off runs E10, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
 | Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 236.0 mW | sign-off runs E10, T20 |
-| Engine routing | no marker | none | sign-off run E10 |
+| Engine routing | no marker | none in E11; 150 beside the hold buffers of E13's ECO | sign-off run E11, run E13 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -83,9 +92,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 5180b2d took about 22 minutes on this machine (4 of 4 parts
-passed, four threads, with no other run on the machine). It runs the reference model's tests,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow
+A clean-clone trial of commit 4a857e8 took about 29 minutes on this machine (5 of 5 parts
+passed, four threads, with engine and top runs on the machine at the same time); commit
+5180b2d's, alone on the machine, took about 22. It runs the reference model's tests,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the three formal proofs
+(`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
 views, `signoff run --early` on both levels, and the floorplan and scan check with its
@@ -105,6 +116,11 @@ planted-fault test. Other targets:
 | `make port-budgets` | the engine's port budgets against the placed top (`PORT_BUDGETS_ODB`, with the engine views it was placed with); `port-budgets-fault` must fail on a cut budget |
 | `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics; `check-flat-timing-fault` must stop on a missing input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make formal` | the three formal proofs (east port against its earlier form, the header queue's `same_flow` mutants, an APB access cut by a core reset), each also run on a planted difference that must fail; part of `make ci` |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC per mode, port budgets, flat timing results); fails on a missing or empty view, and `handoff-fault` plants five |
+| `make bist-scan-map` | writes `doc/bist_scan_map.rst` from the final netlists and checks it against the scan shift and BIST simulations; `bist-scan-map-fault` plants three mismatches |
+| `make check-gds-placement` | each engine reference in the top's merged GDS against the DEF (transform, boundary, pins); `check-gds-placement-fault` plants a 36 nm shift and a dropped mirror |
+| `make check-coupling` | the coupling between a top's corridor and M7 wires and the engine, measured on one engine with every corridor track filled; `check-coupling-fault` plants three bad inputs |
 
 The project's own checks stand in for what `signoff` does not measure: the scan shift
 simulation, the four-state check, flat timing, and the utilization, SLVT, clock and IR-split
@@ -130,41 +146,39 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's timing (run T20, runs/README.rst). Placement meets setup (+12.3 ps); after the
-  tree setup misses by 156.8 ps and hold by 14.8 ps. At sign-off setup misses by 190.7 ps
-  (column A's broadcast stage into column B's relay register, whose clock comes about 150 ps
-  before its source's), shift setup by 139.5 ps on the bounded pclk-to-clk paths into the
-  BIST failure registers, and hold by 33.4 ps at the east port registers behind engine 5
-  (T19: 117.5 ps). The engines are now balanced on both corners; clock insertion at the port
-  registers still misses on four engines by up to 9.2 ps (`make check-clock-ports`).
-- The top's routing (review finding DR-9). T20's global route ends at 4,001 overflow after
-  12 rounds (the north strip's M6 2,131; the channels' M6 1,015; the south strip 801; the
-  east strip 9), and three rounds of detailed routing leave 22,687 violations; sign-off reads
-  5,681 shorts and 22,374 rule markers, of which 12,215 lie in the east strip (most in
-  engine 5's port box, whose cells the mapping into the box squeezed together) and 9,678 in
-  the south strip. The detailed route stops after three rounds as a time cap.
-- The top's clock-pin slew (98.0 ps at TT against 60 ps), 367 pins over the 320 ps slew
-  limit, and 154 input and output ports that meet logic with no buffer between (`electrical`).
-- LVS reads about 5,000 n-wells that reach no tap in every top run so far (T20: 5,040). The five that the
-  report names are centred at x = 192.576 um, the middle of column B, inside engines 4 and 5;
-  not diagnosed further.
-- The engine's abstract leaves the top M6 over the engines, so top wires there couple to the
-  engine's own M6 wires. Neither the engine's sign-off run nor flat timing (each level's
-  parasitics apart) sees that coupling.
-- The engine's port budgets are derived from the placed top (doc/plan.rst, engine ports):
-  each latest arrival midway between the top's share on T18's placement and the engine's
-  limit through E7's views, each input's earliest four fifths of what T18 delivers at FF.
-  E10 meets them (sign-off). Read back on T20's placement (`make port-budgets`,
-  runs/bier_fwd_port_budgets.txt), two groups are over: `rep_ready` by 117.1 ps (the east
-  port registers moved east in T20) and `stat_miss` by 4.7 ps (`stat_idle` 4.3 ps). The
-  engine's limit is read through its views with ideal clocks, which count from the view's
-  least clock tree path and read more than the engine's own timing (a scratch check on
-  `hdr_data[104]`: 656 ps through E7's view, 565 ps in E7's own timing).
-- Three mutants survive in the mutation check (the header queue's `same_flow`, a credit
-  counter's `settled` and one broadcast stage's `bist_compare` stuck); none changes a port in
-  any bench run, and the first was shown equivalent at the queue by a formal check
-  (doc/test_plan.rst).
-- The throughput figure comes from balanced traffic (each engine once in every eight
-  headers). With headers in random engine order, one shared dispatch register blocks behind
-  a full engine, and a rough queueing estimate (not a simulation, and not kept in the
-  repository) gave about 6 to 7 replicas a cycle. The specification does not say which traffic it assumes.
+- The top's routing (review finding DR-9). The latest routed top is still T20 (4,001
+  overflow, 22,687 detailed-route violations, 5,681 shorts at sign-off). On the engine's
+  corridor abstract the global route leaves 6,423 (T21) and 5,318 (T22) overflow, and
+  neither was detailed-routed. About 1,500 of it lies in the gcells of the engines' east-edge
+  pins, which no horizontal layer can leave once M6 is closed over the engines; most of the
+  north strip's and channels' M6 overflow lies in the gcell rows that straddle the engines'
+  north and south edges; the south strip's lies at x 110 to 120 um, where column B's header
+  bus crosses the APB pin field (runs/README.rst, T21 and T22).
+- The top's timing. T22 meets setup at placement (+13.3 ps) and misses after the tree
+  (-129.5 ps, on a shift path that the flow times in func; column B's broadcast stages
+  still take the tree's short branch) and at global route (-151.9 ps on the replica counter).
+  The latest sign-off figures are T20's (setup -190.7 ps, hold -33.4 ps). The fixes for
+  T20's -194.9 ps from `rep_ready` (two-entry east port) and -139.5 ps into the BIST
+  registers (registered commands) are in the RTL and met at placement; they have no
+  sign-off figure yet.
+- LVS (T20): 454 shorts, all from the router's leftover shorts, and 5,040 n-wells that the
+  check reads without a tap although a geometric count of T20's GDS finds every n-well
+  tapped and every engine placed as the DEF says (`make check-gds-placement`). T20's GDS
+  also had a 0.13 um gap in the drawn metal at every engine pin; `flow/stream.py` now draws
+  each pin's metal.
+- Coupling between the levels (review R5-2): measured on one engine with every corridor
+  track filled (`make check-coupling`, runs/coupling_allowance.txt): engine nets gain up to
+  1.84 fF and the engine's WNS falls from 33.3 to 32.4 ps; a corridor edge wire gains
+  0.021 fF/um. Flat timing does not read it yet.
+- The engine's port budgets on T22's placement (runs/bier_fwd_port_budgets_t22.txt):
+  `rep_valid` 25.9 ps over, and `rep_ready` reaches engine 7 at FF 54 ps before its
+  earliest arrival. The engine's limit is still read through its views with ideal clocks
+  (a scratch check on `hdr_data[104]`: 656 ps through E7's view, 565 ps in E7's own timing).
+- Two mutants survive with neither a test nor a proof (a credit counter's `settled` and a
+  broadcast stage's `bist_compare`); no port shows them in any bench run. The third, the
+  header queue's `same_flow`, is proved equivalent (`tests/formal/same_flow`).
+- Throughput with engines chosen by the hash: 6.58 replicas a cycle (bench case `random`), a
+  measurement beside the balanced 8.00. The specification does not say which traffic it
+  assumes.
+- Release 1.0 is not made: it needs one `make signoff` from a clean checkout, which has not
+  been run.
