@@ -23,7 +23,8 @@ strip holds the port boxes.
 plan's revision after the first full pass). Run E11 routed clean with them and its whole
 sign-off failed hold by 10.2 ps on 76 scan links, slew on two pins at FF by 4.6 ps, and the
 wire-length record. Hold buffers put in by the ECO on the routed database (run E13) closed hold
-before routing but left 150 routing markers beside them. The last engine signed off, run E10,
+before routing but left 150 routing markers (run E14, with the buffers set apart: 143, most
+against the clock wires that the ECO keeps). The last engine signed off, run E10,
 has no corridors. The top has been taken through three full passes on the earlier abstract; the
 latest, run T20, is routed but not clean (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps,
 22,687 routing violations; `runs/README.rst`, T20). On the corridor abstract the top has been
@@ -78,7 +79,7 @@ the M5 grid):
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; `same_flow` proved equivalent, two survivors listed (test plan) | `make bench`, `make formal` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS | sign-off runs E10, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
 | Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 236.0 mW | sign-off runs E10, T20 |
-| Engine routing | no marker | none in E11; 150 beside the hold buffers of E13's ECO | sign-off run E11, run E13 |
+| Engine routing | no marker | none in E11; 150 and 143 after the hold buffers of the ECO (82 of E14's on clock nets, whose wires the ECO keeps) | sign-off run E11, runs E13 and E14 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
