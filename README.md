@@ -11,7 +11,7 @@ over all 32 SRAMs and the counters. Full scan, clock gating and synchronous rese
 <img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T20, not clean)">
 <img src="runs/bier_fwd_place_t22.png" width="120" alt="top placed on the corridor abstract (run T22)">
 
-The routed engine (run E13, with its M6 corridors, not clean): mask low and map on the west, mask high and port table on the
+The routed engine (run E14, with its M6 corridors, 143 routing markers left): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
 and status outputs on the north edge. The routed top (run T20, not clean): column A on the west,
 column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
