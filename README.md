@@ -20,12 +20,12 @@ each engine's M6 is blocked but for its 14 corridors, seven in each half, and th
 strip holds the port boxes.
 
 **Status: not signed off.** The engine keeps M6 corridors free for the top's wires (the
-plan's revision after the first full pass). Run E11 routed clean with them and its whole
-sign-off failed hold by 10.2 ps on 76 scan links, slew on two pins at FF by 4.6 ps, and the
-wire-length record. Hold buffers put in by the ECO on the routed database (run E13) closed hold
-before routing but left 150 routing markers (run E14, with the buffers set apart: 143, most
-against the clock wires that the ECO keeps). The last engine signed off, run E10,
-has no corridors. The top has been taken through three full passes on the earlier abstract; the
+plan's revision after the first full pass). Run E11 routed clean with them and missed hold
+by 10.2 ps on 76 scan links. With hold buffers put in by the ECO on the routed database
+(run E14), its whole sign-off passes timing (setup +31.3 ps, hold +2.0 ps), routing, drc, lvs
+and ir, and stays open on slew: 9 pins over the 320 ps limit by up to 25.9 ps (SIGNOFF OPEN, 27 checks passed).
+The flow's own router still reports 143 markers after the ECO, which sign-off's checks do not
+show. The last engine signed off (SIGNOFF PASS), run E10, has no corridors. The top has been taken through three full passes on the earlier abstract; the
 latest, run T20, is routed but not clean (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps,
 22,687 routing violations; `runs/README.rst`, T20). On the corridor abstract the top has been
 taken to global route twice (runs T21 and T22): T22 meets setup at placement (+13.3 ps) and
@@ -57,10 +57,10 @@ the M5 grid):
 | First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 29,197 placed and routed with the corridors | run E11 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 29,197 placed and routed with the corridors (E11), 295 hold buffers more in E14 | runs E11, E14 |
 | Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,756 after the clock tree | run T22 |
-| Engine setup at SS | no miss | +33.3 ps with the corridors (E10 without them: +25.6 ps, signed off) | sign-off run E11 |
-| Engine hold at FF | no miss | -10.2 ps with the corridors, 76 scan links between header-queue slots (E10: +0.69 ps) | sign-off run E11 |
+| Engine setup at SS | no miss | +31.3 ps with the corridors | sign-off run E14 |
+| Engine hold at FF | no miss | +2.0 ps with the corridors (E11 without the ECO's hold buffers: -10.2 ps) | sign-off run E14 |
 | Engine port budgets against the placed top | every group met | on T22's placement `rep_valid` 25.9 ps over and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest now met (335.6 of 405 ps) (`runs/bier_fwd_port_budgets_t22.txt`) | `make port-budgets` (T22, E11 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
 | Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
@@ -79,7 +79,7 @@ the M5 grid):
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; `same_flow` proved equivalent, two survivors listed (test plan) | `make bench`, `make formal` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS | sign-off runs E10, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
 | Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 236.0 mW | sign-off runs E10, T20 |
-| Engine routing | no marker | none in E11; 150 and 143 after the hold buffers of the ECO (82 of E14's on clock nets, whose wires the ECO keeps) | sign-off run E11, runs E13 and E14 |
+| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router still reports 143 markers after the ECO (82 on clock nets, whose wires the ECO keeps) | sign-off run E14 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
