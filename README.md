@@ -93,9 +93,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 4a857e8 took about 29 minutes on this machine (5 of 5 parts
-passed, four threads, with engine and top runs on the machine at the same time); commit
-5180b2d's, alone on the machine, took about 22. It runs the reference model's tests,
+A clean-clone trial of commit 56327a5 took about 25 minutes on this machine (5 of 5 parts
+passed, eight threads, CI's default, alone on the machine); one of 4a857e8 with four threads,
+beside engine and top runs, took about 29. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the three formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
