@@ -59,9 +59,11 @@ proc path_insts {path} {
 }
 
 # Speed up every cell on a path short of setup
+# To 5 ps, not 0: run E16's ECO ended at +0.3 ps and its sign-off at -0.45 ps on one input path.
+set setup_target 5.0
 set swapped 0
-for {set round 0} {$round < 4 && [setup_slack] < 0} {incr round} {
-  foreach path [find_timing_paths -path_delay max -corner ss -slack_max 0 -group_path_count 200 \
+for {set round 0} {$round < 4 && [setup_slack] < $setup_target} {incr round} {
+  foreach path [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 200 \
       -endpoint_path_count 1] {
     foreach inst [path_insts $path] {
       if {[flavor $inst] ne "SL"} {
@@ -129,9 +131,90 @@ puts "eco: $strengthened slew drivers to SLVT"
 set hold_target 5.0
 set added {}
 set touched {}
-if {[hold_slack] < $hold_target} {
+# the slew misses that a flavor swap left, read at both corners against a 10 ps margin
+set slew_margin 0.010
+proc slew_nets {} {
+  set nets {}
+  foreach corner {ss ff} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -corner $corner
+    set text [utl::teeStringEnd]
+    foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-?\d} $text] {
+      lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+set_max_transition [expr {(0.320 - $slew_margin) * 1000}] [current_design]
+set slew_misses [slew_nets]
+if {[hold_slack] < $hold_target || [llength $slew_misses]} {
   set_routing_layers -signal M2-M6 -clock M4-M6
   global_route -start_incremental
+}
+
+# Split each net still over the slew limit
+# Run E14's sign-off found 9 pins over 0.32 ns (up to 0.3459 ns at FF), all loads of one BUFx10
+# (place1152) whose 25 loads spread over the block; its flavor was already SLVT. The loads are cut
+# in two along the longer side of their spread, and the half farther from the driver gets a buffer
+# of the driver's size at its middle, so both wires are about half as long.
+set split 0
+foreach name $slew_misses {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "eco: slew miss on $name not split: [llength $driver] cell drivers"
+    continue
+  }
+  set driver_db [sta::sta_to_db_pin $driver]
+  if {[[$driver_db getNet] getSigType] eq "CLOCK"} {
+    puts "eco: slew miss on $name not split: a clock net, whose wires the ECO keeps"
+    continue
+  }
+  lassign [[$driver_db getInst] getLocation] dx dy
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set db [sta::sta_to_db_pin $pin]
+    lassign [[$db getInst] getLocation] x y
+    lappend loads [list [get_full_name $pin] $x $y]
+  }
+  if {[llength $loads] < 4} {
+    error "eco: slew miss on $name with only [llength $loads] loads; a split does not serve it"
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set own [expr {$axis == 1 ? $dx : $dy}]
+  set middle [lindex $sorted $half $axis]
+  set far [expr {$own < $middle ? $high : $low}]
+  set cx [expr {round([tcl::mathfunc::double [expr [join [lmap load $far {lindex $load 1}] +]]] / [llength $far])}]
+  set cy [expr {round([tcl::mathfunc::double [expr [join [lmap load $far {lindex $load 2}] +]]] / [llength $far])}]
+  set master [[$driver_db getInst] getMaster]
+  set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : "BUFx6f_ASAP7_75t_SL"}]
+  set name_new eco_slew_$split
+  lappend touched [[$driver_db getNet] getName]
+  insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 0}] -buffer_name $name_new \
+    -net_name ${name_new}_net
+  # the buffer is the new driver of the far loads' net, whatever name it was given
+  set inst ""
+  foreach iterm [[[sta::sta_to_db_pin [get_pins [lindex $far 0 0]]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || [[$inst getMaster] getName] ne $cell || [$inst getName] eq [[$driver_db getInst] getName]} {
+    error "eco: no slew buffer in front of the far loads of $name"
+  }
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  lappend added [$inst getName]
+  lappend touched [[[$inst findITerm Y] getNet] getName]
+  puts "eco: $name split, [llength $far] of [llength $loads] loads behind [$inst getName] ($cell)"
+  incr split
 }
 for {set round 0} {$round < 3 && [hold_slack] < $hold_target} {incr round} {
   set pins {}
