@@ -59,7 +59,7 @@ $(ENGINE_DIR)/synth.stamp: engine-always
 	  LEVEL=$(ENGINE)
 
 $(ENGINE_DIR)/floorplan.stamp: engine-always | $(ENGINE_DIR)/1_synth.v
-	@flow/stamp.sh $@ $(ENGINE_DIR)/1_synth.v $(ENGINE_SETUP) flow/engine/floorplan.tcl flow/engine/pins.tcl \
+	@flow/stamp.sh $@ $(ENGINE_DIR)/1_synth.v $(ENGINE_SETUP) flow/engine/floorplan.tcl flow/engine/pins.tcl flow/channel.tcl \
 	  $(ENGINE_MACRO_LEFS)
 
 $(ENGINE_DIR)/pdn.stamp: engine-always | $(ENGINE_DIR)/2_floorplan.odb

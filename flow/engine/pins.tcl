@@ -128,7 +128,8 @@ set m5_pitch 0.048
 set strap_pitch [expr {20 * 0.27}]
 set strap_span 0.312
 set strap_first [expr {[microns [[$block getCoreArea] xMin]] + 0.3}]
-set top_channel 12.0
+source flow/channel.tcl
+set top_channel $::top_channel_width
 # The engine's own pairs stand every ten rows (pdn.tcl), the top's every 20.
 set strap_phases [list [list $strap_first [expr {$strap_pitch / 2}]] \
   [list [expr {$strap_first - fmod($die_width + $top_channel, $strap_pitch)}] $strap_pitch]]
@@ -161,13 +162,15 @@ proc edge_tracks {} {
   }
   return $tracks
 }
-# names in order, centred on the free tracks
-proc edge_pins {names edge} {
+# names in order on the free tracks, from the given track index or else centred
+proc edge_pins {names edge {first -1}} {
   set tracks [edge_tracks]
-  if {[llength $names] > [llength $tracks]} {
-    error "pins: [llength $names] pins for [llength $tracks] free tracks on the $edge edge"
+  if {$first < 0} {
+    set first [expr {([llength $tracks] - [llength $names]) / 2}]
   }
-  set first [expr {([llength $tracks] - [llength $names]) / 2}]
+  if {$first + [llength $names] > [llength $tracks]} {
+    error "pins: [llength $names] pins from track $first of [llength $tracks] free tracks on the $edge edge"
+  }
   set y [expr {$edge eq "south" ? $::pin_length / 2 : $::die_height - $::pin_length / 2}]
   foreach name $names x [lrange $tracks $first [expr {$first + [llength $names] - 1}]] {
     if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
@@ -180,11 +183,24 @@ proc edge_pins {names edge} {
 # south: reset, scan enable and chain inputs, BIST command, then the table write
 set south [concat rst_n scan_en [bus scan_in] bist_enable bist_flush [bus bist_addr] bist_write bist_compare \
   [bus bist_background] tbl_valid [bus tbl_select] [bus tbl_index] [bus tbl_data]]
-edge_pins $south south
+set south_first [expr {([llength [edge_tracks]] - [llength $south]) / 2}]
+edge_pins $south south $south_first
 
 # north: chain outputs, BIST results and status
+# Each chain output stands on the track of its own chain input, so that the link between two
+# engines stacked in a column runs straight across the channel. In runs T20 to T22 the outputs
+# stood 9.55 um east of the inputs, and the 72 links' jogs, which the router could only take on
+# M6 after leaving the engine's edge on M7, overflowed the channels' M6 in the gcell rows beside
+# the engines' edges.
 set north [concat [bus scan_out] [bus bist_fail] stat_idle stat_drop stat_miss]
-edge_pins $north north
+edge_pins $north north [expr {$south_first + [lsearch -exact $south "scan_in\[0\]"]}]
+for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
+  set in_box [[lindex [[$block findBTerm "scan_in\[$i\]"] getBPins] 0] getBBox]
+  set out_box [[lindex [[$block findBTerm "scan_out\[$i\]"] getBPins] 0] getBBox]
+  if {[$in_box xMin] != [$out_box xMin]} {
+    error "pins: scan_out\[$i\] does not stand over scan_in\[$i\]"
+  }
+}
 
 # every port placed
 set unplaced {}

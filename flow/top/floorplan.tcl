@@ -76,6 +76,29 @@ set channel_x [expr {floor(12.0 / $m5_pitch) * $m5_pitch}]
 if {abs($engine_width / $m5_pitch - round($engine_width / $m5_pitch)) > 1e-6} {
   error "floorplan: the engine's width $engine_width um is not a multiple of the M5 pitch"
 }
+# Both columns in one phase of the global router's grid
+# The router's gcells are 0.57 um square from the die's origin. In run T22 column B's east edge lay
+# 0.024 um above a gcell edge, so its replica pins (0.192 um long) sat in gcells wholly inside the
+# engine, where the abstract leaves no horizontal layer free: capacity 0, and 1,004 of the 2,428
+# overflow in the router's congestion report. Column A's edges lay 0.132 and 0.348 um into their
+# gcells and had next to none. The channel is widened by whole M5 pitches until column B starts
+# within 0.024 um of column A's phase, and the east strip gives up the same width in whole sites.
+set gcell 0.57
+proc phase {value} {
+  return [expr {$value - floor($value / $::gcell) * $::gcell}]
+}
+set widened 0
+while {1} {
+  set step [expr {[phase [expr {$engine_width + $channel_x}]]}]
+  if {min($step, $gcell - $step) <= 0.024 + 1e-6} {
+    break
+  }
+  set channel_x [expr {$channel_x + $m5_pitch}]
+  set widened [expr {$widened + $m5_pitch}]
+  if {$widened > $gcell} {
+    error "floorplan: no channel width puts both columns in one phase of the router's grid"
+  }
+}
 
 # Engine rows repeat at a multiple of 2.16 um, where the rows (0.27 um) meet the M4 tracks
 # (0.048 um) that the engine pins are aligned to, so that every unrotated copy lands on track and
@@ -98,8 +121,12 @@ if {$needed > $strip_area} {
   set east [expr {$east * $scale}]
   set south [expr {$south * $scale}]
 }
+source flow/channel.tcl
+if {abs($channel_x - $::top_channel_width) > 1e-6} {
+  error "floorplan: the channel is $channel_x um wide, and the engine's pin plan assumes $::top_channel_width um (flow/channel.tcl)"
+}
 set west [snap $west 0.432]
-set east [snap $east $site_width]
+set east [expr {[snap $east $site_width] - [snap $widened $site_width]}]
 set south [snap $south 2.16]
 set north [expr {[snap [expr {$south + $middle_height + $north}] $row_height] - $south - $middle_height}]
 set width [expr {$west + $columns_width + $east}]
@@ -194,8 +221,18 @@ while {[$block findBTerm "scan_in\[$scan_ports\]"] ne "NULL"} {
 set apb [concat pclk presetn psel penable pwrite pready pslverr [bus paddr 12] [bus pwdata 32] [bus prdata 32]]
 set start [track [expr {$margin + $west + 4.0}] 0.012 0.048]
 line_of_pins [bus scan_in $scan_ports] M5 0 $start
-set start [track [expr {$channel_left - 2.0 - [llength $apb] * $pin_pitch}] 0.012 0.048]
-line_of_pins $apb M5 0 $start
+# The APB pins stand under engine 0's western half, two pitches apart, after the chain inputs. In
+# runs T20 to T22 they stood just west of the vertical channel, where column B's 332 header legs
+# run into the repeater's box: all of the south strip's overflow lay there (x 110 to 120 um).
+set start [track [expr {$margin + $west + 8.0 + $scan_ports * $pin_pitch}] 0.012 0.048]
+set position $start
+foreach name $apb {
+  pin_at $name M5 $position 0
+  set position [expr {$position + 2 * $pin_pitch}]
+}
+if {$position > $channel_left - 24.0} {
+  error "floorplan: the APB pins reach [format %.1f $position] um, into the header legs' approach"
+}
 set centre [expr {($channel_left + $channel_right) / 2}]
 line_of_pins {rst_n clk scan_en} M5 0 [track [expr {$centre - $pin_pitch}] 0.012 0.048]
 set start [track [expr {$margin + $width - $east - 4.0 - $scan_ports * $pin_pitch}] 0.012 0.048]
