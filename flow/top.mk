@@ -24,7 +24,7 @@ TOP_OPENROAD = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_DIR) THREADS=$(TOP_THRE
   ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) SDC_FUNC=$(TOP_SDC_FUNC) \
   openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-always
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-always
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -33,6 +33,7 @@ top-place: $(TOP_DIR)/4_place.odb
 top-cts: $(TOP_DIR)/5_cts.odb
 top-grt: $(TOP_DIR)/5_grt.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/6_eco.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # Each stamp is rewritten only when the content of its stage's inputs changes.
@@ -43,7 +44,7 @@ $(TOP_DIR)/synth.stamp: top-always
 	  THREADS=$(TOP_THREADS)
 
 $(TOP_DIR)/floorplan.stamp: top-always | $(TOP_DIR)/1_synth.v $(TOP_ENGINE_LEF)
-	@flow/stamp.sh $@ $(TOP_DIR)/1_synth.v $(TOP_ENGINE_LEF) flow/top/floorplan.tcl -- THREADS=$(TOP_THREADS)
+	@flow/stamp.sh $@ $(TOP_DIR)/1_synth.v $(TOP_ENGINE_LEF) flow/top/floorplan.tcl flow/channel.tcl -- THREADS=$(TOP_THREADS)
 
 $(TOP_DIR)/pdn.stamp: top-always | $(TOP_DIR)/2_floorplan.odb
 	@flow/stamp.sh $@ $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl
@@ -63,8 +64,12 @@ $(TOP_DIR)/route.stamp: top-always | $(TOP_DIR)/5_grt.odb
 	@flow/stamp.sh $@ $(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_grt.guide flow/top/setup.tcl flow/top/detail_route.tcl \
 	  -- THREADS=$(TOP_ROUTE_THREADS)
 
-$(TOP_DIR)/finish.stamp: top-always | $(TOP_DIR)/6_route.odb
-	@flow/stamp.sh $@ $(TOP_DIR)/6_route.odb flow/top/setup.tcl flow/top/finish.tcl $(TOP_SDC_FUNC)
+$(TOP_DIR)/eco.stamp: top-always | $(TOP_DIR)/6_route.odb
+	@flow/stamp.sh $@ $(TOP_DIR)/6_route.odb flow/top/setup.tcl flow/top/eco.tcl flow/eco_common.tcl \
+	  $(TOP_SDC_FUNC) -- THREADS=$(TOP_ROUTE_THREADS)
+
+$(TOP_DIR)/finish.stamp: top-always | $(TOP_DIR)/6_eco.odb
+	@flow/stamp.sh $@ $(TOP_DIR)/6_eco.odb flow/top/setup.tcl flow/top/finish.tcl $(TOP_SDC_FUNC)
 
 $(TOP_DIR)/gds.stamp: top-always | $(TOP_DIR)/6_final.odb $(TOP_ENGINE_GDS)
 	@flow/stamp.sh $@ $(TOP_DIR)/6_final.def $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) flow/stream.py
@@ -102,6 +107,12 @@ $(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_grt.guide &: $(TOP_DIR)/grt.stamp
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	@echo "== top detailed route"
 	set -o pipefail; $(TOP_OPENROAD:$(TOP_THREADS)=$(TOP_ROUTE_THREADS)) flow/top/detail_route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
+
+# timing ECO on the routed database: extracted wires, repair, and the changed nets routed again
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
+	@echo "== top timing ECO"
+	set -o pipefail; ECO_STEP=extract $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco_extract.log
+	set -o pipefail; $(TOP_OPENROAD:$(TOP_THREADS)=$(TOP_ROUTE_THREADS)) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def &: $(TOP_DIR)/finish.stamp
 	@echo "== top fill and final database"

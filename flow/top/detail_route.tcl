@@ -7,11 +7,19 @@ set block [ord::get_db_block]
 
 # Route on M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Two rounds, a cap on time: the global route hands over overflow
-# (review finding DR-9), and the faults that are left are counted in the final report. In run T17
-# the first round, at 12 threads, was 40% done after 7.5 minutes, with 69,450 violations.
-detailed_route -output_drc $reports/6_route_drc.rpt \
-  -droute_end_iter 2 -verbose 1
+# Full rounds once the global route left no overflow.
+# With overflow left, two rounds cap the time and the faults that are left are counted in the final
+# report (review finding DR-9); in run T17 the first round, at 12 threads, was 40% done after 7.5
+# minutes with 69,450 violations.
+if {![regexp -line {^global route overflow (\d+)} [exec cat $reports/5_grt.rpt] -> overflow]} {
+  error "route: no overflow figure in $reports/5_grt.rpt"
+}
+if {$overflow > 0} {
+  puts "route: the global route left $overflow overflow; two rounds only"
+  detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 2 -verbose 1
+} else {
+  detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+}
 
 # The kit has no antenna diode cell, so antenna faults are mended by the router's layer hops only.
 check_antennas -report_file $reports/6_route_antennas.rpt

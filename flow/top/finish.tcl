@@ -1,7 +1,7 @@
 # Forwarder top fill, final database and reports
 
 source flow/top/setup.tcl
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 
@@ -18,10 +18,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Count the routing faults
-set drc_count 0
-if {[file exists $reports/6_route_drc.rpt]} {
-  set drc_count [regexp -all -line {^violation type} [exec cat $reports/6_route_drc.rpt]]
+# the ECO's report: its own route's markers, or the detailed route's where it routed nothing
+if {![file exists $reports/6_eco_drc.rpt]} {
+  error "finish: no routing marker report from the ECO ($reports/6_eco_drc.rpt)"
 }
+set drc_count [regexp -all -line {^violation type} [exec cat $reports/6_eco_drc.rpt]]
 puts "finish: $drc_count routing violations left"
 
 # Timing with placement-style estimates of the routed nets

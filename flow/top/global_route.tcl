@@ -19,6 +19,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
+# Show the router's first pass that the north strip's wires run on M6
+# The engines' south and north pins can be left only on M7, the one layer open over them, so a net
+# from such a pin turns onto M6 wherever it runs across a strip. The first pass of the router sees
+# the strip's M2, M4 and M6 as one capacity and packed the chain links along the gcell rows just
+# above the top row's engines, which left M6 there 1,984 over in run T22 with M2 and M4 nearly
+# empty. With M2 and M4 shown at 40% of their tracks in the north strip, the same database left
+# 541 (a trial on T22's clock tree database).
+set engine_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set engine_top [expr {max($engine_top, [[$inst getBBox] yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set north_strip [lmap value [list [$core xMin] $engine_top [$core xMax] [$core yMax]] {
+  expr {double($value) / [$block getDbUnitsPerMicron]}
+}]
+foreach layer {M2 M4} {
+  set_global_routing_region_adjustment $north_strip -layer $layer -adjustment 0.6
+}
+
 # Take the clock tree's non-default rule off its trunk nets
 # With overflow left after its rounds, the router takes the rule off one clock net and starts all
 # its rounds again, once for each of the tree's 22 rule nets (T14 and T16 were stopped in such
@@ -37,17 +58,19 @@ puts "grt: took the non-default rule off $ndr_nets clock nets"
 # the engine's abstract obstructs only M1 to M6. The master is typed CORE while the router builds
 # its grid and routes, so that the abstract's own obstructions decide, and BLOCK again at once.
 set engine_master [[ord::get_db] findMaster bier_engine]
-$engine_master setType CORE
-utl::teeStringBegin
-set failed [catch {
-  global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 12 \
-    -allow_congestion -verbose
-} message]
-set output [utl::teeStringEnd]
-$engine_master setType BLOCK
-if {$failed} {
-  error "grt: $message"
+proc route_top {args} {
+  $::engine_master setType CORE
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set output [utl::teeStringEnd]
+  $::engine_master setType BLOCK
+  if {$failed} {
+    error "grt: $message"
+  }
+  return $output
 }
+set output [route_top -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 12 \
+  -allow_congestion -verbose]
 
 # Read the overflow that is left
 # The route may not overflow anywhere, but the top's does (review finding DR-9). Rip-up rounds after
@@ -59,6 +82,79 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $o
   error "grt: no total overflow found in the router's congestion report"
 }
 puts "grt: total overflow $total_overflow"
+
+# Repair with global-route parasitics, and route the changed nets again
+# Run T22 read -151.9 ps setup (the replica counter's adder, whose 45 fF wire the placement's
+# estimate did not show) and -46.6 ps hold here, and T21 -448.2 ps on a hold buffer that the tree
+# stage's repair put at an engine pin to drive 56 fF of wire to the port box. The stage had no
+# repair of its own; the engine's global route has had one since run E4. Margins as in the tree
+# stage; the kit's delay cells serve hold repair only.
+proc spef_from_routes {} {
+  foreach file [glob -nocomplain $::build/5_grt_estimate*.spef] {
+    file delete $file
+  }
+  estimate_parasitics -global_routing -spef_file $::build/5_grt_estimate.spef
+  # the SPEF, not the router, is the source from here on, as in an ECO after detailed routing
+  est::set_parasitics_src detailed_routing
+  foreach corner {ss ff} {
+    set file $::build/5_grt_estimate_$corner.spef
+    if {![file exists $file]} {
+      set file $::build/5_grt_estimate.spef
+    }
+    if {![file exists $file]} {
+      error "grt: the estimate wrote no SPEF ([glob -nocomplain $::build/5_grt_estimate*])"
+    }
+    read_spef -corner $corner $file
+  }
+}
+proc slack_line {label} {
+  puts [format "grt: %s %.1f ps setup at SS, %.1f ps hold at FF" $label \
+    [expr {[sta::worst_slack_scene ss max] * 1e12}] [expr {[sta::worst_slack_scene ff min] * 1e12}]]
+}
+spef_from_routes
+slack_line "before repair"
+set first_overflow $total_overflow
+# The repair runs only on a route with no overflow. In run T23 (1,556 overflow) the incremental
+# route after repair_design spent over 15 minutes taking up and routing again the nets near the
+# overflow, and repair_design with the routes as the parasitics' source called the router for each
+# repeater. With overflow left the stage reports the unrepaired timing and goes on.
+if {$total_overflow == 0} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  # The repairs read the global routes' parasitics from a SPEF of them. In run T23, with the routes
+  # themselves as the source, repair_design made no progress in 11 minutes: each new repeater's
+  # parasitics called the router for the changed nets, and each call ran the maze router over the
+  # whole grid, whether the incremental route was opened before the repair (as in the engine's stage)
+  # or after it, with the rip-up rounds set to none, and with the SPEF read while the estimate stayed
+  # the parasitics' source. The changed cells are legalized and their
+  # nets routed again after each repair, as in the flow's stock stage.
+  repair_design -slew_margin 10 -cap_margin 10
+  route_top -start_incremental
+  detailed_placement -max_displacement {2000 400}
+  route_top -end_incremental
+  spef_from_routes
+  slack_line "after repair_design"
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  set_dont_use $delay_cells
+  route_top -start_incremental
+  detailed_placement -max_displacement {2000 400}
+  set output [route_top -end_incremental -congestion_report_file $reports/5_grt_congestion_after_repair.rpt]
+  estimate_parasitics -global_routing
+  slack_line "after repair"
+  # the function mode holds scan_en low again for the reports below
+  set_case_analysis 0 [get_ports scan_en]
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $output -> total_overflow]} {
+    puts "grt: total overflow $total_overflow after the repair's incremental route ($first_overflow before)"
+  } else {
+    puts "grt: the incremental route printed no congestion total; the grid's count below stands"
+    set total_overflow -1
+  }
+} else {
+  puts "grt: $total_overflow overflow left, so no repair at this stage"
+}
 
 # Write the congestion map by region of the floorplan
 # The router's grid counts blocked tracks as used, so a gcell over an engine reads full on M2 to M6.
@@ -129,7 +225,16 @@ foreach key [lsort [dict keys $tracks]] {
       [expr {100.0 * [dict get $used $key] / $capacity}] [dict get $overflow $key]]
   }
 }
-puts $handle "total overflow $total_overflow"
+# the grid's own count after the incremental route stands for the stage's figure
+set grid_overflow 0
+foreach key [dict keys $overflow] {
+  incr grid_overflow [expr {int([dict get $overflow $key])}]
+}
+if {$total_overflow >= 0 && $total_overflow != $grid_overflow} {
+  puts "grt: the router printed $total_overflow overflow and its grid holds $grid_overflow; the grid's count stands"
+}
+set total_overflow $grid_overflow
+puts $handle "total overflow $total_overflow (first route: $first_overflow)"
 close $handle
 puts [exec cat $reports/5_grt_regions.rpt]
 if {$total_overflow > 0} {

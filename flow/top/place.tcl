@@ -504,6 +504,78 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Buffers on the chain links across the north strip
+# The chains run from the top row's column-A engine into its column-B neighbour across the north
+# strip, 115 um from pin to pin. In runs T20 to T22 the router took all 72 links out of the
+# engines' edges on M7 and along the same few gcell rows of M6 just above them (1,984 overflow in
+# the north strip, where M2 and M4 stood nearly empty). Each link now passes a buffer of its own,
+# fixed in a block of rows above the vertical channel, so that the links cross the strip at twelve
+# heights; a buffer also adds to the links' hold at FF.
+set north_links {}
+set top_row [lindex $rows end]
+foreach net [$block getNets] {
+  set terms [$net getITerms]
+  if {[llength $terms] != 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set boxes [lmap iterm $terms {[$iterm getInst] getBBox}]
+  if {![[[[lindex $terms 0] getInst] getMaster] isBlock] || ![[[[lindex $terms 1] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set xs [lsort -integer [lmap box $boxes {$box xMin}]]
+  set low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  if {$xs eq [list $column_a $column_b] && $low >= $top_row - [um 0.1]} {
+    lappend north_links $net
+  }
+}
+set link_count [llength $north_links]
+if {$link_count == 0} {
+  error "place: no chain link between the top row's engines"
+}
+set link_master [$db findMaster BUFx2_ASAP7_75t_R]
+set site [um 0.054]
+set row_step [um 0.27]
+set strip_bottom [expr {[lindex $rows end] + $engine_height}]
+set first_row [expr {[$core yMin] + $row_step * int(ceil(double($strip_bottom + [um 1.0] - [$core yMin]) / $row_step))}]
+set heights 12
+set per_height [expr {int(ceil(double($link_count) / $heights))}]
+set link_x0 [expr {[$core xMin] + $site * int(round(double($channel_left - [um 10.0] - [$core xMin]) / $site))}]
+set link_index 0
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $north_links] {
+  set height [expr {$link_index / $per_height}]
+  set column [expr {$link_index % $per_height}]
+  set inst [odb::dbInst_create $block $link_master north_link_$link_index]
+  set leg [odb::dbNet_create $block north_link_net_$link_index]
+  # the column-B end takes the new leg
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getBBox] xMin] == $column_b} {
+      $iterm disconnect
+      $iterm connect $leg
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $leg
+  set y [expr {$first_row + $height * 3 * $row_step}]
+  set orient ""
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y && [[$row getBBox] xMin] <= $link_x0 && [[$row getBBox] xMax] > $link_x0 + [um 10.0]} {
+      set orient [$row getOrient]
+    }
+  }
+  if {$orient eq ""} {
+    error "place: no row at [expr {double($y) / [um 1.0]}] um for the chain link buffers"
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {$link_x0 + $column * [um 1.62]}] $y
+  $inst setPlacementStatus FIRM
+  incr link_index
+}
+if {$first_row + ($heights - 1) * 3 * $row_step + $row_step > [$core yMax]} {
+  error "place: the chain link buffers do not fit in the north strip"
+}
+global_connect
+puts "place: $link_count chain links across the north strip buffered at $heights heights"
+
 # Timing setup
 source $platform/setRC.tcl
 read_constraints $::env(SDC_FUNC)
