@@ -281,8 +281,10 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        (reports/3_pdn_corridor_mouths.rpt; runs T21 and T22: every mouth keeps
        its tracks; passed); top global route with the corridor abstract (open:
        T21 6,423 and T22 5,318 overflow, about 1,500 of it in the gcells of the
-       engines' east-edge pins); top ir check after the change (open: no routed
-       top on the new straps yet)
+       engines' east-edge pins; T25 57 after the channel width, pin plan and
+       north strip changes of runs/README.rst, 45 of it in gcells at the
+       engines' pins); top ir check after the change (open: no routed top on
+       the new straps yet)
    * - R5-2
      - Neither level's extraction sees the other's shapes, so a corridor wire
        and an engine wire below it read a few fF low each.
@@ -317,5 +319,6 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        above its engine's foot). A bus of 322 wires needs more than the seven
        corridors of one half (245 tracks), so some of it leaves column B
        through the lower half, at the height of column B's own port box.
-     - top detailed route with no violation in the east strip (open: T21 and
-       T22 were not detailed-routed)
+     - top detailed route with no violation in the east strip (open: T21 to
+       T25 were not detailed-routed; T25's global route leaves no overflow in
+       the east strip)

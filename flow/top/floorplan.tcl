@@ -173,6 +173,27 @@ create_blockage -region [list $channel_left [row_y 0] $channel_right [expr {[row
 for {set row 1} {$row < 4} {incr row} {
   create_blockage -region [list [lindex $column_x 0] [expr {[row_y $row] - $channel_y}] $columns_right [row_y $row]] -soft
 }
+# The foot of the vertical channel stays free of cells
+# All of column B's header legs, the clock and reset trunks and engine 0's lowest replica wires rise
+# through it. In the router's trials on T24a's database, the 12 overflow that lay away from the
+# engines' pins lay there, on M3, M5 and M7 in the lowest 3 um, with 539 cells (clock balancing,
+# repair and BIST cells) in and just below it.
+# Its rows are taken out, so that neither cells nor the tap and end cells stand there (a placement
+# blockage left the end cells of its 16 rows outside any legal place, DPL-0033).
+set foot_rows 0
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= round(($channel_left - 1.2) * $dbu) && [$box xMax] <= round(($channel_right + 1.2) * $dbu) &&
+      [$box yMin] >= round([row_y 0] * $dbu) && [$box yMax] <= round(([row_y 0] + 4.32) * $dbu)} {
+    odb::dbRow_destroy $row
+    incr foot_rows
+  }
+}
+if {$foot_rows == 0} {
+  error "floorplan: no row at the foot of the vertical channel"
+}
+puts "floorplan: $foot_rows rows taken out at the foot of the vertical channel"
 
 # Place the pins
 # West edge: the header stream, centred on the die. South edge, from west to east: the chain inputs

@@ -13,11 +13,13 @@ set_dont_use $dont_use
 # Signals on M2 to M7, clocks from M4
 # M8 and M9 carry only power. The platform keeps a quarter of every layer for the detailed router.
 # That is kept on M2 and M3, where the cells' pins are reached. M4 to M7 carry the buses through
-# the channels as long straight runs, and there a tenth is kept, because a quarter leaves the
-# channels' column-A halves some 15% short of the wires that must cross column A.
+# the channels as long straight runs, and there a twentieth is kept: a quarter left the channels'
+# column-A halves some 15% short of the wires that must cross column A, and with a tenth the
+# router's trial on T24a's database left 165 overflow after 12 rounds, against 78 after 30 rounds
+# with a twentieth.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # Show the router's first pass that the north strip's wires run on M6
 # The engines' south and north pins can be left only on M7, the one layer open over them, so a net
@@ -69,19 +71,65 @@ proc route_top {args} {
   }
   return $output
 }
-set output [route_top -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 12 \
+set output [route_top -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 30 \
   -allow_congestion -verbose]
 
 # Read the overflow that is left
-# The route may not overflow anywhere, but the top's does (review finding DR-9). Rip-up rounds after
-# the twelfth took two to five minutes each in run T16's trial and had not cleared it at the
-# seventeenth, so the router stops after twelve and the stage goes on with what is left, so that
-# detailed routing and sign-off show every miss. The overflow is written in the stage's report and
-# the region map below.
+# The route may not overflow anywhere (review finding DR-9). Rip-up rounds took two to five minutes
+# each in run T16's trial at 4,001 overflow, and under a minute at T24a's 165; the router stops
+# after 30 and the stage goes on with what is left, so that detailed routing and sign-off show
+# every miss. The overflow is written in the stage's report and the region map below.
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $output -> total_overflow]} {
   error "grt: no total overflow found in the router's congestion report"
 }
 puts "grt: total overflow $total_overflow"
+
+# Overflow at the engines' pins, and elsewhere
+# A net from an engine pin whose gcell lies inside the engine's edge can leave it only on M7, the
+# one layer open over the engine, and the router counts the via stack through the blocked M6 as one
+# wire over a full gcell. In the router's trial on T24a's database 55 of the 78 overflow lay so, one
+# or two over in gcells at most 1.5 um inside an engine's edge at its pins; the detailed router
+# reaches such a pin from outside the engine on the pin's own layer. Overflow anywhere else is
+# counted apart as open overflow, and the repair below and full detailed routing need it to be 0.
+proc open_overflow {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set gx [$grid getGridX]
+  set gy [$grid getGridY]
+  set margin [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set total 0
+  set at_pins 0
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    for {set i 0} {$i < [llength $gx] - 1} {incr i} {
+      for {set j 0} {$j < [llength $gy] - 1} {incr j} {
+        set over [expr {int([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j])}]
+        if {$over <= 0} {
+          continue
+        }
+        set x [expr {([lindex $gx $i] + [lindex $gx [expr {$i + 1}]]) / 2}]
+        set y [expr {([lindex $gy $j] + [lindex $gy [expr {$j + 1}]]) / 2}]
+        set edge 0
+        foreach box $boxes {
+          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] &&
+              min($x - [$box xMin], [$box xMax] - $x, $y - [$box yMin], [$box yMax] - $y) <= $margin} {
+            set edge 1
+          }
+        }
+        incr [expr {$edge ? "at_pins" : "total"}] $over
+      }
+    }
+  }
+  return [list $total $at_pins]
+}
+lassign [open_overflow] total_open at_pins
+puts "grt: $total_open open overflow, $at_pins in gcells at the engines' edges"
 
 # Repair with global-route parasitics, and route the changed nets again
 # Run T22 read -151.9 ps setup (the replica counter's adder, whose 45 fF wire the placement's
@@ -116,8 +164,9 @@ slack_line "before repair"
 set first_overflow $total_overflow
 # The repair runs only on a route with no overflow. In run T23 (1,556 overflow) the incremental
 # route after repair_design spent over 15 minutes taking up and routing again the nets near the
-# overflow, and repair_design with the routes as the parasitics' source called the router for each
-# repeater. With overflow left the stage reports the unrepaired timing and goes on.
+# overflow, and in run T24 (86 overflow) over 30 minutes, when it was stopped; repair_design with
+# the routes as the parasitics' source called the router for each repeater. With overflow left the
+# stage reports the unrepaired timing and goes on.
 if {$total_overflow == 0} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
@@ -270,6 +319,8 @@ foreach {scene type label} {ss max "setup at SS" ff min "hold at FF"} {
 }
 puts $report "cells $cells (taps aside)"
 puts $report "global route overflow $total_overflow"
+lassign [open_overflow] total_open at_pins
+puts $report "open overflow $total_open (at the engines' edges: $at_pins)"
 close $report
 puts [string trim [exec cat $reports/5_grt.rpt]]
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/5_grt_setup_paths.rpt

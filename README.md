@@ -9,28 +9,30 @@ over all 32 SRAMs and the counters. Full scan, clock gating and synchronous rese
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
 <img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T20, not clean)">
-<img src="runs/bier_fwd_place_t22.png" width="120" alt="top placed on the corridor abstract (run T22)">
+<img src="runs/bier_fwd_place_t25.png" width="120" alt="top placed on the corridor abstract (run T25)">
 
-The routed engine (run E14, with its M6 corridors, 143 routing markers left): mask low and map on the west, mask high and port table on the
+The routed engine (run E15, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
 and status outputs on the north edge. The routed top (run T20, not clean): column A on the west,
 column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
-replica pins, and the channels and strips holding the top's logic. The placed top on the corridor abstract (run T22):
-each engine's M6 is blocked but for its 14 corridors, seven in each half, and the east
-strip holds the port boxes.
+replica pins, and the channels and strips holding the top's logic. The placed top on the corridor abstract (run T25):
+each engine's M6 is blocked but for its 14 corridors, seven in each half, the east
+strip holds the port boxes, and the chain-link buffers stand in the north strip above the
+vertical channel.
 
 **Status: not signed off.** The engine keeps M6 corridors free for the top's wires (the
-plan's revision after the first full pass). Run E11 routed clean with them and missed hold
-by 10.2 ps on 76 scan links. With hold buffers put in by the ECO on the routed database
-(run E14), its whole sign-off passes timing (setup +31.3 ps, hold +2.0 ps), routing, drc, lvs
-and ir, and stays open on slew: 9 pins over the 320 ps limit by up to 25.9 ps (SIGNOFF OPEN, 27 checks passed).
-The flow's own router still reports 143 markers after the ECO, which sign-off's checks do not
-show. The last engine signed off (SIGNOFF PASS), run E10, has no corridors. The top has been taken through three full passes on the earlier abstract; the
-latest, run T20, is routed but not clean (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps,
-22,687 routing violations; `runs/README.rst`, T20). On the corridor abstract the top has been
-taken to global route twice (runs T21 and T22): T22 meets setup at placement (+13.3 ps) and
-leaves 5,318 overflow, so it was not detailed-routed. Every miss is listed in
-`signoff/pending`. Release 1.0 is not made.
+plan's revision after the first full pass). Run E15, the first engine with the corridors to
+pass its whole sign-off (SIGNOFF PASS, 29 checks, recorded: setup +38.4 ps, hold +3.3 ps,
+no slew miss), was built from run E10's clock tree and the earlier pin plan. The committed
+flow now puts each chain output over its chain input; run from synthesis with it (run E16),
+the engine passes every check but `clocks`: 70 header input registers by the west edge
+stand up to 49.7 ps after the port registers' mean, against 44.4 ps (listed in
+`signoff/pending`). The top has not been signed off since run T20 (SIGNOFF FAIL: setup
+-190.7 ps, hold -33.4 ps, 22,687 routing violations). On the corridor abstract its global
+route went from 5,318 overflow (T22) to 57 (T25), of which 45 lie in gcells at the engines'
+pins that the router can only leave on M7 and 12 at the foot of the vertical channel; the
+top was not detailed-routed again, since detailed routing waits for a route with no overflow.
+Every miss is listed in `signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
@@ -57,14 +59,15 @@ the M5 grid):
 | First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized, 29,197 placed and routed with the corridors (E11), 295 hold buffers more in E14 | runs E11, E14 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,197 placed and routed with the corridors (E11), 296 hold buffers and one slew buffer more in E15; 27,781 after the tree and 434 hold buffers in E16 | runs E11, E15, E16 |
 | Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,756 after the clock tree | run T22 |
-| Engine setup at SS | no miss | +31.3 ps with the corridors | sign-off run E14 |
-| Engine hold at FF | no miss | +2.0 ps with the corridors (E11 without the ECO's hold buffers: -10.2 ps) | sign-off run E14 |
+| Engine setup at SS | no miss | +38.4 ps with the corridors (E15); E16, the committed flow, passes as well once its ECO aims at +5 ps (before that change: -0.45 ps on one input path) | sign-off runs E15, E16 |
+| Engine hold at FF | no miss | +3.3 ps with the corridors (E11 without the ECO's hold buffers: -10.2 ps) | sign-off run E15 |
+| Port register clocks in the engine | within 44.4 ps of their mean | E15 passes; E16 (committed pin plan) 49.7 ps at SS, 70 of 832 header input registers over | sign-off runs E15, E16 |
 | Engine port budgets against the placed top | every group met | on T22's placement `rep_valid` 25.9 ps over and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest now met (335.6 of 405 ps) (`runs/bier_fwd_port_budgets_t22.txt`) | `make port-budgets` (T22, E11 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
 | Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
-| Top global route | no overflow | 5,318 after 12 rounds on the corridor abstract (T21: 6,423; T20 with M6 open over the engines: 4,001) | run T22 |
+| Top global route | no overflow | 57 after 30 rounds: 45 in gcells at the engines' pins, 12 at the foot of the vertical channel (T22: 5,318; T20 with M6 open over the engines: 4,001) | run T25 |
 | Top detailed route | no violation | 22,687 after three rounds (T19: 34,128); T21 and T22 not detailed-routed | run T20 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
 | Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
@@ -79,7 +82,7 @@ the M5 grid):
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; `same_flow` proved equivalent, two survivors listed (test plan) | `make bench`, `make formal` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS | sign-off runs E10, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
 | Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 236.0 mW | sign-off runs E10, T20 |
-| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router still reports 143 markers after the ECO (82 on clock nets, whose wires the ECO keeps) | sign-off run E14 |
+| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 0 markers after E16's ECO (E15: 145, most beside clock wires that the ECO keeps) | sign-off runs E15, E16 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -148,20 +151,29 @@ Each stage is redone only when the content of its inputs changes.
 ## Open items
 
 - The top's routing (review finding DR-9). The latest routed top is still T20 (4,001
-  overflow, 22,687 detailed-route violations, 5,681 shorts at sign-off). On the engine's
-  corridor abstract the global route leaves 6,423 (T21) and 5,318 (T22) overflow, and
-  neither was detailed-routed. About 1,500 of it lies in the gcells of the engines' east-edge
-  pins, which no horizontal layer can leave once M6 is closed over the engines; most of the
-  north strip's and channels' M6 overflow lies in the gcell rows that straddle the engines'
-  north and south edges; the south strip's lies at x 110 to 120 um, where column B's header
-  bus crosses the APB pin field (runs/README.rst, T21 and T22).
-- The top's timing. T22 meets setup at placement (+13.3 ps) and misses after the tree
-  (-129.5 ps, on a shift path that the flow times in func; column B's broadcast stages
-  still take the tree's short branch) and at global route (-151.9 ps on the replica counter).
-  The latest sign-off figures are T20's (setup -190.7 ps, hold -33.4 ps). The fixes for
-  T20's -194.9 ps from `rep_ready` (two-entry east port) and -139.5 ps into the BIST
-  registers (registered commands) are in the RTL and met at placement; they have no
-  sign-off figure yet.
+  overflow, 22,687 detailed-route violations, 5,681 shorts at sign-off). On the corridor
+  abstract the global route now leaves 57 overflow (T25; T22: 5,318): 45 in gcells just
+  inside the engines' edges at their pins, which a net can leave only on M7 through the
+  blocked M6, and 12 at the foot of the vertical channel on M3, M5 and M7. The causes found
+  and fixed this round: column B's east pins in gcells wholly inside the engine (the channel
+  is now 12.336 um, so both columns share the router grid's phase), the chain links' jogs
+  in the channels (each chain output now stands over its input), the 72 links across the
+  north strip (a buffer each, at twelve heights, and M2 and M4 shown at 40% there to the
+  router's first pass), and the APB pins beside the header legs (now under engine 0)
+  (runs/README.rst, E15 to E16 and T23 to T25). No top has been detailed-routed on it.
+- The top's timing. T25 reads setup -136.8 ps and hold -42.7 ps on the global routes before
+  any repair. The stage's repair after global route runs only on a route with no overflow:
+  with overflow left, the router's incremental route after a repair did not finish (over 15
+  minutes in T23, over 30 in T24). The worst paths there: an engine's `scan_out` into a top
+  flop's scan input, which the flow's report times in func, and `rep_ready` into an east
+  port's read select through two delay cells that the tree stage's hold repair put there.
+  The latest sign-off figures are T20's (setup -190.7 ps, hold -33.4 ps). The top's ECO stage
+  on the routed database (`flow/top/eco.tcl`) is written and has not run.
+- The engine from the committed flow (E16) fails only `clocks`: 70 header input registers
+  by the west edge stand up to 49.7 ps after the port registers' mean at SS (44.4 ps
+  allowed), behind a leaf buffer at the end of an 80 ps wire. Moving them onto leaves on
+  time in the ECO (trial E17) cost 47.4 ps of setup on their input paths and was taken out.
+  E15, built with the earlier pin plan from E10's clock tree, passes it.
 - LVS (T20): 454 shorts, all from the router's leftover shorts, and 5,040 n-wells that the
   check reads without a tap although a geometric count of T20's GDS finds every n-well
   tapped and every engine placed as the DEF says (`make check-gds-placement`). T20's GDS
