@@ -109,7 +109,8 @@ planted-fault test. Other targets:
 | Target | What it does |
 |---|---|
 | `make engine-place`, `make top-place` | a level through placement, stage by stage in `build/` |
-| `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO by threshold-voltage swaps on the routed database, fill, GDS and timing views |
+| `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO on the routed database (threshold-voltage swaps, hold buffers, a split of any net over the slew limit, and the changed nets routed again), fill, GDS and timing views |
+| `make top-final` | the top through its clock tree, global route (with a repair only on a route with no overflow), detailed route, the same kind of timing ECO (`flow/top/eco.tcl`, not yet run), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
 | `make signoff` | both levels to GDS and both whole sign-off runs; the top's whole run T20 (with `--record`) ended in SIGNOFF FAIL, `ir` only on its stale pending row (removed) |
