@@ -96,9 +96,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 56327a5 took about 25 minutes on this machine (5 of 5 parts
-passed, eight threads, CI's default, alone on the machine); one of 4a857e8 with four threads,
-beside engine and top runs, took about 29. It runs the reference model's tests,
+A clean-clone trial of commit a899222 took about 29 minutes on this machine (5 of 5 parts
+passed, eight threads, CI's default, beside one global-route trial for its first minutes);
+one of f38ae63 with six threads, beside engine and top runs, took about 28. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the three formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
