@@ -64,7 +64,7 @@ the M5 grid):
 | Engine setup at SS | no miss | +38.4 ps with the corridors (E15); E16, the committed flow, passes as well once its ECO aims at +5 ps (before that change: -0.45 ps on one input path) | sign-off runs E15, E16 |
 | Engine hold at FF | no miss | +3.3 ps with the corridors (E11 without the ECO's hold buffers: -10.2 ps) | sign-off run E15 |
 | Port register clocks in the engine | within 44.4 ps of their mean | E15 passes; E16 (committed pin plan) 49.7 ps at SS, 70 of 832 header input registers over | sign-off runs E15, E16 |
-| Engine port budgets against the placed top | every group met | on T22's placement `rep_valid` 25.9 ps over and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest now met (335.6 of 405 ps) (`runs/bier_fwd_port_budgets_t22.txt`) | `make port-budgets` (T22, E11 views) |
+| Engine port budgets against the placed top | every group met | on T25's placement with E16's views `rep_valid` 58.3 ps over, `hdr_data[230]` into engine 4 27.8 ps over, and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest met (298.3 of 405 ps) (`runs/bier_fwd_port_budgets_t25.txt`; T22 with E11's views: `rep_valid` 25.9 ps over) | `make port-budgets` (T25, E16 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
 | Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
 | Top global route | no overflow | 57 after 30 rounds: 45 in gcells at the engines' pins, 12 at the foot of the vertical channel (T22: 5,318; T20 with M6 open over the engines: 4,001) | run T25 |
@@ -184,9 +184,10 @@ Each stage is redone only when the content of its inputs changes.
   track filled (`make check-coupling`, runs/coupling_allowance.txt): engine nets gain up to
   1.84 fF and the engine's WNS falls from 33.3 to 32.4 ps; a corridor edge wire gains
   0.021 fF/um. Flat timing does not read it yet.
-- The engine's port budgets on T22's placement (runs/bier_fwd_port_budgets_t22.txt):
-  `rep_valid` 25.9 ps over, and `rep_ready` reaches engine 7 at FF 54 ps before its
-  earliest arrival. The engine's limit is still read through its views with ideal clocks
+- The engine's port budgets on T25's placement with E16's views
+  (runs/bier_fwd_port_budgets_t25.txt): `rep_valid` 58.3 ps over, `hdr_data[230]` into
+  engine 4 27.8 ps over, and `rep_ready` reaches engine 6 at FF 54 ps before its earliest
+  arrival (T22 with E11's views: `rep_valid` 25.9 ps over, the header inputs met). The engine's limit is still read through its views with ideal clocks
   (a scratch check on `hdr_data[104]`: 656 ps through E7's view, 565 ps in E7's own timing).
 - Two mutants survive with neither a test nor a proof (a credit counter's `settled` and a
   broadcast stage's `bist_compare`); no port shows them in any bench run. The third, the
