@@ -29,8 +29,9 @@ ENGINE_LIB_TT := $(ENGINE_DIR)/bier_engine_tt.lib
 # stage, twelve for detailed routing.
 ENGINE_THREADS := 8
 ENGINE_ROUTE_THREADS := 12
-ENGINE_OPENROAD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(ENGINE_THREADS) SDC_FUNC=$(ENGINE_SDC_FUNC) \
-  openroad -no_init -no_splash -exit -threads $(ENGINE_THREADS)
+ENGINE_OPENROAD_AT = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) THREADS=$(1) SDC_FUNC=$(ENGINE_SDC_FUNC) \
+  openroad -no_init -no_splash -exit -threads $(1)
+ENGINE_OPENROAD = $(call ENGINE_OPENROAD_AT,$(ENGINE_THREADS))
 
 .PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-eco engine-final \
   engine-views engine-ci-gpl engine-always
@@ -132,7 +133,7 @@ $(ENGINE_DIR)/6_grt.odb: $(ENGINE_DIR)/grt.stamp
 
 $(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/route.stamp
 	@echo "== engine detailed route"
-	set -o pipefail; $(ENGINE_OPENROAD:$(ENGINE_THREADS)=$(ENGINE_ROUTE_THREADS)) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
+	set -o pipefail; $(call ENGINE_OPENROAD_AT,$(ENGINE_ROUTE_THREADS)) flow/engine/route.tcl 2>&1 | tee $(ENGINE_DIR)/6_route.log
 
 # timing ECO on the routed database: extracted wires, repair, and the changed nets routed again
 $(ENGINE_DIR)/6_eco.odb: $(ENGINE_DIR)/eco.stamp

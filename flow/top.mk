@@ -20,9 +20,10 @@ TOP_ENGINE_LIB_SS ?= build/bier_engine/bier_engine_ss.lib
 TOP_ENGINE_LIB_FF ?= build/bier_engine/bier_engine_ff.lib
 TOP_ENGINE_GDS ?= build/bier_engine/6_final.gds
 
-TOP_OPENROAD = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_DIR) THREADS=$(TOP_THREADS) ENGINE_LEF=$(TOP_ENGINE_LEF) \
+TOP_OPENROAD_AT = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_DIR) THREADS=$(1) ENGINE_LEF=$(TOP_ENGINE_LEF) \
   ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) SDC_FUNC=$(TOP_SDC_FUNC) \
-  openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+  openroad -no_init -no_splash -exit -threads $(1)
+TOP_OPENROAD = $(call TOP_OPENROAD_AT,$(TOP_THREADS))
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-always
 
@@ -106,13 +107,13 @@ $(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_grt.guide &: $(TOP_DIR)/grt.stamp
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	@echo "== top detailed route"
-	set -o pipefail; $(TOP_OPENROAD:$(TOP_THREADS)=$(TOP_ROUTE_THREADS)) flow/top/detail_route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
+	set -o pipefail; $(call TOP_OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top/detail_route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
 
 # timing ECO on the routed database: extracted wires, repair, and the changed nets routed again
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "== top timing ECO"
 	set -o pipefail; ECO_STEP=extract $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco_extract.log
-	set -o pipefail; $(TOP_OPENROAD:$(TOP_THREADS)=$(TOP_ROUTE_THREADS)) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
+	set -o pipefail; $(call TOP_OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def &: $(TOP_DIR)/finish.stamp
 	@echo "== top fill and final database"
