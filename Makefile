@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci cases model-test bench formal signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top clean handoff
+.PHONY: all ci cases model-test bench formal formal-long signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top clean handoff
 
 all: engine-place top-place
 
@@ -25,12 +25,19 @@ model-test:
 	python3 -m pytest -q model
 
 # the east port's two-entry rewrite against the port before it, the header queue's same_flow
-# mutants shown equivalent, and an APB access cut by a core reset ending with PSLVERR (review
-# DR-6); each proof is also seen failing on a planted difference
+# mutants and the credit counter's settled mutant shown equivalent, and an APB access cut by a
+# core reset ending with PSLVERR (review DR-6); each proof is also seen failing on a planted
+# difference
 formal:
 	sby -f -j $(THREADS) --prefix build/formal/east_port tests/formal/east_port/east_port.sby
 	sby -f -j $(THREADS) --prefix build/formal/same_flow tests/formal/same_flow/same_flow.sby
 	sby -f -j $(THREADS) --prefix build/formal/apb_reset tests/formal/apb_reset/apb_reset.sby
+	sby -f -j $(THREADS) --prefix build/formal/credit_settled tests/formal/credit_settled/credit_settled.sby
+
+# the broadcast stage's bist_compare mutant shown equivalent; its planted difference takes about
+# 25 minutes to fail, so it runs with the sign-off and not in CI
+formal-long:
+	sby -f -j $(THREADS) --prefix build/formal/bist_compare tests/formal/bist_compare/bist_compare.sby
 
 # sign-off of the function at both levels, the engine first, with coverage from the RTL freeze on
 bench:
@@ -49,7 +56,7 @@ early-runs: engine-gpl engine-views top-synth
 ci: model-test bench formal early floorplan-check
 
 # the whole sign-off: both levels to GDS, then each level's run and the project's own checks
-signoff: signoff-engine signoff-top
+signoff: formal-long signoff-engine signoff-top
 
 signoff-engine:
 	$(MAKE) engine-final ENGINE_VIEW_STAGE=6_final

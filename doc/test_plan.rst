@@ -439,8 +439,7 @@ for a few such survivors.
        count of the dispatch at its reset value. A credit that the engine owes
        is one that the dispatch has not yet counted back, so the flag rises in
        the same cycle as before, and ``STATUS.IDLE``, the BIST wait and
-       ``BIST_CYCLES`` do not change. Not proved: a proof needs the engine and
-       the top's dispatch together.
+       ``BIST_CYCLES`` do not change. Proved below.
    * - ``bist_compare`` of a broadcast stage
      - stuck at 1
      - The engine then also compares in March write cycles and in the cycles
@@ -449,11 +448,37 @@ for a few such survivors.
        reads that are not writes. The BIST controller records ``bist_fail``
        only in the cycle that belongs to one of its own compares, where the
        result is the same, so the extra results are never seen. Outside BIST
-       the engine ignores the line. Not proved: a proof needs the controller,
-       the broadcast stage and the engine's BIST port with its macros.
+       the engine ignores the line. Proved below, with the macros abstracted.
 
 The first claim is proved by SymbiYosys in tests/formal/same_flow/, whose
 README gives the command, the assumptions and the results. A check module bound
 into the header queue asserts, in every state reachable from a reset, that the
 queue picks the same head with the ``same_flow`` bits held at 0. The same
 proof fails, as it must, with one bit held at 1.
+
+The second claim is proved by SymbiYosys in tests/formal/credit_settled/. A
+check joins the dispatch, the header stage, one engine and two BIST
+controllers as the top does, and forms the mutant's ``stat_idle`` from the
+engine's own terms. It asserts that in every cycle in which the top is out of
+reset and the two differ, the dispatch's credit count for that engine is below
+its reset value. A second assertion bounds the credits that the dispatch holds
+by those that the engine still owes. With both assumed, the two controllers,
+one fed with each idle flag, give the same outputs in every cycle. Engines 1
+and 5 stand for the two columns. The same proof fails, as it must, when the
+loop term is also dropped from the mutant's idle flag. It is part of ``make
+formal`` and so of CI.
+
+The third claim is proved in tests/formal/bist_compare/. A check joins the BIST
+controller, one broadcast stage and one engine, and runs a second BIST port
+with ``bist_compare`` held at 1 and a second controller on its fail flags.
+Each macro access returns a free word, and the mutant's macros return the
+engine's word for the same access. The proof shows that the mutant makes every
+access of the engine and the same writes, that the two controllers give the
+same outputs, and that the loop never takes a word that differs. The same
+proof fails with ``bist_compare`` held at 0. That the loop uses read words only
+in those cycles was read from the RTL and not proved, and a macro read was
+taken to depend only on its address and contents, as in the testbench's macro
+models. Its planted difference needs over 500 cycles to fail (March C- makes
+its first compare after 256 writes) and about 25 minutes, so it runs in ``make
+formal-long``, part of ``make signoff`` but not of CI. Each README gives the
+command, the cut points, the free inputs and the results.

@@ -79,7 +79,7 @@ the M5 grid):
 | BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T20) |
 | Top utilization | none set for the top | 73.7% (cells and macros over the core) | `make check-utilization` (T20) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; `same_flow` proved equivalent, two survivors listed (test plan) | `make bench`, `make formal` |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS | sign-off runs E10, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
 | Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 236.0 mW | sign-off runs E10, T20 |
 | Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 0 markers after E16's ECO (E15: 145, most beside clock wires that the ECO keeps) | sign-off runs E15, E16 |
@@ -99,7 +99,7 @@ The test command, which CI runs through `.ci/run`:
 A clean-clone trial of commit a899222 took about 29 minutes on this machine (5 of 5 parts
 passed, eight threads, CI's default, beside one global-route trial for its first minutes);
 one of f38ae63 with six threads, beside engine and top runs, took about 28. It runs the reference model's tests,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the three formal proofs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, four formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
@@ -121,7 +121,8 @@ planted-fault test. Other targets:
 | `make port-budgets` | the engine's port budgets against the placed top (`PORT_BUDGETS_ODB`, with the engine views it was placed with); `port-budgets-fault` must fail on a cut budget |
 | `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics; `check-flat-timing-fault` must stop on a missing input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make formal` | the three formal proofs (east port against its earlier form, the header queue's `same_flow` mutants, an APB access cut by a core reset), each also run on a planted difference that must fail; part of `make ci` |
+| `make formal` | four formal proofs (east port against its earlier form, the header queue's `same_flow` mutants, the credit counter's `settled` mutant, an APB access cut by a core reset), each also run on a planted difference that must fail; part of `make ci` |
+| `make formal-long` | the broadcast stage's `bist_compare` mutant proved equivalent, and its planted difference failing (about 25 minutes); part of `make signoff` |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC per mode, port budgets, flat timing results); fails on a missing or empty view, and `handoff-fault` plants five |
 | `make bist-scan-map` | writes `doc/bist_scan_map.rst` from the final netlists and checks it against the scan shift and BIST simulations; `bist-scan-map-fault` plants three mismatches |
 | `make check-gds-placement` | each engine reference in the top's merged GDS against the DEF (transform, boundary, pins); `check-gds-placement-fault` plants a 36 nm shift and a dropped mirror |
@@ -189,9 +190,12 @@ Each stage is redone only when the content of its inputs changes.
   engine 4 27.8 ps over, and `rep_ready` reaches engine 6 at FF 54 ps before its earliest
   arrival (T22 with E11's views: `rep_valid` 25.9 ps over, the header inputs met). The engine's limit is still read through its views with ideal clocks
   (a scratch check on `hdr_data[104]`: 656 ps through E7's view, 565 ps in E7's own timing).
-- Two mutants survive with neither a test nor a proof (a credit counter's `settled` and a
-  broadcast stage's `bist_compare`); no port shows them in any bench run. The third, the
-  header queue's `same_flow`, is proved equivalent (`tests/formal/same_flow`).
+- The three surviving mutants are proved equivalent (tests/formal/same_flow,
+  credit_settled and bist_compare). The two newer proofs cut some engine logic into free
+  values and read two facts from the RTL rather than proving them (the forwarder's idle flag
+  as an AND of its terms, and the loop taking read words only while it runs); the
+  bist_compare proof abstracts the macros and takes a read to depend only on address and
+  contents, as the testbench's macro models do. Each README lists them.
 - Throughput with engines chosen by the hash: 6.58 replicas a cycle (bench case `random`), a
   measurement beside the balanced 8.00. The specification does not say which traffic it
   assumes.
