@@ -148,7 +148,7 @@ proc slew_nets {} {
 set_max_transition [expr {(0.320 - $slew_margin) * 1000}] [current_design]
 set slew_misses [slew_nets]
 if {[hold_slack] < $hold_target || [llength $slew_misses]} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_routing_layers -signal M2-M6 -clock M5-M6
   global_route -start_incremental
 }
 
@@ -177,22 +177,27 @@ foreach name $slew_misses {
     lassign [[$db getInst] getLocation] x y
     lappend loads [list [get_full_name $pin] $x $y]
   }
-  if {[llength $loads] < 4} {
-    error "eco: slew miss on $name with only [llength $loads] loads; a split does not serve it"
-  }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  set own [expr {$axis == 1 ? $dx : $dy}]
-  set middle [lindex $sorted $half $axis]
-  set far [expr {$own < $middle ? $high : $low}]
-  set cx [expr {round([tcl::mathfunc::double [expr [join [lmap load $far {lindex $load 1}] +]]] / [llength $far])}]
-  set cy [expr {round([tcl::mathfunc::double [expr [join [lmap load $far {lindex $load 2}] +]]] / [llength $far])}]
+  if {[llength $loads] < 4} {
+    # A long wire to a few loads: a repeater halfway from the driver to their middle (run E19's
+    # ECO met one such net with a single load)
+    set far $loads
+    set cx [expr {round(($dx + [tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs]) / 2)}]
+    set cy [expr {round(($dy + [tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys]) / 2)}]
+  } else {
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set own [expr {$axis == 1 ? $dx : $dy}]
+    set middle [lindex $sorted $half $axis]
+    set far [expr {$own < $middle ? $high : $low}]
+    set cx [expr {round([tcl::mathfunc::double [expr [join [lmap load $far {lindex $load 1}] +]]] / [llength $far])}]
+    set cy [expr {round([tcl::mathfunc::double [expr [join [lmap load $far {lindex $load 2}] +]]] / [llength $far])}]
+  }
   set master [[$driver_db getInst] getMaster]
   set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : "BUFx6f_ASAP7_75t_SL"}]
   set name_new eco_slew_$split

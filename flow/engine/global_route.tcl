@@ -20,9 +20,14 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-# Signals on M2 to M6, clocks from M4
-# The top owns M7 and above. A quarter of each layer is kept for the detailed router.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Signals on M2 to M6, clocks on M5 and M6
+# The top owns M7 and above. A quarter of each layer is kept for the detailed router. The macros
+# block M4, so with M4 open to clocks the router took the leaf net from the tree's third level to
+# the west edge's header registers around the west macro column, through the gap between its two
+# macros (run E16: 136 um routed for 56 um estimated, the registers 42.7 ps after the port
+# registers' mean at SS against -13.8 ps in the tree stage). On M5 and M6 it crosses over the
+# column (trial on E16's tree: the group at -11.2 to -8.8 ps, every port register within 23.2 ps).
+set_routing_layers -signal M2-M6 -clock M5-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $reports_dir/6_grt_congestion.rpt -congestion_iterations 30 -verbose
 

@@ -2,7 +2,7 @@
 
 source flow/engine/setup.tcl
 read_db $build_dir/6_grt.odb
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-M6 -clock M5-M6
 
 # Detailed route
 # The kit has no antenna diode cell, so antenna faults are mended by the router's layer hops only.
