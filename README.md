@@ -7,11 +7,11 @@ runs the mask-and-clear loop over its four SRAMs and sends one replica a cycle t
 east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, memory BIST
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
-<img src="runs/bier_engine_route.png" width="240" alt="routed engine partition">
+<img src="runs/bier_engine_route.png" width="240" alt="routed engine partition (run E19)">
 <img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T20, not clean)">
 <img src="runs/bier_fwd_place_t25.png" width="120" alt="top placed on the corridor abstract (run T25)">
 
-The routed engine (run E15, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
+The routed engine (run E19, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
 and status outputs on the north edge. The routed top (run T20, not clean): column A on the west,
 column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
@@ -21,18 +21,19 @@ strip holds the port boxes, and the chain-link buffers stand in the north strip 
 vertical channel.
 
 **Status: not signed off.** The engine keeps M6 corridors free for the top's wires (the
-plan's revision after the first full pass). Run E15, the first engine with the corridors to
-pass its whole sign-off (SIGNOFF PASS, 29 checks, recorded: setup +38.4 ps, hold +3.3 ps,
-no slew miss), was built from run E10's clock tree and the earlier pin plan. The committed
-flow now puts each chain output over its chain input; run from synthesis with it (run E16),
-the engine passes every check but `clocks`: 70 header input registers by the west edge
-stand up to 49.7 ps after the port registers' mean, against 44.4 ps (listed in
-`signoff/pending`). The top has not been signed off since run T20 (SIGNOFF FAIL: setup
--190.7 ps, hold -33.4 ps, 22,687 routing violations). On the corridor abstract its global
-route went from 5,318 overflow (T22) to 57 (T25), of which 45 lie in gcells at the engines'
-pins that the router can only leave on M7 and 12 at the foot of the vertical channel; the
-top was not detailed-routed again, since detailed routing waits for a route with no overflow.
-Every miss is listed in `signoff/pending`. Release 1.0 is not made.
+plan's revision after the first full pass). Run E19, the committed engine flow with the
+chain outputs over their inputs and its clocks routed on M5 and M6, passes the engine's whole
+sign-off (SIGNOFF PASS, recorded: setup +8.7 ps, hold +2.7 ps, port registers within 20.3 ps
+of their mean against 44.4 ps). With M4 open to clocks (run E16) the router took the west
+edge's leaf net around the west macro column and those registers stood 49.7 ps late. The top
+has not been signed off since run T20 (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps, 22,687
+routing violations). On the corridor abstract its global route went from 5,318 overflow
+(T22) to 57 (T25), of which 45 lie in gcells at the engines' pins that the router can only
+leave on M7 and 12 in the south strip and the channels; trials that moved the APB and BIST
+control logic out of the south strip (T26 to T28) cleared the strip but overflowed
+elsewhere and were not kept. The top was not detailed-routed again, since detailed routing
+waits for a route with no overflow. Every miss is listed in `signoff/pending`. Release 1.0
+is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
@@ -59,11 +60,11 @@ the M5 grid):
 | First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,197 placed and routed with the corridors (E11), 296 hold buffers and one slew buffer more in E15; 27,781 after the tree and 434 hold buffers in E16 | runs E11, E15, E16 |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,702 placed and routed (taps and fill aside), 396 of them hold buffers from the ECO | run E19 |
 | Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,756 after the clock tree | run T22 |
-| Engine setup at SS | no miss | +38.4 ps with the corridors (E15); E16, the committed flow, passes as well once its ECO aims at +5 ps (before that change: -0.45 ps on one input path) | sign-off runs E15, E16 |
-| Engine hold at FF | no miss | +3.3 ps with the corridors (E11 without the ECO's hold buffers: -10.2 ps) | sign-off run E15 |
-| Port register clocks in the engine | within 44.4 ps of their mean | E15 passes; E16 (committed pin plan) 49.7 ps at SS, 70 of 832 header input registers over | sign-off runs E15, E16 |
+| Engine setup at SS | no miss | +8.7 ps (E15, from E10's clock tree and the earlier pin plan: +38.4 ps) | sign-off run E19, recorded |
+| Engine hold at FF | no miss | +2.7 ps | sign-off run E19, recorded |
+| Port register clocks in the engine | within 44.4 ps of their mean | 20.3 ps at SS, 18.5 ps at TT, 17.0 ps at FF (E16, clocks also on M4: 49.7 ps at SS) | sign-off run E19, recorded |
 | Engine port budgets against the placed top | every group met | on T25's placement with E16's views `rep_valid` 58.3 ps over, `hdr_data[230]` into engine 4 27.8 ps over, and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest met (298.3 of 405 ps) (`runs/bier_fwd_port_budgets_t25.txt`; T22 with E11's views: `rep_valid` 25.9 ps over) | `make port-budgets` (T25, E16 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
 | Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
@@ -80,9 +81,9 @@ the M5 grid):
 | Top utilization | none set for the top | 73.7% (cells and macros over the core) | `make check-utilization` (T20) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.182%, VSS 0.170%; top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS | sign-off runs E10, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
-| Power, workload at TT | none set | engine 28.70 mW; top with its eight engines 236.0 mW | sign-off runs E10, T20 |
-| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 0 markers after E16's ECO (E15: 145, most beside clock wires that the ECO keeps) | sign-off runs E15, E16 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
+| Power, workload at TT | none set | engine 28.67 mW (E19); top with its eight engines 236.0 mW (T20) | sign-off runs E19, T20 |
+| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 456 markers after E19's ECO, which sign-off does not read (E16: 0) | sign-off run E19 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -171,11 +172,17 @@ Each stage is redone only when the content of its inputs changes.
   port's read select through two delay cells that the tree stage's hold repair put there.
   The latest sign-off figures are T20's (setup -190.7 ps, hold -33.4 ps). The top's ECO stage
   on the routed database (`flow/top/eco.tcl`) is written and has not run.
-- The engine from the committed flow (E16) fails only `clocks`: 70 header input registers
-  by the west edge stand up to 49.7 ps after the port registers' mean at SS (44.4 ps
-  allowed), behind a leaf buffer at the end of an 80 ps wire. Moving them onto leaves on
-  time in the ECO (trial E17) cost 47.4 ps of setup on their input paths and was taken out.
-  E15, built with the earlier pin plan from E10's clock tree, passes it.
+- The flow's router reports 456 markers after E19's ECO (shorts and spacing on M2 and M3,
+  spread over the block, a third of them on a hold buffer's net and a quarter on a clock
+  net), the same after routing every signal net again from its guide. Sign-off's `routing`,
+  `drc` and `lvs` pass on the same layout. Why the two disagree was not found.
+- Trials T26 to T28 moved the APB, register and BIST control logic into a box under
+  column B's lowest engine, away from the header legs. The south strip then held 6 overflow
+  instead of 9, but the route overflowed more at column B's west edge and in the channel
+  above engine 7 (100 overflow, 35 open), and setup at global route fell to -1,179.6 ps.
+  The committed top flow is T25's. A repair after global route that reads the first route's
+  SPEF and routes again from the start was tried in the same runs; its repair_timing made
+  no progress in 20 minutes at -1,063.6 ps and it was not kept.
 - LVS (T20): 454 shorts, all from the router's leftover shorts, and 5,040 n-wells that the
   check reads without a tap although a geometric count of T20's GDS finds every n-well
   tapped and every engine placed as the DEF says (`make check-gds-placement`). T20's GDS
