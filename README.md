@@ -65,7 +65,7 @@ the M5 grid):
 | Engine setup at SS | no miss | +8.7 ps (E15, from E10's clock tree and the earlier pin plan: +38.4 ps) | sign-off run E19, recorded |
 | Engine hold at FF | no miss | +2.7 ps | sign-off run E19, recorded |
 | Port register clocks in the engine | within 44.4 ps of their mean | 20.3 ps at SS, 18.5 ps at TT, 17.0 ps at FF (E16, clocks also on M4: 49.7 ps at SS) | sign-off run E19, recorded |
-| Engine port budgets against the placed top | every group met | on T25's placement with E16's views `rep_valid` 58.3 ps over, `hdr_data[230]` into engine 4 27.8 ps over, and `rep_ready`'s earliest arrival 53.7 ps short at FF; `rep_ready`'s latest met (298.3 of 405 ps) (`runs/bier_fwd_port_budgets_t25.txt`; T22 with E11's views: `rep_valid` 25.9 ps over) | `make port-budgets` (T25, E16 views) |
+| Engine port budgets against the placed top | every group met | on T29's placement (the committed top flow) with E19's views `rep_valid` 60.7 ps over into engine 3 and `rep_ready`'s earliest arrival 53.5 ps short at FF (engine 6); the header inputs met (10.5 ps to spare) and `rep_ready`'s latest met (339.2 of 405 ps) (`runs/bier_fwd_port_budgets_t29.txt`; T25 with E16's views: `hdr_data[230]` 27.8 ps over) | `make port-budgets` (T29, E19 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
 | Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
 | Top global route | no overflow | 57 after 30 rounds: 45 in gcells at the engines' pins, 12 at the foot of the vertical channel (T22: 5,318; T20 with M6 open over the engines: 4,001) | run T25 |
@@ -192,10 +192,10 @@ Each stage is redone only when the content of its inputs changes.
   track filled (`make check-coupling`, runs/coupling_allowance.txt): engine nets gain up to
   1.84 fF and the engine's WNS falls from 33.3 to 32.4 ps; a corridor edge wire gains
   0.021 fF/um. Flat timing does not read it yet.
-- The engine's port budgets on T25's placement with E16's views
-  (runs/bier_fwd_port_budgets_t25.txt): `rep_valid` 58.3 ps over, `hdr_data[230]` into
-  engine 4 27.8 ps over, and `rep_ready` reaches engine 6 at FF 54 ps before its earliest
-  arrival (T22 with E11's views: `rep_valid` 25.9 ps over, the header inputs met). The engine's limit is still read through its views with ideal clocks
+- The engine's port budgets on T29's placement with E19's views
+  (runs/bier_fwd_port_budgets_t29.txt): `rep_valid` 60.7 ps over, and `rep_ready` reaches
+  engine 6 at FF 53.5 ps before its earliest arrival; the header inputs are met (T25 with
+  E16's views: `hdr_data[230]` 27.8 ps over). The engine's limit is still read through its views with ideal clocks
   (a scratch check on `hdr_data[104]`: 656 ps through E7's view, 565 ps in E7's own timing).
 - The three surviving mutants are proved equivalent (tests/formal/same_flow,
   credit_settled and bist_compare). The two newer proofs cut some engine logic into free
