@@ -28,8 +28,8 @@ of their mean against 44.4 ps). With M4 open to clocks (run E16) the router took
 edge's leaf net around the west macro column and those registers stood 49.7 ps late. The top
 has not been signed off since run T20 (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps, 22,687
 routing violations). On the corridor abstract its global route went from 5,318 overflow
-(T22) to 57 (T25), of which 45 lie in gcells at the engines' pins that the router can only
-leave on M7 and 12 in the south strip and the channels; trials that moved the APB and BIST
+(T22) to 57 (T25; 67 on E19's views in T29), of which 45 lie in gcells at the engines' pins
+that the router can only leave on M7 and the rest in the south strip and the channels; trials that moved the APB and BIST
 control logic out of the south strip (T26 to T28) cleared the strip but overflowed
 elsewhere and were not kept. The top was not detailed-routed again, since detailed routing
 waits for a route with no overflow. Every miss is listed in `signoff/pending`. Release 1.0
@@ -61,14 +61,14 @@ the M5 grid):
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,702 placed and routed (taps and fill aside), 396 of them hold buffers from the ECO | run E19 |
-| Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,756 after the clock tree | run T22 |
+| Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,634 after the clock tree | run T29 |
 | Engine setup at SS | no miss | +8.7 ps (E15, from E10's clock tree and the earlier pin plan: +38.4 ps) | sign-off run E19, recorded |
 | Engine hold at FF | no miss | +2.7 ps | sign-off run E19, recorded |
 | Port register clocks in the engine | within 44.4 ps of their mean | 20.3 ps at SS, 18.5 ps at TT, 17.0 ps at FF (E16, clocks also on M4: 49.7 ps at SS) | sign-off run E19, recorded |
 | Engine port budgets against the placed top | every group met | on T29's placement (the committed top flow) with E19's views `rep_valid` 60.7 ps over into engine 3 and `rep_ready`'s earliest arrival 53.5 ps short at FF (engine 6); the header inputs met (10.5 ps to spare) and `rep_ready`'s latest met (339.2 of 405 ps) (`runs/bier_fwd_port_budgets_t29.txt`; T25 with E16's views: `hdr_data[230]` 27.8 ps over) | `make port-budgets` (T29, E19 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
-| Top after the clock tree | no miss | setup -129.5 ps, hold -8.0 ps | run T22 |
-| Top global route | no overflow | 57 after 30 rounds: 45 in gcells at the engines' pins, 12 at the foot of the vertical channel (T22: 5,318; T20 with M6 open over the engines: 4,001) | run T25 |
+| Top after the clock tree | no miss | setup -171.0 ps, hold -11.8 ps on E19's views (T22 on E11's: -129.5 and -8.0 ps) | run T29 |
+| Top global route | no overflow | 67 after 30 rounds on E19's views, 45 of it in gcells at the engines' pins and 22 open (T29); 57 with 12 open on E16's (T25; T22: 5,318; T20 with M6 open over the engines: 4,001) | runs T29, T25 |
 | Top detailed route | no violation | 22,687 after three rounds (T19: 34,128); T21 and T22 not detailed-routed | run T20 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
 | Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
