@@ -479,6 +479,6 @@ proof fails with ``bist_compare`` held at 0. That the loop uses read words only
 in those cycles was read from the RTL and not proved, and a macro read was
 taken to depend only on its address and contents, as in the testbench's macro
 models. Its planted difference needs over 500 cycles to fail (March C- makes
-its first compare after 256 writes) and about 25 minutes, so it runs in ``make
+its first compare after 256 writes) and 24 to 37 minutes, so it runs in ``make
 formal-long``, part of ``make signoff`` but not of CI. Each README gives the
 command, the cut points, the free inputs and the results.

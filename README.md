@@ -123,7 +123,7 @@ planted-fault test. Other targets:
 | `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics; `check-flat-timing-fault` must stop on a missing input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make formal` | four formal proofs (east port against its earlier form, the header queue's `same_flow` mutants, the credit counter's `settled` mutant, an APB access cut by a core reset), each also run on a planted difference that must fail; part of `make ci` |
-| `make formal-long` | the broadcast stage's `bist_compare` mutant proved equivalent, and its planted difference failing (about 25 minutes); part of `make signoff` |
+| `make formal-long` | the broadcast stage's `bist_compare` mutant proved equivalent, and its planted difference failing (24 to 37 minutes at two threads on this machine); part of `make signoff` |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC per mode, port budgets, flat timing results); fails on a missing or empty view, and `handoff-fault` plants five |
 | `make bist-scan-map` | writes `doc/bist_scan_map.rst` from the final netlists and checks it against the scan shift and BIST simulations; `bist-scan-map-fault` plants three mismatches |
 | `make check-gds-placement` | each engine reference in the top's merged GDS against the DEF (transform, boundary, pins); `check-gds-placement-fault` plants a 36 nm shift and a dropped mirror |
