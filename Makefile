@@ -34,8 +34,8 @@ formal:
 	sby -f -j $(THREADS) --prefix build/formal/apb_reset tests/formal/apb_reset/apb_reset.sby
 	sby -f -j $(THREADS) --prefix build/formal/credit_settled tests/formal/credit_settled/credit_settled.sby
 
-# the broadcast stage's bist_compare mutant shown equivalent; its planted difference takes about
-# 25 minutes to fail, so it runs with the sign-off and not in CI
+# the broadcast stage's bist_compare mutant shown equivalent; its planted difference takes 24 to 37
+# minutes to fail, so it runs with the sign-off and not in CI
 formal-long:
 	sby -f -j $(THREADS) --prefix build/formal/bist_compare tests/formal/bist_compare/bist_compare.sby
 
