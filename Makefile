@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci cases model-test bench formal formal-long signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top clean handoff
+.PHONY: all ci cases model-test bench formal formal-long signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top signoff-checks clean handoff
 
 all: engine-place top-place
 
@@ -55,8 +55,17 @@ early-runs: engine-gpl engine-views top-synth
 
 ci: model-test bench formal early floorplan-check
 
-# the whole sign-off: both levels to GDS, then each level's run and the project's own checks
-signoff: formal-long signoff-engine signoff-top
+# the whole sign-off: both levels to GDS, each level's run, then the project's own checks on the
+# final databases and the two runs' outputs (flat timing, the simulations on the final netlists, the
+# measurements), the hand-off views and the BIST and scan map. Run it as `make -k signoff`: a level
+# whose run ends in SIGNOFF FAIL then still leaves the checks after it to run, and each check that
+# fails is named and fails the target.
+signoff: formal-long signoff-engine signoff-top signoff-checks
+
+signoff-checks:
+	@failed=""; for target in check-flat-timing check-sim check-measure handoff bist-scan-map; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 
 signoff-engine:
 	$(MAKE) engine-final ENGINE_VIEW_STAGE=6_final

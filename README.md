@@ -114,7 +114,7 @@ planted-fault test. Other targets:
 | `make top-final` | the top through its clock tree, global route (with a repair only on a route with no overflow), detailed route, the same kind of timing ECO (`flow/top/eco.tcl`, not yet run), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
-| `make signoff` | both levels to GDS and both whole sign-off runs; the top's whole run T20 (with `--record`) ended in SIGNOFF FAIL, `ir` only on its stale pending row (removed) |
+| `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then flat timing, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
 | `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
