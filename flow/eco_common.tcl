@@ -31,6 +31,10 @@ proc eco_path_insts {path} {
   set insts {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
+    # a port of the level has no cell (the top's first ECO trial stopped on rep_ready here)
+    if {[$pin is_top_level_port]} {
+      continue
+    }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && $inst ni $insts} {
       lappend insts $inst
@@ -118,9 +122,14 @@ proc eco_split_net {name index touched_var} {
   set cy [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]]) / [llength $far])}]
   set master [[[$driver_db getInst] getMaster] getName]
   set cell [expr {[string match BUF* $master] ? $master : "BUFx6f_ASAP7_75t_SL"}]
+  # The resizer refuses some loads (RSZ-3017 before a flop's D pin in the top's first ECO trial);
+  # such a net is left as it is and named in the log.
+  if {[catch {insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 0}] \
+      -buffer_name eco_slew_$index -net_name eco_slew_${index}_net} message]} {
+    puts "eco: slew miss on $name not split: $message"
+    return ""
+  }
   lappend touched [[$driver_db getNet] getName]
-  insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 0}] -buffer_name eco_slew_$index \
-    -net_name eco_slew_${index}_net
   # the buffer is the new driver of the far loads' net, whatever name it was given
   set inst [eco_driver_of [lindex $far 0 0]]
   if {$inst eq "" || [[$inst getMaster] getName] ne $cell || [$inst getName] eq [[$driver_db getInst] getName]} {
@@ -155,7 +164,12 @@ proc eco_hold_buffers {target cell touched_var} {
       }
       lappend touched [[$load getNet] getName]
       set name eco_hold_[llength $added]
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+      # The resizer may refuse a load, as it did a slew split's in the top's first ECO trial
+      # (RSZ-3017); such a miss is left and named in the log.
+      if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net} message]} {
+        puts "eco: hold miss at [get_full_name $pin] not buffered: $message"
+        continue
+      }
       set net [$load getNet]
       set inst ""
       foreach iterm [$net getITerms] {
@@ -179,12 +193,14 @@ proc eco_hold_buffers {target cell touched_var} {
   return $added
 }
 
-# Legalize the new cells alone, two sites clear of their neighbours; every other cell stays put.
+# Legalize the new cells alone, PADDING sites clear of their neighbours; every other cell stays put.
 # In run E13, 295 buffers legalized against their neighbours left 150 M2 spacing and short markers
 # around them, even after every signal net was routed again.
-proc eco_legalize {added} {
+proc eco_legalize {added {padding 2}} {
   set block [ord::get_db_block]
-  set_placement_padding -instances $added -left 2 -right 2
+  if {$padding > 0} {
+    set_placement_padding -instances $added -left $padding -right $padding
+  }
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {

@@ -7,14 +7,15 @@ set block [ord::get_db_block]
 
 # Route on M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Full rounds once the global route left no open overflow (overflow away from the gcells at the
-# engines' pins, global_route.tcl). With open overflow, two rounds cap the time and the faults that
-# are left are counted in the final report (review finding DR-9); in run T17 the first round, at 12
-# threads, was 40% done after 7.5 minutes with 69,450 violations.
+# Full rounds unless the global route left more than 100 open overflow (overflow away from the
+# gcells at the engines' pins, global_route.tcl). With more, two rounds cap the time and the faults
+# that are left are counted in the final report (review finding DR-9); in run T17 (4,001 overflow)
+# the first round, at 12 threads, was 40% done after 7.5 minutes with 69,450 violations. Runs T29
+# and T30 (22 and 17 open overflow, from 0 to 7 in a region) went to full rounds.
 if {![regexp -line {^open overflow (\d+)} [exec cat $reports/5_grt.rpt] -> overflow]} {
   error "route: no open overflow figure in $reports/5_grt.rpt"
 }
-if {$overflow > 0} {
+if {$overflow > 100} {
   puts "route: the global route left $overflow open overflow; two rounds only"
   detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 2 -verbose 1
 } else {

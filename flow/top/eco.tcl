@@ -57,6 +57,11 @@ set slew_misses [eco_slew_nets]
 set hold_target 5.0
 if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
   set_routing_layers -signal M2-M7 -clock M4-M7
+  # The incremental route of the changed nets runs three rip-up rounds and leaves any congestion that
+  # is left to the detailed router: with the router's default rounds it spent over 15 minutes in its
+  # maze rounds on run T25's route (57 overflow at global route) and was stopped.
+  grt::set_congestion_iterations 3
+  grt::set_allow_congestion 1
   eco_global_route -start_incremental
   set index 0
   foreach name $slew_misses {
@@ -67,8 +72,10 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
     }
   }
   lappend added {*}[eco_hold_buffers $hold_target BUFx2_ASAP7_75t_R touched]
+  # No padding at the top: with it, the legalizer crashed in its padding check while it placed the
+  # port boxes' groups (a segmentation fault in the top's first ECO trial, on run T25's route).
   if {[llength $added]} {
-    eco_legalize $added
+    eco_legalize $added 0
   }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]

@@ -142,8 +142,11 @@ proc spef_from_routes {} {
     file delete $file
   }
   estimate_parasitics -global_routing -spef_file $::build/5_grt_estimate.spef
-  # the SPEF, not the router, is the source from here on, as in an ECO after detailed routing
-  est::set_parasitics_src detailed_routing
+  # The SPEF times every net from here on, and a net that a repair changes is estimated from its
+  # placement. With the routes as the source, each hold buffer called the router for its nets
+  # (run T30's first attempt: no hold repair pass ended in 30 minutes, FastRoute's maze rounds under
+  # makeHoldDelay); the placement estimate underneath is replaced by the SPEF on every routed net.
+  estimate_parasitics -placement
   foreach corner {ss ff} {
     set file $::build/5_grt_estimate_$corner.spef
     if {![file exists $file]} {
@@ -162,48 +165,39 @@ proc slack_line {label} {
 spef_from_routes
 slack_line "before repair"
 set first_overflow $total_overflow
-# The repair runs only on a route with no overflow. In run T23 (1,556 overflow) the incremental
-# route after repair_design spent over 15 minutes taking up and routing again the nets near the
-# overflow, and in run T24 (86 overflow) over 30 minutes, when it was stopped; repair_design with
-# the routes as the parasitics' source called the router for each repeater. With overflow left the
-# stage reports the unrepaired timing and goes on.
-if {$total_overflow == 0} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-  # The repairs read the global routes' parasitics from a SPEF of them. In run T23, with the routes
-  # themselves as the source, repair_design made no progress in 11 minutes: each new repeater's
-  # parasitics called the router for the changed nets, and each call ran the maze router over the
-  # whole grid, whether the incremental route was opened before the repair (as in the engine's stage)
-  # or after it, with the rip-up rounds set to none, and with the SPEF read while the estimate stayed
-  # the parasitics' source. The changed cells are legalized and their
-  # nets routed again after each repair, as in the flow's stock stage.
-  repair_design -slew_margin 10 -cap_margin 10
-  route_top -start_incremental
-  detailed_placement -max_displacement {2000 400}
-  route_top -end_incremental
-  spef_from_routes
-  slack_line "after repair_design"
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-  set_dont_use $delay_cells
-  route_top -start_incremental
-  detailed_placement -max_displacement {2000 400}
-  set output [route_top -end_incremental -congestion_report_file $reports/5_grt_congestion_after_repair.rpt]
-  estimate_parasitics -global_routing
-  slack_line "after repair"
-  # the function mode holds scan_en low again for the reports below
-  set_case_analysis 0 [get_ports scan_en]
-  if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $output -> total_overflow]} {
-    puts "grt: total overflow $total_overflow after the repair's incremental route ($first_overflow before)"
-  } else {
-    puts "grt: the incremental route printed no congestion total; the grid's count below stands"
-    set total_overflow -1
-  }
-} else {
-  puts "grt: $total_overflow overflow left, so no repair at this stage"
+# Repair on the SPEF of the first route, then route every net again from the start
+# The incremental route after a repair did not end near overflow: in run T23 (1,556 overflow) it
+# spent over 15 minutes taking up and routing again the nets near the overflow, and in run T24
+# (86 overflow) over 30 minutes, when it was stopped; with the routes as the parasitics' source,
+# repair_design called the router for each repeater and made no progress in 11 minutes. The
+# repairs here read the first route's SPEF, as an ECO after detailed routing reads the extracted
+# one: a net that a repair changes is timed without its wire until the second route. The changed
+# cells are legalized, and the second route starts again from an empty grid with the same rounds,
+# so that no route of the first pass is kept across a moved cell.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+# With scan_en free, the scan inputs are timed at the function clock, where they never act: the
+# function mode holds scan_en low and the shift mode runs at 5 ns. Their hold is still repaired.
+set_false_path -setup -to [get_pins -hierarchical */SI]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use $delay_cells
+slack_line "after repair, on the first route's SPEF"
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+# the function mode holds scan_en low again for the reports below
+set_case_analysis 0 [get_ports scan_en]
+set output [route_top -congestion_report_file $reports/5_grt_congestion_after_repair.rpt -congestion_iterations 30 \
+  -allow_congestion -verbose]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $output -> total_overflow]} {
+  error "grt: no total overflow found in the second route's congestion report"
 }
+estimate_parasitics -global_routing
+slack_line "after repair, on the second route"
+puts "grt: total overflow $total_overflow after the second route ($first_overflow in the first)"
 
 # Write the congestion map by region of the floorplan
 # The router's grid counts blocked tracks as used, so a gcell over an engine reads full on M2 to M6.
