@@ -84,7 +84,8 @@ proc eco_driver_of {pin_name} {
 }
 
 # Split a net over the slew limit: its loads are cut in two along the longer side of their spread,
-# and the half farther from the driver gets a buffer of the driver's size at its middle. Returns
+# and the half farther from the driver gets a buffer of the driver's size at its middle (with fewer
+# than four loads, one buffer halfway from the driver to their middle). Returns
 # the new buffer's name, or empty where the net is left as it is (said in the log).
 proc eco_split_net {name index touched_var} {
   upvar $touched_var touched
@@ -106,26 +107,41 @@ proc eco_split_net {name index touched_var} {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     lappend loads [list [get_full_name $pin] $x $y]
   }
-  if {[llength $loads] < 2} {
-    puts "eco: slew miss on $name not split: one load"
+  if {![llength $loads]} {
+    puts "eco: slew miss on $name not split: no load"
     return ""
   }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set own [expr {$axis == 1 ? $dx : $dy}]
-  set far [expr {$own < [lindex $sorted $half $axis] ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
-  set cx [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]) / [llength $far])}]
-  set cy [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]]) / [llength $far])}]
+  if {[llength $loads] < 4} {
+    # A long wire to a few loads: a repeater halfway from the driver to their middle, as in the
+    # engine's ECO (the top's first ECO trial left 14 such nets with one load over the limit)
+    set far $loads
+    set cx [expr {round(($dx + double([tcl::mathop::+ {*}$xs]) / [llength $xs]) / 2)}]
+    set cy [expr {round(($dy + double([tcl::mathop::+ {*}$ys]) / [llength $ys]) / 2)}]
+  } else {
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set own [expr {$axis == 1 ? $dx : $dy}]
+    set far [expr {$own < [lindex $sorted $half $axis] ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
+    set cx [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]) / [llength $far])}]
+    set cy [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]]) / [llength $far])}]
+  }
   set master [[[$driver_db getInst] getMaster] getName]
   set cell [expr {[string match BUF* $master] ? $master : "BUFx6f_ASAP7_75t_SL"}]
-  # The resizer refuses some loads (RSZ-3017 before a flop's D pin in the top's first ECO trial);
-  # such a net is left as it is and named in the log.
-  if {[catch {insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 0}] \
-      -buffer_name eco_slew_$index -net_name eco_slew_${index}_net} message]} {
+  # A net that placement keeps from the repairs (the top's relay legs, do-not-touch) is split too,
+  # since here its slew is the one thing left to mend, and keeps the mark. The resizer refuses some
+  # loads (RSZ-3017 before a flop's D pin in the top's first ECO trial); such a net is left as it is
+  # and named in the log.
+  set db_net [$driver_db getNet]
+  set kept [$db_net isDoNotTouch]
+  $db_net setDoNotTouch 0
+  set failed [catch {insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 0}] \
+    -buffer_name eco_slew_$index -net_name eco_slew_${index}_net} message]
+  $db_net setDoNotTouch $kept
+  if {$failed} {
     puts "eco: slew miss on $name not split: $message"
     return ""
   }

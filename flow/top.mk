@@ -3,10 +3,9 @@
 TOP := bier_fwd
 TOP_DIR := build/$(TOP)
 # Placement and repair repeat exactly only at one thread count, so it is pinned: six for every
-# stage, eight for detailed routing (twelve up to run T29), so that a second run of six threads fits
-# beside it on the machine's fifteen cores.
+# stage, fourteen for detailed routing and the ECO (twelve up to run T29).
 TOP_THREADS := 6
-TOP_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS := 14
 
 TOP_RTL := rtl/bier_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
   $(sort $(wildcard rtl/engine/*.sv))

@@ -84,7 +84,17 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
     }
   }
   eco_global_route -end_incremental
-  set violations [eco_detailed_route]
+  # On a route that the detailed route stage capped (open overflow at global route), the router's
+  # rounds here go over every marker of the die again: two rounds connect the changed nets and leave
+  # the rest as the stage left it.
+  if {![regexp -line {^open overflow (\d+)} [exec cat $reports/5_grt.rpt] -> open_overflow]} {
+    error "eco: no open overflow figure in $reports/5_grt.rpt"
+  }
+  if {$open_overflow > 0} {
+    set violations [eco_detailed_route -droute_end_iter 1]
+  } else {
+    set violations [eco_detailed_route]
+  }
   puts "eco: [llength $added] cells added, [llength [lsort -unique $touched]] nets routed again, $violations routing markers"
 } else {
   # nothing routed again: the detailed route's markers stand (the router writes no report without any)
