@@ -669,6 +669,40 @@ foreach entry $held {
   }
   puts [format "place: %s mapped into its box by %.2f across, %.2f up" $name $scale_x $scale_y]
 }
+# Move the other cells out of the header repeater's box, beside it
+# The global placer spreads the south strip's logic (the BIST failure registers, the APB read
+# select, their hold and clock buffers) over the repeater's box too, and the legalizer, which keeps
+# every other cell out of a box, packed them against its west edge: in run T30 the 5 um west of the
+# box read 100% utilization with 4,927 pins, and 8,542 of the 9,015 markers of the detailed route
+# lay there (x 112 to 119 um, y 2 to 28 um). Each cell is moved to the side of the box nearer to it,
+# into a band half again as wide as its half of the box, in the order in which it stood.
+set members {}
+foreach inst $header_cells {
+  dict set members $inst 1
+}
+lassign $header_box box_x0 box_y0 box_x1 box_y1
+set box_centre [expr {($box_x0 + $box_x1) / 2}]
+set band [expr {round(0.75 * ($box_x1 - $box_x0))}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $members $inst] || [dict exists $claimed $inst] || [[$inst getMaster] isBlock] ||
+      [$inst getPlacementStatus] ni {PLACED}} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $box_x0 || $x >= $box_x1 || $y < $box_y0 || $y >= $box_y1} {
+    continue
+  }
+  if {$x < $box_centre} {
+    set x [expr {$box_x0 - $band + round(double($x - $box_x0) / ($box_centre - $box_x0) * $band)}]
+  } else {
+    set x [expr {$box_x1 + round(double($x - $box_centre) / ($box_x1 - $box_centre) * $band)}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place: $moved other cells moved out of the header repeater's box"
+
 hold_regions
 detailed_placement -max_displacement {2000 400}
 foreach entry $held {
