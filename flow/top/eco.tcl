@@ -36,9 +36,13 @@ proc eco_hold_slack {} {
 # only M1 to M6 and the corridors' complement, so the master is typed CORE while the router works
 # (as in the global route stage).
 set engine_master [[ord::get_db] findMaster bier_engine]
+# Each call runs three rip-up rounds and leaves any congestion that is left to the detailed router.
+# The command resets both settings at every call, the incremental ones too: with its default of 50
+# rounds and no congestion allowed, the incremental route after T30c's ECO was still in its maze
+# rounds after 30 minutes.
 proc eco_global_route {args} {
   $::engine_master setType CORE
-  set failed [catch {global_route {*}$args} message]
+  set failed [catch {global_route {*}$args -allow_congestion -congestion_iterations 3} message]
   $::engine_master setType BLOCK
   if {$failed} {
     error "eco: global route: $message"
@@ -57,11 +61,6 @@ set slew_misses [eco_slew_nets]
 set hold_target 5.0
 if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  # The incremental route of the changed nets runs three rip-up rounds and leaves any congestion that
-  # is left to the detailed router: with the router's default rounds it spent over 15 minutes in its
-  # maze rounds on run T25's route (57 overflow at global route) and was stopped.
-  grt::set_congestion_iterations 3
-  grt::set_allow_congestion 1
   eco_global_route -start_incremental
   set index 0
   foreach name $slew_misses {
