@@ -84,13 +84,14 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
   }
   eco_global_route -end_incremental
   # On a route that the detailed route stage capped (open overflow at global route), the router's
-  # rounds here go over every marker of the die again: two rounds connect the changed nets and leave
-  # the rest as the stage left it.
+  # rounds here go over the whole die again, so they take the stage's five. With two, T30c's ECO
+  # left 11,037 markers where its route had left 9,015, and T31's first round read 17,535 where its
+  # route had left 675.
   if {![regexp -line {^open overflow (\d+)} [exec cat $reports/5_grt.rpt] -> open_overflow]} {
     error "eco: no open overflow figure in $reports/5_grt.rpt"
   }
   if {$open_overflow > 0} {
-    set violations [eco_detailed_route -droute_end_iter 1]
+    set violations [eco_detailed_route -droute_end_iter 4]
   } else {
     set violations [eco_detailed_route]
   }

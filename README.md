@@ -8,14 +8,15 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition (run E19)">
-<img src="runs/bier_fwd_route.png" width="120" alt="routed top with its eight engines (run T20, not clean)">
+<img src="runs/bier_fwd_route_t31.png" width="120" alt="routed top with its eight engines (run T31, detailed route, 675 markers)">
 <img src="runs/bier_fwd_place_t25.png" width="120" alt="top placed on the corridor abstract (run T25)">
 
 The routed engine (run E19, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The routed top (run T20, not clean): column A on the west,
-column B (mirrored) on the east, M6 and M7 running over both columns, the east strip with the 2,576
-replica pins, and the channels and strips holding the top's logic. The placed top on the corridor abstract (run T25):
+and status outputs on the north edge. The routed top (run T31 after its detailed route, 675
+markers left): column A on the west, column B (mirrored) on the east, M7 and the M6 corridors
+running over both columns, the east strip with the 2,576 replica pins, and the channels and strips
+holding the top's logic. The placed top on the corridor abstract (run T25):
 each engine's M6 is blocked but for its 14 corridors, seven in each half, the east
 strip holds the port boxes, and the chain-link buffers stand in the north strip above the
 vertical channel.
@@ -24,16 +25,14 @@ vertical channel.
 plan's revision after the first full pass). Run E19, the committed engine flow with the
 chain outputs over their inputs and its clocks routed on M5 and M6, passes the engine's whole
 sign-off (SIGNOFF PASS, recorded: setup +8.7 ps, hold +2.7 ps, port registers within 20.3 ps
-of their mean against 44.4 ps). With M4 open to clocks (run E16) the router took the west
-edge's leaf net around the west macro column and those registers stood 49.7 ps late. The top
-has not been signed off since run T20 (SIGNOFF FAIL: setup -190.7 ps, hold -33.4 ps, 22,687
-routing violations). On the corridor abstract its global route went from 5,318 overflow
-(T22) to 57 (T25; 67 on E19's views in T29), of which 45 lie in gcells at the engines' pins
-that the router can only leave on M7 and the rest in the south strip and the channels; trials that moved the APB and BIST
-control logic out of the south strip (T26 to T28) cleared the strip but overflowed
-elsewhere and were not kept. The top was not detailed-routed again, since detailed routing
-waits for a route with no overflow. Every miss is listed in `signoff/pending`. Release 1.0
-is not made.
+of their mean against 44.4 ps). The top has not been signed off since run T20 (SIGNOFF FAIL:
+setup -190.7 ps, hold -33.4 ps, 22,687 routing violations). Run T31, the committed top flow on
+E19's views, repairs after global route on the first route's SPEF and routes again (setup
+-108.7 ps, 36 overflow, 4 of it open), and its detailed route left 675 markers after five rounds
+(T20: 22,687). It moves the south strip's cells out of the header repeater's box before
+legalization: in T30 they had been packed against the box's edge, where 95% of the 9,015 markers
+of its route lay. T31's timing ECO was still running when this was written, and the top's whole
+sign-off has not run on it. Every miss is listed in `signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
@@ -61,15 +60,15 @@ the M5 grid):
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,702 placed and routed (taps and fill aside), 396 of them hold buffers from the ECO | run E19 |
-| Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 39,634 after the clock tree | run T29 |
+| Top cells | about 15,000 (ceiling 30,000) | 24,412 synthesized, 40,148 after the clock tree, 41,272 at global route | run T31 |
 | Engine setup at SS | no miss | +8.7 ps (E15, from E10's clock tree and the earlier pin plan: +38.4 ps) | sign-off run E19, recorded |
 | Engine hold at FF | no miss | +2.7 ps | sign-off run E19, recorded |
 | Port register clocks in the engine | within 44.4 ps of their mean | 20.3 ps at SS, 18.5 ps at TT, 17.0 ps at FF (E16, clocks also on M4: 49.7 ps at SS) | sign-off run E19, recorded |
 | Engine port budgets against the placed top | every group met | on T29's placement (the committed top flow) with E19's views `rep_valid` 60.7 ps over into engine 3 and `rep_ready`'s earliest arrival 53.5 ps short at FF (engine 6); the header inputs met (10.5 ps to spare) and `rep_ready`'s latest met (339.2 of 405 ps) (`runs/bier_fwd_port_budgets_t29.txt`; T25 with E16's views: `hdr_data[230]` 27.8 ps over) | `make port-budgets` (T29, E19 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
-| Top after the clock tree | no miss | setup -171.0 ps, hold -11.8 ps on E19's views (T22 on E11's: -129.5 and -8.0 ps) | run T29 |
-| Top global route | no overflow | 67 after 30 rounds on E19's views, 45 of it in gcells at the engines' pins and 22 open (T29); 57 with 12 open on E16's (T25; T22: 5,318; T20 with M6 open over the engines: 4,001) | runs T29, T25 |
-| Top detailed route | no violation | 22,687 after three rounds (T19: 34,128); T21 and T22 not detailed-routed | run T20 |
+| Top after the clock tree | no miss | setup -133.1 ps, hold -22.5 ps on E19's views (T29: -171.0 and -11.8 ps) | run T31 |
+| Top global route | no overflow | 36 after the repair's second route, 32 of it in gcells at the engines' pins and 4 open, none in the south strip; setup -108.7 ps, hold -24.4 ps after the repair (T30 without the placement fix: 61 and 17 open; T25: 57 with 12 open; T20 with M6 open over the engines: 4,001) | runs T31, T30 |
+| Top detailed route | no violation | 675 after five rounds, 242 of them beside broadcast stage 2's box and 126 beside stage 0's; setup -127.0 ps and hold -15.3 ps on the extracted route (T30c: 9,015; T20: 22,687) | run T31 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
 | Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
 | Port registers' clock against the engines | within 44.4 ps | engines at -49.8 to +38.9 ps (SS, engine 3 over) and -53.6 to +4.9 ps (FF, engines 1, 2 and 6 over) | `make check-clock-ports` (T20, E10) |
@@ -111,7 +110,7 @@ planted-fault test. Other targets:
 |---|---|
 | `make engine-place`, `make top-place` | a level through placement, stage by stage in `build/` |
 | `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO on the routed database (threshold-voltage swaps, hold buffers, a split of any net over the slew limit, and the changed nets routed again), fill, GDS and timing views |
-| `make top-final` | the top through its clock tree, global route (with a repair only on a route with no overflow), detailed route, the same kind of timing ECO (`flow/top/eco.tcl`, not yet run), fill and GDS |
+| `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, run on T30c; T31's running), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
 | `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then flat timing, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
@@ -153,36 +152,29 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's routing (review finding DR-9). The latest routed top is still T20 (4,001
-  overflow, 22,687 detailed-route violations, 5,681 shorts at sign-off). On the corridor
-  abstract the global route now leaves 57 overflow (T25; T22: 5,318): 45 in gcells just
-  inside the engines' edges at their pins, which a net can leave only on M7 through the
-  blocked M6, and 12 at the foot of the vertical channel on M3, M5 and M7. The causes found
-  and fixed this round: column B's east pins in gcells wholly inside the engine (the channel
-  is now 12.336 um, so both columns share the router grid's phase), the chain links' jogs
-  in the channels (each chain output now stands over its input), the 72 links across the
-  north strip (a buffer each, at twelve heights, and M2 and M4 shown at 40% there to the
-  router's first pass), and the APB pins beside the header legs (now under engine 0)
-  (runs/README.rst, E15 to E16 and T23 to T25). No top has been detailed-routed on it.
-- The top's timing. T25 reads setup -136.8 ps and hold -42.7 ps on the global routes before
-  any repair. The stage's repair after global route runs only on a route with no overflow:
-  with overflow left, the router's incremental route after a repair did not finish (over 15
-  minutes in T23, over 30 in T24). The worst paths there: an engine's `scan_out` into a top
-  flop's scan input, which the flow's report times in func, and `rep_ready` into an east
-  port's read select through two delay cells that the tree stage's hold repair put there.
-  The latest sign-off figures are T20's (setup -190.7 ps, hold -33.4 ps). The top's ECO stage
-  on the routed database (`flow/top/eco.tcl`) is written and has not run.
+- The top's routing (review finding DR-9). The latest signed-off top is still T20 (4,001
+  overflow, 22,687 detailed-route violations, 5,681 shorts at sign-off). T31's detailed route
+  left 675 markers after five rounds (the stage's cap while the global route leaves open
+  overflow; T31's leaves 4): 242 in the channel beside broadcast stage 2's box (x 60 to 80 um,
+  y 300 to 320 um) and 126 beside stage 0's, the rest spread. T30, without the placement fix,
+  left 9,015, 95% of them in the wedge of cells packed against the header repeater's box. Full
+  rounds on T29's route took off only 2 to 3% a round after the fourth (run T29R, stopped).
+- The top's timing. T31 reads setup -108.7 ps and hold -24.4 ps after the global route
+  stage's repair, and -127.0 ps and -15.3 ps on its extracted detailed route. The worst path
+  is the APB read crossing into the core (`hold_address` to `response_data`, bounded by
+  `set_max_delay 888`). The latest sign-off figures are T20's (setup -190.7 ps, hold
+  -33.4 ps).
+- The top's ECO (`flow/top/eco.tcl`) ran first on T30c: 1,052 cells to SLVT (-203.9 to
+  -194.1 ps), 783 hold buffers (-37.2 to -6.0 ps) and 128 slew splits, but its detailed route
+  left 11,037 markers where the route had left 9,015, and T31's first ECO read 17,535 after one
+  round where its route had left 675. The router's rounds in an ECO go over the whole die
+  again, so the ECO now takes the route stage's five. The incremental global route inside the
+  ECO ran for over 30 minutes until it was given its rounds at each call: `global_route`
+  resets its round count and congestion setting at every call, the incremental ones too.
 - The flow's router reports 456 markers after E19's ECO (shorts and spacing on M2 and M3,
   spread over the block, a third of them on a hold buffer's net and a quarter on a clock
   net), the same after routing every signal net again from its guide. Sign-off's `routing`,
   `drc` and `lvs` pass on the same layout. Why the two disagree was not found.
-- Trials T26 to T28 moved the APB, register and BIST control logic into a box under
-  column B's lowest engine, away from the header legs. The south strip then held 6 overflow
-  instead of 9, but the route overflowed more at column B's west edge and in the channel
-  above engine 7 (100 overflow, 35 open), and setup at global route fell to -1,179.6 ps.
-  The committed top flow is T25's. A repair after global route that reads the first route's
-  SPEF and routes again from the start was tried in the same runs; its repair_timing made
-  no progress in 20 minutes at -1,063.6 ps and it was not kept.
 - LVS (T20): 454 shorts, all from the router's leftover shorts, and 5,040 n-wells that the
   check reads without a tap although a geometric count of T20's GDS finds every n-well
   tapped and every engine placed as the DEF says (`make check-gds-placement`). T20's GDS
