@@ -137,7 +137,10 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        34,128 violations. Run T20 gives column B's east port registers boxes
        of their own and spreads each box's cells over it: its global route
        ends at 4,001 overflow, the east strip's 9 of them, the north strip's
-       M6 2,131 and the channels' M6 1,015, so the finding stays open)
+       M6 2,131 and the channels' M6 1,015. On the corridor abstract, run T31
+       ends its global route at 36 overflow, 4 of it open, and its detailed
+       route at 675 violations after five rounds, 242 of them beside broadcast
+       stage 2's box, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.
@@ -283,8 +286,9 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        T21 6,423 and T22 5,318 overflow, about 1,500 of it in the gcells of the
        engines' east-edge pins; T25 57 after the channel width, pin plan and
        north strip changes of runs/README.rst, 45 of it in gcells at the
-       engines' pins); top ir check after the change (open: no routed top on
-       the new straps yet)
+       engines' pins; T31 36, 32 of it there); top ir check after the change
+       (open: T31 is routed on the new straps, and the top's sign-off has not
+       run on it)
    * - R5-2
      - Neither level's extraction sees the other's shapes, so a corridor wire
        and an engine wire below it read a few fF low each.
@@ -319,6 +323,6 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        above its engine's foot). A bus of 322 wires needs more than the seven
        corridors of one half (245 tracks), so some of it leaves column B
        through the lower half, at the height of column B's own port box.
-     - top detailed route with no violation in the east strip (open: T21 to
-       T25 were not detailed-routed; T25's global route leaves no overflow in
-       the east strip)
+     - top detailed route with no violation in the east strip (open: T31's
+       detailed route leaves 5 of its 675 violations in the east strip, and
+       its global route no overflow there)
