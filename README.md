@@ -31,8 +31,9 @@ E19's views, repairs after global route on the first route's SPEF and routes aga
 -108.7 ps, 36 overflow, 4 of it open), and its detailed route left 675 markers after five rounds
 (T20: 22,687). It moves the south strip's cells out of the header repeater's box before
 legalization: in T30 they had been packed against the box's edge, where 95% of the 9,015 markers
-of its route lay. T31's timing ECO was still running when this was written, and the top's whole
-sign-off has not run on it. Every miss is listed in `signoff/pending`. Release 1.0 is not made.
+of its route lay. T31's timing ECO (SLVT swaps, 665 hold buffers, 150 slew splits) reads setup
+-114.9 ps and hold -10.1 ps, and its detailed route, which goes over the whole die again, leaves
+2,360 markers. The top's whole sign-off has not run on T31. Every miss is listed in `signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
@@ -164,7 +165,9 @@ Each stage is redone only when the content of its inputs changes.
   is the APB read crossing into the core (`hold_address` to `response_data`, bounded by
   `set_max_delay 888`). The latest sign-off figures are T20's (setup -190.7 ps, hold
   -33.4 ps).
-- The top's ECO (`flow/top/eco.tcl`) ran first on T30c: 1,052 cells to SLVT (-203.9 to
+- The top's ECO (`flow/top/eco.tcl`) on T31: setup -127.0 to -114.9 ps (732 cells to SLVT),
+  hold -15.3 to -10.1 ps (665 hold buffers in three rounds), 150 slew splits, and 2,360 markers
+  after its detailed route's five rounds where the route had left 675. It ran first on T30c: 1,052 cells to SLVT (-203.9 to
   -194.1 ps), 783 hold buffers (-37.2 to -6.0 ps) and 128 slew splits, but its detailed route
   left 11,037 markers where the route had left 9,015, and T31's first ECO read 17,535 after one
   round where its route had left 675. The router's rounds in an ECO go over the whole die
