@@ -72,13 +72,13 @@ the M5 grid):
 | Top detailed route | no violation | 675 after five rounds, 242 of them beside broadcast stage 2's box and 126 beside stage 0's; setup -127.0 ps and hold -15.3 ps on the extracted route (T30c: 9,015; T20: 22,687) | run T31 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
 | Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
-| Port registers' clock against the engines | within 44.4 ps | engines at -49.8 to +38.9 ps (SS, engine 3 over) and -53.6 to +4.9 ps (FF, engines 1, 2 and 6 over) | `make check-clock-ports` (T20, E10) |
+| Port registers' clock against the engines | within 44.4 ps | every engine early: -11.0 to -65.7 ps at SS (engines 0, 2 and 3 over), -31.4 to -62.5 ps at FF (engines 1 to 6 over); T20 with E10: -49.8 to +38.9 and -53.6 to +4.9 ps | `make check-clock-ports` (T31, E19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 1.3%, top 1.0% (final reports); `make check-slvt` passes | runs E10, T20 |
+| SLVT share | at most 32% | engine 1.0%, top 3.2% after its ECO's swaps; `make check-slvt` passes | runs E19, T31 |
 | Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine flops and 123 or 124 top flops, up to 780 a chain; pclk chain 90; all shift | `make check-scan-shift` on the final netlists (E10, T20) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (T20) |
 | BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T20) |
-| Top utilization | none set for the top | 73.7% (cells and macros over the core) | `make check-utilization` (T20) |
+| Top utilization | none set for the top | 74.3% (cells, taps and macros over the core) | `make check-utilization` (T31) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
