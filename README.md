@@ -75,9 +75,9 @@ the M5 grid):
 | Port registers' clock against the engines | within 44.4 ps | every engine early: -11.0 to -65.7 ps at SS (engines 0, 2 and 3 over), -31.4 to -62.5 ps at FF (engines 1 to 6 over); T20 with E10: -49.8 to +38.9 and -53.6 to +4.9 ps | `make check-clock-ports` (T31, E19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
 | SLVT share | at most 32% | engine 1.0%, top 3.2% after its ECO's swaps; `make check-slvt` passes | runs E19, T31 |
-| Scan chains | at most 800 flops | 72 chains of 8 x 81 or 82 engine flops and 123 or 124 top flops, up to 780 a chain; pclk chain 90; all shift | `make check-scan-shift` on the final netlists (E10, T20) |
-| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (T20) |
-| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (T20) |
+| Scan chains | at most 800 flops | 72 clk chains of 8 x 81 or 82 engine flops and the top's segment, up to 782 a chain; pclk chain 90; all 73 shift, with 576 lockup latches at the top and 72 in each engine | `make check-scan-shift` on the final netlists (E19, T31) |
+| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (E19, T31) |
+| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass in 5,129 cycles; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (E19, T31) |
 | Top utilization | none set for the top | 74.3% (cells, taps and macros over the core) | `make check-utilization` (T31) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
