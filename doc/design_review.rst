@@ -287,8 +287,7 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        engines' east-edge pins; T25 57 after the channel width, pin plan and
        north strip changes of runs/README.rst, 45 of it in gcells at the
        engines' pins; T31 36, 32 of it there); top ir check after the change
-       (open: T31 is routed on the new straps, and the top's sign-off has not
-       run on it)
+       (run T31's sign-off: VDD 1.86%, VSS 1.60% against 2.5%; passed)
    * - R5-2
      - Neither level's extraction sees the other's shapes, so a corridor wire
        and an engine wire below it read a few fF low each.

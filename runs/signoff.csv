@@ -20,22 +20,23 @@ bier_engine,synth_cells,20094
 bier_engine,timed_endpoints,37571
 bier_engine,wire_length_um,200517
 bier_fwd,bench_bist_cycles,5129
-bier_fwd,bench_cycles,12359
+bier_fwd,bench_cycles,25192
 bier_fwd,bench_first_replica_cycles,10
 bier_fwd,bench_loop_cycles,3
 bier_fwd,bench_replicas_per_cycle,8
+bier_fwd,bench_replicas_per_cycle_random,6.58
 bier_fwd,bench_workload_end_ns,10807
 bier_fwd,bench_workload_start_ns,8955
-bier_fwd,cell_area_um2,6988.5
-bier_fwd,core_area_um2,160839
-bier_fwd,die_area_um2,164650
-bier_fwd,excepted_endpoints,3702
+bier_fwd,cell_area_um2,7614.38
+bier_fwd,core_area_um2,160806
+bier_fwd,die_area_um2,164624
+bier_fwd,excepted_endpoints,1410
 bier_fwd,exceptions,27
-bier_fwd,hold_slack_ns,-0.033417
+bier_fwd,hold_slack_ns,0.00082
 bier_fwd,max_delays_ns,0.888
 bier_fwd,period_ns,0.888
-bier_fwd,power_mw,235.964
-bier_fwd,setup_slack_ns,-0.190668
-bier_fwd,synth_cells,24344
-bier_fwd,timed_endpoints,74325
-bier_fwd,wire_length_um,1.53249e+06
+bier_fwd,power_mw,236.715
+bier_fwd,setup_slack_ns,-0.118367
+bier_fwd,synth_cells,22910
+bier_fwd,timed_endpoints,75195
+bier_fwd,wire_length_um,1.40046e+06

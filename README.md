@@ -25,15 +25,17 @@ vertical channel.
 plan's revision after the first full pass). Run E19, the committed engine flow with the
 chain outputs over their inputs and its clocks routed on M5 and M6, passes the engine's whole
 sign-off (SIGNOFF PASS, recorded: setup +8.7 ps, hold +2.7 ps, port registers within 20.3 ps
-of their mean against 44.4 ps). The top has not been signed off since run T20 (SIGNOFF FAIL:
-setup -190.7 ps, hold -33.4 ps, 22,687 routing violations). Run T31, the committed top flow on
+of their mean against 44.4 ps). Run T31, the committed top flow on
 E19's views, repairs after global route on the first route's SPEF and routes again (setup
 -108.7 ps, 36 overflow, 4 of it open), and its detailed route left 675 markers after five rounds
 (T20: 22,687). It moves the south strip's cells out of the header repeater's box before
 legalization: in T30 they had been packed against the box's edge, where 95% of the 9,015 markers
 of its route lay. T31's timing ECO (SLVT swaps, 665 hold buffers, 150 slew splits) reads setup
 -114.9 ps and hold -10.1 ps, and its detailed route, which goes over the whole die again, leaves
-2,360 markers. The top's whole sign-off has not run on T31. Every miss is listed in `signoff/pending`. Release 1.0 is not made.
+2,360 markers. The top's whole sign-off on T31 (recorded) ends in SIGNOFF OPEN: 23 checks pass, hold
+is met in every mode and corner, no net is open, and routing (153 shorts, 711 markers), drc, lvs,
+slack (setup -118.4 ps), clocks and electrical stay open on their pending rows (T20: SIGNOFF FAIL,
+5,681 shorts, setup -190.7 ps, hold -33.4 ps). Every miss is listed in `signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
@@ -70,7 +72,7 @@ the M5 grid):
 | Top after the clock tree | no miss | setup -133.1 ps, hold -22.5 ps on E19's views (T29: -171.0 and -11.8 ps) | run T31 |
 | Top global route | no overflow | 36 after the repair's second route, 32 of it in gcells at the engines' pins and 4 open, none in the south strip; setup -108.7 ps, hold -24.4 ps after the repair (T30 without the placement fix: 61 and 17 open; T25: 57 with 12 open; T20 with M6 open over the engines: 4,001) | runs T31, T30 |
 | Top detailed route | no violation | 675 after five rounds, 242 of them beside broadcast stage 2's box and 126 beside stage 0's; setup -127.0 ps and hold -15.3 ps on the extracted route (T30c: 9,015; T20: 22,687) | run T31 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; `ir` only on its stale pending row (removed); routing, drc, lvs, slack, clocks and electrical open (`runs/bier_fwd_signoff.txt`) | sign-off run T20, recorded |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks passed; routing (153 shorts, 711 markers, no open net), drc, lvs (73 shorts, 5,088 untapped n-wells), slack (setup -118.4 ps, hold met), clocks and electrical (38 slew pins) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T20: SIGNOFF FAIL) | sign-off run T31, recorded |
 | Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
 | Port registers' clock against the engines | within 44.4 ps | every engine early: -11.0 to -65.7 ps at SS (engines 0, 2 and 3 over), -31.4 to -62.5 ps at FF (engines 1 to 6 over); T20 with E10: -49.8 to +38.9 and -53.6 to +4.9 ps | `make check-clock-ports` (T31, E19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
@@ -81,8 +83,8 @@ the M5 grid):
 | Top utilization | none set for the top | 74.3% (cells, taps and macros over the core) | `make check-utilization` (T31) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.61%, VSS 2.00% (ideal supplies on the M9 pin shapes); both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T20; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
-| Power, workload at TT | none set | engine 28.67 mW (E19); top with its eight engines 236.0 mW (T20) | sign-off runs E19, T20 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.86%, VSS 1.60% on the corridor straps (T31; T20: 1.61% and 2.00%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T31; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
+| Power, workload at TT | none set | engine 28.67 mW (E19); top with its eight engines 236.7 mW (T31) | sign-off runs E19, T31 |
 | Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 456 markers after E19's ECO, which sign-off does not read (E16: 0) | sign-off run E19 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
