@@ -99,9 +99,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit a899222 took about 29 minutes on this machine (5 of 5 parts
-passed, eight threads, CI's default, beside one global-route trial for its first minutes);
-one of f38ae63 with six threads, beside engine and top runs, took about 28. It runs the reference model's tests,
+A clean-clone trial of commit bdfc7c5 passed 5 of 5 parts in about 50 minutes at three
+threads under nice, beside the top's ECO and sign-off runs; one of bca2664 at eight threads, CI's
+default, took 26.5 minutes. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, four formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
