@@ -73,7 +73,7 @@ the M5 grid):
 | Top global route | no overflow | 36 after the repair's second route, 32 of it in gcells at the engines' pins and 4 open, none in the south strip; setup -108.7 ps, hold -24.4 ps after the repair (T30 without the placement fix: 61 and 17 open; T25: 57 with 12 open; T20 with M6 open over the engines: 4,001) | runs T31, T30 |
 | Top detailed route | no violation | 675 after five rounds, 242 of them beside broadcast stage 2's box and 126 beside stage 0's; setup -127.0 ps and hold -15.3 ps on the extracted route (T30c: 9,015; T20: 22,687) | run T31 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks passed; routing (153 shorts, 711 markers, no open net), drc, lvs (73 shorts, 5,088 untapped n-wells), slack (setup -118.4 ps, hold met), clocks and electrical (38 slew pins) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T20: SIGNOFF FAIL) | sign-off run T31, recorded |
-| Flat timing, both levels | no miss | func setup -194.9 ps at SS, hold -44.2 ps at FF; shift hold -31.2 ps; shift setup met | `make check-flat-timing` (T20, E10) |
+| Flat timing, both levels | no miss | func and mbist setup -85.9 ps at SS (`rep_ready` into east port 3's read select), hold -18.3 ps at FF (the hash's input registers); shift hold -12.4 ps; shift setup met (T20 with E10: -194.9 and -44.2 ps) | `make check-flat-timing` (T31, E19) |
 | Port registers' clock against the engines | within 44.4 ps | every engine early: -11.0 to -65.7 ps at SS (engines 0, 2 and 3 over), -31.4 to -62.5 ps at FF (engines 1 to 6 over); T20 with E10: -49.8 to +38.9 and -53.6 to +4.9 ps | `make check-clock-ports` (T31, E19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
 | SLVT share | at most 32% | engine 1.0%, top 3.2% after its ECO's swaps; `make check-slvt` passes | runs E19, T31 |
