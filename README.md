@@ -155,8 +155,8 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's routing (review finding DR-9). The latest signed-off top is still T20 (4,001
-  overflow, 22,687 detailed-route violations, 5,681 shorts at sign-off). T31's detailed route
+- The top's routing (review finding DR-9). T31's sign-off reads 153 shorts and 711 rule
+  markers with no open net (T20: 5,681 shorts and 22,374 markers). T31's detailed route
   left 675 markers after five rounds (the stage's cap while the global route leaves open
   overflow; T31's leaves 4): 242 in the channel beside broadcast stage 2's box (x 60 to 80 um,
   y 300 to 320 um) and 126 beside stage 0's, the rest spread. T30, without the placement fix,
@@ -165,8 +165,9 @@ Each stage is redone only when the content of its inputs changes.
 - The top's timing. T31 reads setup -108.7 ps and hold -24.4 ps after the global route
   stage's repair, and -127.0 ps and -15.3 ps on its extracted detailed route. The worst path
   is the APB read crossing into the core (`hold_address` to `response_data`, bounded by
-  `set_max_delay 888`). The latest sign-off figures are T20's (setup -190.7 ps, hold
-  -33.4 ps).
+  `set_max_delay 888`). T31's sign-off reads setup -118.4 ps (an engine's `scan_out` into a
+  BIST failure register's scan input, timed in func although func holds `scan_en` low) with
+  hold met, and flat timing -85.9 ps setup and -18.3 ps hold.
 - The top's ECO (`flow/top/eco.tcl`) on T31: setup -127.0 to -114.9 ps (732 cells to SLVT),
   hold -15.3 to -10.1 ps (665 hold buffers in three rounds), 150 slew splits, and 2,360 markers
   after its detailed route's five rounds where the route had left 675. It ran first on T30c: 1,052 cells to SLVT (-203.9 to
@@ -180,9 +181,10 @@ Each stage is redone only when the content of its inputs changes.
   spread over the block, a third of them on a hold buffer's net and a quarter on a clock
   net), the same after routing every signal net again from its guide. Sign-off's `routing`,
   `drc` and `lvs` pass on the same layout. Why the two disagree was not found.
-- LVS (T20): 454 shorts, all from the router's leftover shorts, and 5,040 n-wells that the
-  check reads without a tap although a geometric count of T20's GDS finds every n-well
-  tapped and every engine placed as the DEF says (`make check-gds-placement`). T20's GDS
+- LVS: T31 reads 73 shorts and 5,088 n-wells without a tap (T20: 454 shorts, all from the
+  router's leftover shorts, and 5,040 n-wells). A geometric count of T20's GDS found every
+  n-well tapped and every engine placed as the DEF says (`make check-gds-placement`), so the
+  n-well count is not explained. T20's GDS
   also had a 0.13 um gap in the drawn metal at every engine pin; `flow/stream.py` now draws
   each pin's metal.
 - Coupling between the levels (review R5-2): measured on one engine with every corridor
