@@ -16,6 +16,7 @@ include flow/checks_measure.mk
 include flow/handoff.mk
 include flow/checks_gds.mk
 include flow/checks_coupling.mk
+include flow/checks_scan.mk
 
 # regenerate the reference model's test cases
 cases:
@@ -53,7 +54,7 @@ early-runs: engine-gpl engine-views top-synth
 	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
 	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
 
-ci: model-test bench formal early floorplan-check
+ci: model-test bench formal early floorplan-check check-scan-hold-off-fault
 
 # the whole sign-off: both levels to GDS, each level's run, then the project's own checks on the
 # final databases and the two runs' outputs (flat timing, the simulations on the final netlists, the
@@ -63,7 +64,7 @@ ci: model-test bench formal early floorplan-check
 signoff: formal-long signoff-engine signoff-top signoff-checks
 
 signoff-checks:
-	@failed=""; for target in check-flat-timing check-sim check-measure handoff bist-scan-map; do \
+	@failed=""; for target in check-scan-hold-off check-flat-timing check-sim check-measure handoff bist-scan-map; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 

@@ -63,6 +63,15 @@ set_input_delay {*}$core -min 0 $core_chains_in
 set_output_delay {*}$core -max 444 $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
 
+# Engines' chain pins at rest
+# With scan_en low no flop takes its scan input, and each engine launches scan_out from a lockup
+# latch on the falling edge. Setup through the engines' chain pins is held off here, as the engine's
+# own constraints hold it off at its boundary, and the shift mode times these paths. Hold stays
+# checked. make check-scan-hold-off shows on the final netlists that these pins reach only scan
+# inputs and chain ports, and that every scan enable follows scan_en through buffers alone.
+set_false_path -setup -through [get_pins {u_engine_*/scan_out*}]
+set_false_path -setup -through [get_pins {u_engine_*/scan_in*}]
+
 # Scan chain on pclk
 set_input_delay {*}$apb -max 4500 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]

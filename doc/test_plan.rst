@@ -341,6 +341,19 @@ it cannot run.
        across the boundary, ``rep_ready`` into the pop logic above all.
      - ``make signoff``
      - DR-1, DR-12
+   * - scan hold-off check
+     - On the final netlists, every engine ``scan_out`` pin at the top and
+       every ``scan_in`` port inside the engine reaches only scan inputs,
+       engine ``scan_in`` pins and chain ports, through buffers, inverters
+       and lockup latches, and every scan flop's SE follows ``scan_en``
+       through buffers and an even number of inverters. Each flop's
+       Liberty function is read to confirm that SE low selects D. This is
+       the proof behind the top's setup false paths through the engines'
+       chain pins in ``func`` and ``mbist``. Ten planted faults in
+       ``tests/cases/scan_hold_off`` must each fail
+       (``make check-scan-hold-off-fault``, part of ``make ci``).
+     - ``make signoff``
+     -
    * - floorplan and scan check
      - Utilization, keep-outs, pin sides, macro and engine orientation, channel
        widths, routing layers, SLVT share, and the number and length of the
