@@ -7,17 +7,22 @@ parser on its west edge and sends replicas toward the traffic manager from its
 east edge. APB, test, clocks and resets enter on its south edge. The ports,
 registers and ordering rules are in the Forwarder interface.
 
-The engine partition inside it is signed off (run E10: SIGNOFF PASS). The top
-is not: its latest run, T20 on E10's views, is routed with 22,687 detailed-route
-violations left and misses setup by 190.7 ps and hold by 33.4 ps at sign-off.
-Every layout figure below is T20's or E10's, as named, and the top's may change
-in later runs.
+The engine partition inside it is signed off (run E19: SIGNOFF PASS,
+recorded). The top is not signed off. Its latest run, T31 on E19's views, ends
+its whole sign-off in SIGNOFF OPEN: routing (153 shorts and 711 rule markers,
+no open net), drc, lvs, slack (setup -118.4 ps at SS, hold met), clocks and
+electrical stay open. Release 1.0 is not made. Every layout figure below is
+T31's or E19's unless another run is named, and the top's may change in later
+runs.
 
 Outline and placement
 ---------------------
 
-The outlines are the goals fixed at RTL freeze, and T20 and E10 are built on
-them.
+The engine's outline is the one fixed at RTL freeze. The top's die is
+0.042 um narrower than its outline at RTL freeze (266.178 um) since run T23,
+which widened the vertical channel by 0.336 um and narrowed the east strip by
+0.378 um so that both engine columns stand in one phase of the global router's
+grid.
 
 .. list-table::
    :header-rows: 1
@@ -27,34 +32,37 @@ them.
      - Die area (um2)
      - Core (um, from the die's south-west corner)
    * - forwarder (``bier_fwd``)
-     - 266.178 x 618.57
-     - 164,650
-     - 2.16 to 264.006 by 2.16 to 616.41
+     - 266.136 x 618.57
+     - 164,624
+     - 2.16 to 263.952 by 2.16 to 616.41
    * - engine (``bier_engine``)
      - 102.816 x 135.54
      - 13,936
      - 0.54 to 102.276 by 0.27 to 135.27
 
-Four copies take 0.659 mm2. The block was built and checked unrotated. A copy
-mirrored top to bottom would keep headers west and replicas east but move the
-south pins to the north edge, and no run has checked one. Nothing of the chip
-can route over the block: it uses M1 to M7 for signals and M8 and M9 for its
-own power mesh.
+Four copies take 0.658 mm2 (derived). The block was built and checked
+unrotated. A copy mirrored top to bottom would keep headers west and replicas
+east but move the south pins to the north edge, and no run has checked one.
+Nothing of the chip can route over the block: it uses M1 to M7 for signals and
+M8 and M9 for its own power mesh.
 
-In T20 the engines stand in two columns of four, with a 12 um channel between
-the columns and 11.34 um between rows (rows repeat every 146.88 um). Column A
-(engines 0 to 3 from the south) is unrotated at x = 26.352 um. Column B
-(engines 7 to 4 from the south) is at x = 141.168 um, each copy mirrored top
-to bottom and 0.036 um higher than its neighbor in column A. The floorplan
-chose each column-B orientation by the wirelength of the copy's pin nets (MX
-shorter for all four, by 7% to 12.5%).
+In T31 the engines stand in two columns of four, with a 12.336 um channel
+between the columns and 11.34 um between rows (rows repeat every 146.88 um).
+The channel is 0.336 um wider than the specification's 12 um for a plain
+channel, because of the grid phase above. Column A (engines 0 to 3 from the
+south) is unrotated at x = 26.352 um. Column B (engines 7 to 4 from the south)
+is at x = 141.504 um, each copy mirrored top to bottom and 0.036 um higher than
+its neighbor in column A. The floorplan chose each column-B orientation by the
+wirelength of the copy's pin nets (MX shorter for all four in T31's floorplan,
+by 7% to 12%).
 
 Pins
 ----
 
 Signal pins sit at the die edge, 0.4 um long and 0.024 um wide, at a pitch of
-0.192 um. Positions are pin centres in um from the die's south-west corner, as
-placed in T20 (flow/top/floorplan.tcl).
+0.192 um. The APB pins stand two pitches (0.384 um) apart, under engine 0.
+Positions are pin centres in um from the die's south-west corner, as placed in
+T31 (flow/top/floorplan.tcl) and written in its hand-off LEF.
 
 .. list-table::
    :header-rows: 1
@@ -85,21 +93,21 @@ placed in T20 (flow/top/floorplan.tcl).
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pready``,
        ``pslverr``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``
      - 83
-     - x 111.228 to 126.972
+     - x 48.348 to 79.836
    * - south
      - M5
      - ``rst_n``, ``clk``, ``scan_en``
      - 3
-     - x 134.988 to 135.372
+     - x 135.132 to 135.516
    * - south
      - M5
      - ``scan_out[0]`` to ``scan_out[72]``
      - 73
-     - x 225.948 to 239.772
+     - x 226.284 to 240.108
 
 Each east group spans 61.632 um beside the row of its engine. Within a group
 the pins follow the engine's own east pin order, not bit order, so that each
-wire runs straight from the engine.
+wire runs straight from the engine. The east pins stand at x = 265.936 um.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +136,7 @@ wire runs straight from the engine.
 Power
 -----
 
-The supply pins (T20) are vertical M9 straps, 1.6 um wide, running from
+The supply pins (T31) are vertical M9 straps, 1.6 um wide, running from
 y = 2.151 to 616.419 um: 13 for VSS at x = 3.36 + 21.6k um (k = 0 to 12) and 12 for VDD at
 x = 6.56 + 21.6k um (k = 0 to 11), each given by its left edge. There are no
 other supply pins. Feed them from above, VDD bumps over VDD straps and VSS
@@ -146,21 +154,30 @@ the top.
      - VSS
      - Run
    * - engine's own drop
-     - 0.182%
-     - 0.170%
-     - sign-off E10
+     - 0.180%
+     - 0.168%
+     - sign-off E19
    * - top's own drop
-     - 1.61%
-     - 2.00%
-     - sign-off T20
+     - 1.86%
+     - 1.60%
+     - sign-off T31
+   * - the two added, an upper bound (derived)
+     - 2.04%
+     - 1.76%
+     - E19 and T31
+   * - left of the 3% (derived)
+     - 0.96%
+     - 1.24%
+     - E19 and T31
    * - both levels at the worst engine's pins
      - 1.79% (12.53 mV)
      - 1.76% (12.29 mV)
-     - ``make check-ir-split-signoff`` on E10 and T20
-   * - left of the 3% (derived)
-     - 1.21%
-     - 1.24%
-     -
+     - ``make check-ir-split-signoff`` on E10 and T20, not run on E19 and T31
+
+The sum of both levels at each engine's pins was measured only on E10 and T20.
+On E19 and T31 the two levels' worst drops are added instead, which is
+pessimistic because the top's worst VDD drop lies in the vertical channel
+(x = 139.7 um), not at an engine.
 
 The top's figures assume an ideal supply along every M9 strap: its sign-off
 configuration names no feed points, so the IR check feeds each net over the
@@ -170,8 +187,8 @@ plan, give its bump positions as feed points on the M9 straps in the ``[power]``
 table of signoff/bier_fwd.toml and rerun the ``ir`` check into an output folder
 of your own (``--only ir --out``).
 
-Power on the workload at TT is 236.0 mW for one forwarder with its eight
-engines (sign-off T20), so four take about 944 mW (derived). The macro power
+Power on the workload at TT is 236.7 mW for one forwarder with its eight
+engines (sign-off T31), so four take about 947 mW (derived). The macro power
 in the IR analysis is the specification's estimate (4.0 mW for a 256x128,
 2.5 mW for the 256x64, 1.5 mW for the 256x32), not a measurement.
 
@@ -194,18 +211,23 @@ on the extracted wires, without derates:
      - FF (ps)
      - Run
    * - the top's port registers
-     - 762.2 to 847.4, mean 810.3
-     - 488.3 to 557.2, mean 529.3
-     - T20
+     - 831.9 to 922.8, mean 897.8
+     - 554.2 to 625.4, mean 608.6
+     - T31
    * - an engine's port registers, from its own ``clk`` pin
-     - 314.2 to 350.3, mean 334.1
-     - 164.3 to 188.0, mean 177.8
-     - E10
+     - 314.5 to 345.5, mean 329.0
+     - 165.5 to 189.8, mean 175.6
+     - E19
 
-Balance your clock tree so that the registers on your side of the ports see
-the edge at the mean, or time the ports with the top's Liberty view, which
-carries the insertion in its arcs. The insertion of ``pclk`` has not been
-measured.
+Balance your clock tree so that the registers on your side of the ports see the
+edge at the mean, or time the ports with the top's Liberty view, which carries
+the insertion in its arcs. Inside the block, every engine of T31 stands early
+against the top's port registers, by 11.0 to 65.7 ps at SS and 31.4 to 62.5 ps
+at FF, and three engines at SS and six at FF are over the 44.4 ps limit, so
+``make check-clock-ports`` fails (T20 with E10 read from -49.8 to +38.9 ps at
+SS and from -53.6 to +4.9 ps at FF). The insertion of ``pclk`` is not measured
+by that check. T31's sign-off reads the mean arrival of ``pclk`` at its 81 port
+registers as 102.5 ps at SS and 57.2 ps at FF.
 
 Both resets are asynchronous at the pins and enter two-flop synchronizers.
 Every flip-flop behind them has a synchronous reset, so each clock must run
@@ -260,6 +282,67 @@ Modes
 a change of ``scan_en`` and the next clock edge, since it fans out to every
 engine. A scan test leaves the tables unknown.
 
+Constraints
+-----------
+
+Each level has one SDC file for each mode (constraints/bier_fwd_func.sdc,
+constraints/bier_engine_func.sdc and so on), and the hand-off views carry
+copies. The top's ports are timed as in Port budgets below. Beyond those, the
+top's constraints hold these exceptions, each with its reason above it in the
+file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``scan_en`` held at 0 by case analysis (at 1 in ``shift``)
+     - every mode
+     - ``scan_en`` is static within a mode, so its fan-out is timed in
+       ``shift`` only.
+   * - ``set_max_delay 888`` from ``rst_n`` and from ``presetn``, no hold
+       check
+     - every mode
+     - Both pins are asynchronous and feed only their two-flop
+       synchronizers.
+   * - ``set_max_delay 888`` from ``pclk`` to ``clk`` and back, no hold check
+       between the clocks
+     - every mode
+     - The four-phase APB handshake holds address and data for two core
+       cycles after the request is seen.
+   * - ``set_false_path -setup`` through ``u_engine_*/scan_out*`` and
+       through ``u_engine_*/scan_in*``
+     - ``func``, ``mbist``
+     - With ``scan_en`` low no flop takes its scan input, and each engine
+       launches ``scan_out`` from a lockup latch on the falling edge.
+
+The last exception is in the section "Engines' chain pins at rest" of the
+top's ``func`` and ``mbist`` files. It holds off at the top what the engine's
+own constraints already hold off at its boundary (setup from its ``scan_in``
+ports and to its ``scan_out`` ports in ``func`` and ``mbist``). The ``shift``
+mode times these paths, and hold through the chain pins stays checked in every
+mode.
+
+The exception rests on ``make check-scan-hold-off``
+(scripts/check_scan_hold_off.py), which passed on the final netlists of E19
+and T31. It found that the 576 engine ``scan_out`` pins in the top reach only
+engine ``scan_in`` pins (504) and scan flop SI pins (72), through buffers
+alone, that the engine's 72 ``scan_in`` ports reach only scan flop SI pins, and
+that every SE pin (9,124 in the top, 5,869 in the engine) and the eight
+engines' ``scan_en`` pins follow ``scan_en`` through buffers and inverters
+alone. It also checks that both levels' ``func`` and ``mbist`` files hold
+``scan_en`` at 0. Each of the ten planted faults of
+``make check-scan-hold-off-fault``, which is part of ``make ci``, failed.
+
+T31's sign-off ran before this exception was added. Its worst setup path
+(-118.4 ps at SS in ``func`` and ``mbist``, from ``u_engine_7/scan_out[8]``
+into a BIST failure register's scan input) is one that the exception holds
+off. The top's sign-off has not been run again with it, so the top's setup
+at SS with the exception in place is not known from sign-off. Flat timing,
+which has applied the engine's own chain exceptions to each copy since T20,
+reads -85.9 ps on other paths (Hand-off views).
+
 Port budgets
 ------------
 
@@ -303,15 +386,22 @@ arrival at the top's port registers. Every input is driven by a
      - no hold check
      - project
 
-T20 does not meet all of them yet: flat timing of T20 with E10 reads -194.9 ps
-at SS from ``rep_ready[0]`` into east port 0's clock-gate enables.
+T31 does not meet all of them yet. Flat timing of T31 with E19 reads -85.9 ps
+of setup at SS from ``rep_ready[3]`` into east port 3's read select registers,
+and -18.3 ps of hold at FF from the header inputs (``hdr_data``) into the
+hash's input registers (T20 with E10: -194.9 ps of setup from ``rep_ready[0]``
+and -44.2 ps of hold).
 
 The engine's own port budgets are derived from the placed top: each latest
 arrival lies midway between the top's share on run T18's placement and the
-limit that run E7's views met (the plan, Timing budgets). E10 signs off on
-them. Read back on T20's placement with E10's views (``make port-budgets``),
-three ports are over: ``rep_ready`` by 117.1 ps, ``stat_miss`` by 4.7 ps and
-``stat_idle`` by 4.3 ps.
+limit that run E7's views met (the plan, Timing budgets). E19 signs off on
+them. The latest read-back is on T29's placement with E19's views
+(``make port-budgets``, runs/bier_fwd_port_budgets_t29.txt). Two ports are
+out there: ``rep_valid`` is 60.7 ps over its 535 ps into engine 3, and
+``rep_ready`` reaches engine 6 at 56.5 ps at FF, 53.5 ps before its earliest
+arrival of 110 ps. The header inputs are met, with 10.5 ps to spare into
+engine 4. T31's placement, which moves the south strip's cells out of the
+header repeater's box, has not been read back.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +492,9 @@ through a macro is an estimate.
 Hand-off views
 --------------
 
-``make handoff`` builds these views for each level from a clean checkout. None
-is committed.
+``make handoff`` builds these views for each level from a clean checkout, and
+``make handoff-fault`` shows that its check stops on a missing or empty view.
+The current views were built on E19 and T31. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -416,15 +507,17 @@ is committed.
      - routed engine
      - routed top with the engine's GDS in each copy
      - The kit has no layout of the SRAMs, so their cells are empty. The
-       top's GDS carries T20's routing violations.
+       top's GDS carries T31's routing violations (153 shorts and 711 rule
+       markers at sign-off) and its LVS findings (73 shorts, 5,088 n-wells
+       that reach no tap).
    * - netlist
-     - final Verilog
-     - final Verilog, the engine as a black box
+     - final Verilog, and a physical netlist with fill, taps and supplies
+     - the same, the engine as a black box
      -
    * - LEF abstract
-     - pins, M6 supply pins, M1 to M6 blocked except the M6 corridors
-       (Engine abstract)
-     - pins and M9 supply pins
+     - pins, M6 supply pins, M1 to M5 blocked, M6 blocked except the 14
+       corridors, M7 open (Engine abstract)
+     - pins and M9 supply pins, M1 to M9 blocked
      -
    * - Liberty at SS, TT and FF
      - from the routed engine and its extraction
@@ -450,18 +543,25 @@ is committed.
        both levels' netlists and parasitics
      - optimistic by the coupling between the levels
 
-Flat timing of T20 with E10 reads -194.9 ps of setup at SS in ``func`` and
-``mbist`` and -44.2 ps of hold at FF, and in ``shift`` -31.2 ps of hold with
-setup met (+303.9 ps). It joins each level's own extraction, so it misses the
-coupling between a top wire over an engine and the engine's own shapes (the
-plan, Block-level method).
+Flat timing of T31 with E19 reads -85.9 ps of setup at SS in ``func`` and
+``mbist`` and -18.3 ps of hold at FF, and in ``shift`` -12.4 ps of hold
+(``rep_ready[6]`` into east port 6) with setup met (+257.6 ps). T20 with E10
+read -194.9 ps, -44.2 ps and -31.2 ps. It joins each level's own extraction,
+so it misses the coupling between a top wire over an engine and the engine's
+own shapes (the plan, Block-level method). ``make check-coupling`` measured
+that coupling on one engine database written before E19, with every corridor
+track filled (runs/coupling_allowance.txt). It adds up to 12.5 ps to a replica
+bit on a corridor's edge track and up to 21.8 ps to a net that crosses an
+engine on M7. Flat timing does not add it yet, and it was not measured on
+E19.
 
 Engine abstract
 ---------------
 
-The top routes over an engine on M7 anywhere and on M6 only in the corridors
-that the engine keeps free for it. A corridor is one whole gap between two
-neighbouring M6 supply straps, across the engine's full width. The straps are
+The top routes over an engine on M7 anywhere and on M6 only in the 14
+corridors that the engine keeps free for it. Everything else is blocked. A
+corridor is one whole gap between two neighbouring M6 supply straps, across
+the engine's full width. The straps are
 0.288 um wide and alternate VSS and VDD every 2.7 um, the first (VSS) at
 y = 0.126 um, so 51 straps leave 50 gaps of 2.412 um, each with 35 M6 tracks.
 The corridors are gaps 4, 6, ..., 16 and 33, 35, ..., 45
@@ -503,14 +603,15 @@ The corridors are gaps 4, 6, ..., 16 and 33, 35, ..., 45
      - 45
      - 121.914 to 124.326
 
-Gap ``k`` mirrors onto gap ``49 - k``, so a copy mirrored top to bottom has the
-same corridors. The fourteen give 490 tracks, 28% of the engine's M6, and stay
-out of 48 to 84 um, where the BitString crosses the macro columns. The engine's
-routing stages put an M6 blockage over each corridor, and its abstract opens
-M6 only there: M1 to M5 and the rest of M6 are blocked. E10 was routed before
-the corridors, so its abstract opens M6 wherever it has no shape instead. The
-corridor abstract comes from the next engine run, and ``make engine-views``
-stops if an engine M6 shape enters a corridor.
+Gap ``k`` mirrors onto gap ``49 - k``, so the set is symmetric about the
+engine's middle and a copy mirrored top to bottom has the same corridors. The
+fourteen give 490 tracks, 28% of the engine's M6, and stay out of 48 to 84 um,
+where the BitString crosses the macro columns, and out of its mirror image
+(gaps 17 to 32 carry none). The engine's routing stages put an M6 blockage over
+each corridor. E19's abstract blocks M1 to M5 over the whole engine and M6
+everywhere but the corridors, and leaves M7 open, since the engine routes no
+signal above M6. ``make engine-views`` stops if the routed engine's M6
+blockages are not the corridors or if any of its M6 shapes enters one.
 
 The engine's signal pins are on M4 on the west (331) and east (322) edges and
 on M5 on the south (228) and north (79) edges.
@@ -547,7 +648,10 @@ BIST and scan map
 -----------------
 
 The BIST controller in the top tests all 32 macros at once, in 5,129 cycles
-(bench ``+test=mbist``). Macro ``m = 4e + k`` is macro ``k`` of engine ``e``
+(bench ``+test=mbist``, and ``make check-bist-netlist`` on the final netlists
+of E19 and T31, where a fault planted in macro 25 reads back at address 142).
+The BIST and scan map, written from those netlists, gives every macro and
+chain by instance. Macro ``m = 4e + k`` is macro ``k`` of engine ``e``
 (instance ``u_engine_e``), and its result is ``BIST_MACRO[m]`` at offset
 ``0x100 + 4m``.
 
@@ -579,8 +683,8 @@ Chain ``k`` (0 to 71) runs on ``clk`` from ``scan_in[k]`` through segment
 ``k`` of ``u_engine_0`` to ``u_engine_7`` in turn, each segment ending on a
 lockup latch, and then through a segment of top flip-flops to
 ``scan_out[k]``. Chain 72 holds the ``pclk`` flip-flops of the top. On the
-final netlists of E10 and T20 (``make check-scan-shift``), each engine segment
-holds 81 or 82 flip-flops and each top segment 123 or 124, up to 780 a chain,
+final netlists of E19 and T31 (``make check-scan-shift``), each engine segment
+holds 81 or 82 flip-flops and each top segment 125 or 126, up to 782 a chain,
 and chain 72 holds 90. Every chain shifts.
 
 Known limits
@@ -597,8 +701,10 @@ Known limits
 * A table word rewritten during traffic may give a mixed lookup for a header
   in flight. Stop the traffic of that set first, or write an unused variant and
   then raise the set's variant count.
-* A core reset that acts while an APB answer is crossing can end a read with
-  the register's reset value and OKAY, and a refused access with OKAY
-  (Forwarder interface, Where requests meet).
+* A core reset that acts after the core has answered an APB access, but before
+  the ``pclk`` edge that raises ``pready``, ends the access with ``pslverr``
+  although a write that the core took has taken effect. A read that ends this
+  way shows a word on ``prdata`` that is not valid (Forwarder interface, Where
+  requests meet).
 * The SRAMs have an abstract LEF, no layout and a typical-only Liberty view, so
   timing, power and IR figures that include them are estimates.
