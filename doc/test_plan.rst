@@ -354,6 +354,16 @@ it cannot run.
        (``make check-scan-hold-off-fault``, part of ``make ci``).
      - ``make signoff``
      -
+   * - n-well tap check
+     - On the top's merged GDS, every merged n-well piece, inside the
+       engines too, overlaps the n-tap of a tap cell placed with its full
+       transformation. It stands in for sign-off's lvs ``wells`` item at
+       the top, which counts untapped wells inside the engines that the
+       engine's own sign-off passes. Planted faults (an extra well, an
+       engine without taps, missing inputs) must each fail
+       (``make check-wells-fault``).
+     - ``make signoff``
+     -
    * - floorplan and scan check
      - Utilization, keep-outs, pin sides, macro and engine orientation, channel
        widths, routing layers, SLVT share, and the number and length of the

@@ -25,3 +25,55 @@ check-gds-placement-fault:
 	  grep "^u_engine_4 \|^    " $(GDS_CHECK_DIR)/$$fault.log; \
 	  echo "gds placement: caught the planted $$fault"; \
 	done
+
+# N-well taps in a merged GDS
+
+WELLS_DIR ?= build/check_wells
+WELLS_GDS ?= build/bier_fwd/6_final.gds
+WELLS_TOP ?= bier_fwd
+WELLS_ENGINE_GDS ?= build/bier_engine/6_final.gds
+WELLS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+WELLS_CHECK = $(WELLS_PYTHON) scripts/check_wells.py
+WELLS_PLANT = $(WELLS_PYTHON) scripts/plant_wells_fault.py
+
+.PHONY: check-wells check-wells-fault
+
+# Every merged n-well piece, engines included, must overlap the n-tap of a tap cell
+check-wells:
+	@mkdir -p $(WELLS_DIR)
+	@set -o pipefail; $(WELLS_CHECK) --gds $(WELLS_GDS) --top $(WELLS_TOP) | tee $(WELLS_DIR)/wells.txt
+
+# Each planted fault must fail with its own message, and the engine's own GDS must pass. The engine
+# cell is shared, so the copy without its taps must leave every one of the eight engines untapped.
+check-wells-fault:
+	@mkdir -p $(WELLS_DIR)
+	@set -e; dir=$(WELLS_DIR); top=$(WELLS_TOP); engine=$(WELLS_ENGINE_GDS); \
+	for fault in extra-well engine-taps no-engines; do \
+	  $(WELLS_PLANT) --gds $(WELLS_GDS) --top $$top --fault $$fault --out $$dir/$$fault.gds; \
+	done; \
+	for fault in no-taps no-nwell; do \
+	  $(WELLS_PLANT) --gds $$engine --top bier_engine --fault $$fault --out $$dir/engine-$$fault.gds; \
+	done; \
+	expect() { \
+	  name=$$1; status=$$2; pattern=$$3; shift 3; log=$$dir/$$name.txt; rc=0; \
+	  $(WELLS_CHECK) "$$@" > $$log 2>&1 || rc=$$?; \
+	  if [ $$rc -ne $$status ] || ! grep -q "$$pattern" $$log; then \
+	    echo "wells: $$name gave exit $$rc without the line '$$pattern' (see $$log)"; exit 1; \
+	  fi; \
+	  echo "wells: $$name exit $$rc: $$(grep -m1 "$$pattern" $$log)"; \
+	}; \
+	expect extra-well 1 "^WELLS FAIL: 1 of" --gds $$dir/extra-well.gds --top $$top; \
+	grep "^ *untapped .* in $$top$$" $$dir/extra-well.txt; \
+	expect engine-taps 1 "^WELLS FAIL: " --gds $$dir/engine-taps.gds --top $$top; \
+	awk -v top=$$top '/^bier_engine at / { rows++; if ($$(NF-3) == 0 && $$NF > 0 && $$NF == $$(NF-2)) bare++ } \
+	  $$1 == top && $$2 == "own" { left = $$NF } \
+	  END { printf "wells: engine-taps left %d of %d engines untapped, %s own cells %s untapped\n", \
+	          bare, rows, top, left; exit !(rows > 0 && bare == rows && left == 0) }' $$dir/engine-taps.txt; \
+	expect no-engines 2 "^wells: ERROR $$top places no bier_engine" --gds $$dir/no-engines.gds --top $$top; \
+	expect missing-gds 2 "^wells: ERROR missing file" --gds $$dir/no-such.gds --top $$top; \
+	expect missing-top 2 "^wells: ERROR .* has no cell $$top" --gds $$engine --top $$top; \
+	expect engine-no-taps 2 "^wells: ERROR bier_engine places no cell matching" \
+	  --gds $$dir/engine-no-taps.gds --top bier_engine; \
+	expect engine-no-nwell 2 "^wells: ERROR bier_engine holds no n-well shapes" \
+	  --gds $$dir/engine-no-nwell.gds --top bier_engine; \
+	expect engine 0 "^WELLS PASS: " --gds $$engine --top bier_engine
