@@ -60,9 +60,11 @@ foreach inst [$block getInsts] {
 # One gate drives each gated group, up to 331 registers spread along a strip, and the tree builder
 # puts every gate on the engines' macro tree. In run T11 the gated registers then came hundreds of
 # picoseconds after the free ones (registers' mean 864 ps at SS), and hold repair ran out of
-# buffers. Each gate is cloned here for every group of at most 32 registers that lie together, and
+# buffers. Each gate is cloned here for every group of at most 16 registers that lie together, and
 # the clone stands at the group's centre, so that each gated branch is short and the tree builder
-# balances the clones like any other sink.
+# balances the clones like any other sink. In run T31 an ICGx4 with 33 registers in an east port's
+# box gave its clock pins 79 ps of slew at TT against the 60 ps limit (898 of 9,124 pins over), and
+# groups of 32 had been the limit.
 proc split_loads {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -81,7 +83,7 @@ proc split_loads {loads limit} {
   return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
     [split_loads [lrange $sorted $cut end] $limit]]
 }
-set clone_limit 32
+set clone_limit 16
 set clones 0
 set gates 0
 foreach gate [$block getInsts] {
@@ -188,7 +190,7 @@ foreach gate [$block getInsts] {
   }
   set gclk [[$gate findITerm GCLK] getNet]
   set loads [expr {$gclk eq "NULL" ? 0 : [llength [$gclk getITerms]] - 1}]
-  set size [expr {$loads > 24 ? 4 : ($loads > 12 ? 3 : 2)}]
+  set size [expr {$loads > 12 ? 4 : ($loads > 6 ? 3 : 2)}]
   $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_$vt]
   set clock [$gate findITerm CLK]
   set net [$clock getNet]

@@ -669,39 +669,96 @@ foreach entry $held {
   }
   puts [format "place: %s mapped into its box by %.2f across, %.2f up" $name $scale_x $scale_y]
 }
-# Move the other cells out of the header repeater's box, beside it
-# The global placer spreads the south strip's logic (the BIST failure registers, the APB read
-# select, their hold and clock buffers) over the repeater's box too, and the legalizer, which keeps
-# every other cell out of a box, packed them against its west edge: in run T30 the 5 um west of the
-# box read 100% utilization with 4,927 pins, and 8,542 of the 9,015 markers of the detailed route
-# lay there (x 112 to 119 um, y 2 to 28 um). Each cell is moved to the side of the box nearer to it,
-# into a band half again as wide as its half of the box, in the order in which it stood.
-set members {}
-foreach inst $header_cells {
-  dict set members $inst 1
-}
-lassign $header_box box_x0 box_y0 box_x1 box_y1
-set box_centre [expr {($box_x0 + $box_x1) / 2}]
-set band [expr {round(0.75 * ($box_x1 - $box_x0))}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[dict exists $members $inst] || [dict exists $claimed $inst] || [[$inst getMaster] isBlock] ||
-      [$inst getPlacementStatus] ni {PLACED}} {
+# Move the other cells out of the channel boxes, beside them
+# The global placer spreads the neighbouring logic over each box too, and the legalizer, which keeps
+# every other cell out of a box, packs it against the box's edge. In run T30 the 5 um west of the
+# header repeater's box read 100% utilization with 4,927 pins, and 8,542 of the 9,015 markers of the
+# detailed route lay there. With that box cleared (T31), 368 of the 675 markers lay in the same kind
+# of wedge beside broadcast stages 2 and 0 (100% in 4 um bins west of stage 2's box and 96 to 99%
+# below stage 0's). Each cell is moved to the side of its box nearer to it, into a band half again as
+# wide as its half of the box, in the order in which it stood. A side whose band would leave the core
+# or enter another box gives way to the other. A relay's box and its stage's touch, and are cleared
+# as one. The east boxes reach the core's edge and keep their cells' order by their own mapping.
+set spans {}
+foreach entry $held {
+  lassign $entry name box insts
+  if {![regexp {^(stage_|column_b_relay_|header_stage$)} $name]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  if {$x < $box_x0 || $x >= $box_x1 || $y < $box_y0 || $y >= $box_y1} {
-    continue
+  lassign $box x0 y0 x1 y1
+  set merged 0
+  for {set index 0} {$index < [llength $spans]} {incr index} {
+    lassign [lindex $spans $index] names sx0 sy0 sx1 sy1 members
+    if {$sy0 == $y0 && $sy1 == $y1 && ($sx1 == $x0 || $sx0 == $x1)} {
+      lset spans $index [list [concat $names $name] [expr {min($sx0, $x0)}] $y0 [expr {max($sx1, $x1)}] $y1 \
+        [concat $members $insts]]
+      set merged 1
+      break
+    }
   }
-  if {$x < $box_centre} {
-    set x [expr {$box_x0 - $band + round(double($x - $box_x0) / ($box_centre - $box_x0) * $band)}]
-  } else {
-    set x [expr {$box_x1 + round(double($x - $box_centre) / ($box_x1 - $box_centre) * $band)}]
+  if {!$merged} {
+    lappend spans [list $name $x0 $y0 $x1 $y1 $insts]
   }
-  $inst setLocation $x $y
-  incr moved
 }
-puts "place: $moved other cells moved out of the header repeater's box"
+proc band_is_free {x0 x1 y0 y1} {
+  # the SDC has its own core (the mean clock arrival) by now
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+    return 0
+  }
+  foreach region $::region_boxes {
+    lassign $region rx0 ry0 rx1 ry1
+    if {$rx0 < $x1 && $rx1 > $x0 && $ry0 < $y1 && $ry1 > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach span $spans {
+  lassign $span names box_x0 box_y0 box_x1 box_y1 insts
+  set members {}
+  foreach inst $insts {
+    dict set members $inst 1
+  }
+  set box_centre [expr {($box_x0 + $box_x1) / 2}]
+  set band [expr {round(0.75 * ($box_x1 - $box_x0))}]
+  set west_free [band_is_free [expr {$box_x0 - $band}] $box_x0 $box_y0 $box_y1]
+  set east_free [band_is_free $box_x1 [expr {$box_x1 + $band}] $box_y0 $box_y1]
+  # with one side only, the whole box goes to a band twice as wide on that side
+  if {$west_free && !$east_free} {
+    set west_free [band_is_free [expr {$box_x0 - 2 * $band}] $box_x0 $box_y0 $box_y1]
+  } elseif {$east_free && !$west_free} {
+    set east_free [band_is_free $box_x1 [expr {$box_x1 + 2 * $band}] $box_y0 $box_y1]
+  }
+  if {!$west_free && !$east_free} {
+    error "place: no free band beside [join $names { and }]"
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $members $inst] || [dict exists $claimed $inst] || [[$inst getMaster] isBlock] ||
+        [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $box_x0 || $x >= $box_x1 || $y < $box_y0 || $y >= $box_y1} {
+      continue
+    }
+    if {$west_free && $east_free} {
+      if {$x < $box_centre} {
+        set x [expr {$box_x0 - $band + round(double($x - $box_x0) / ($box_centre - $box_x0) * $band)}]
+      } else {
+        set x [expr {$box_x1 + round(double($x - $box_centre) / ($box_x1 - $box_centre) * $band)}]
+      }
+    } elseif {$west_free} {
+      set x [expr {$box_x0 - 2 * $band + round(double($x - $box_x0) / ($box_x1 - $box_x0) * 2 * $band)}]
+    } else {
+      set x [expr {$box_x1 + round(double($x - $box_x0) / ($box_x1 - $box_x0) * 2 * $band)}]
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "place: $moved other cells moved out of [join $names { and }]"
+}
 
 hold_regions
 detailed_placement -max_displacement {2000 400}
