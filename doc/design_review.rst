@@ -140,7 +140,9 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
        M6 2,131 and the channels' M6 1,015. On the corridor abstract, run T31
        ends its global route at 36 overflow, 4 of it open, and its detailed
        route at 675 violations after five rounds, 242 of them beside broadcast
-       stage 2's box, so the finding stays open)
+       stage 2's box. Run T32 clears every stage's box in placement and ends
+       its global route at 48 overflow, 3 of it open, and its detailed route
+       at 441 violations, none beside stage 2, so the finding stays open)
    * - DR-10
      - A mask or port write in the skipped M cycle collides with another
        context's K read on the single-port macro.
