@@ -158,14 +158,14 @@ proc eco_split_net {name index touched_var} {
   return [$inst getName]
 }
 
-# A buffer in front of each hold miss at FF, up to three deep, until the worst slack reaches the
-# target. Returns the new buffers' names.
-proc eco_hold_buffers {target cell touched_var} {
+# A buffer in front of each hold miss at FF, up to ROUNDS deep, until the worst slack reaches the
+# target. Each round takes every endpoint under the target. Returns the new buffers' names.
+proc eco_hold_buffers {target cell touched_var {rounds 3}} {
   upvar $touched_var touched
   set added {}
-  for {set round 0} {$round < 3 && [eco_hold_slack] < $target} {incr round} {
+  for {set round 0} {$round < $rounds && [eco_hold_slack] < $target} {incr round} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 5000 \
         -endpoint_path_count 1] {
       lappend pins [get_property $path endpoint]
     }

@@ -70,7 +70,10 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
       incr index
     }
   }
-  lappend added {*}[eco_hold_buffers $hold_target BUFx2_ASAP7_75t_R touched]
+  # Six rounds: in run T32 the routed top read -31.9 ps at FF (T31: -15.3 ps), and three rounds
+  # capped at 1,000 endpoints each (1,000, 1,000 and 291 buffers) stopped at -18.0 ps, which sign-off
+  # read as -11.1 ps on 16 endpoints behind the engines' replica outputs.
+  lappend added {*}[eco_hold_buffers $hold_target BUFx2_ASAP7_75t_R touched 6]
   # No padding at the top: with it, the legalizer crashed in its padding check while it placed the
   # port boxes' groups (a segmentation fault in the top's first ECO trial, on run T25's route).
   if {[llength $added]} {

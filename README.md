@@ -8,13 +8,12 @@ east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, m
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
 <img src="runs/bier_engine_route.png" width="240" alt="routed engine partition (run E19)">
-<img src="runs/bier_fwd_route_t31.png" width="120" alt="routed top with its eight engines (run T31, detailed route, 675 markers)">
+<img src="runs/bier_fwd_route_t33.png" width="120" alt="routed top with its eight engines, M2 to M7 (run T33, final GDS)">
 <img src="runs/bier_fwd_place_t25.png" width="120" alt="top placed on the corridor abstract (run T25)">
 
 The routed engine (run E19, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The routed top (run T31 after its detailed route, 675
-markers left): column A on the west, column B (mirrored) on the east, M7 and the M6 corridors
+and status outputs on the north edge. The routed top (run T33's final GDS, M2 to M7 shown): column A on the west, column B (mirrored) on the east, M7 and the M6 corridors
 running over both columns, the east strip with the 2,576 replica pins, and the channels and strips
 holding the top's logic. The placed top on the corridor abstract (run T25):
 each engine's M6 is blocked but for its 14 corridors, seven in each half, the east
@@ -25,17 +24,19 @@ vertical channel.
 plan's revision after the first full pass). Run E19, the committed engine flow with the
 chain outputs over their inputs and its clocks routed on M5 and M6, passes the engine's whole
 sign-off (SIGNOFF PASS, recorded: setup +8.7 ps, hold +2.7 ps, port registers within 20.3 ps
-of their mean against 44.4 ps). Run T31, the committed top flow on
-E19's views, repairs after global route on the first route's SPEF and routes again (setup
--108.7 ps, 36 overflow, 4 of it open), and its detailed route left 675 markers after five rounds
-(T20: 22,687). It moves the south strip's cells out of the header repeater's box before
-legalization: in T30 they had been packed against the box's edge, where 95% of the 9,015 markers
-of its route lay. T31's timing ECO (SLVT swaps, 665 hold buffers, 150 slew splits) reads setup
--114.9 ps and hold -10.1 ps, and its detailed route, which goes over the whole die again, leaves
-2,360 markers. The top's whole sign-off on T31 (recorded) ends in SIGNOFF OPEN: 23 checks pass, hold
-is met in every mode and corner, no net is open, and routing (153 shorts, 711 markers), drc, lvs,
-slack (setup -118.4 ps), clocks and electrical stay open on their pending rows (T20: SIGNOFF FAIL,
-5,681 shorts, setup -190.7 ps, hold -33.4 ps). Every miss is listed in `signoff/pending`. Release 1.0 is not made.
+of their mean against 44.4 ps). Run T33, the committed top flow on
+E19's views, clears every broadcast stage's and relay's box of other cells before legalization
+(T31 had cleared the header repeater's box; the wedges of cells packed against the boxes' edges
+held 368 of T31's 675 route markers), takes clock-gate clones of at most 16 registers, and holds
+setup off through the engines' chain pins in func and mbist, with a structural proof. Its global
+route leaves 48 overflow (3 open) and its detailed route 441 markers after five rounds (T31: 675).
+Its timing ECO (1,167 SLVT swaps, 2,355 hold buffers in six rounds, 186 slew splits) routes the
+whole die again and leaves 3,065 markers. The top's whole sign-off on T33 (recorded) ends in
+SIGNOFF OPEN: routing (104 shorts and 876 rule markers), drc (4 rules), lvs (53 shorts; its n-well count is a
+`tool:` row, with `make check-wells` standing in), slack (setup -79.1 ps, hold -5.5 ps), clocks
+and electrical stay open on their pending rows (T31: 153 shorts and 711 markers, 73 LVS shorts,
+7 drc rules, setup -118.4 ps, hold met). The vertical channel is 12.336 um wide against the
+specification's 12 um (since T23; pending). Every miss is listed in `signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
 paths, the last RTL change before the top's first full pass). Runs T17 to T20 are built on it.
@@ -63,28 +64,28 @@ the M5 grid):
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
 | Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,702 placed and routed (taps and fill aside), 396 of them hold buffers from the ECO | run E19 |
-| Top cells | about 15,000 (ceiling 30,000) | 24,412 synthesized, 40,148 after the clock tree, 41,272 at global route | run T31 |
+| Top cells | about 15,000 (ceiling 30,000) | 24,412 synthesized, 41,174 after the clock tree, 44,337 after the ECO (taps and fill aside) | runs T32, T33 |
 | Engine setup at SS | no miss | +8.7 ps (E15, from E10's clock tree and the earlier pin plan: +38.4 ps) | sign-off run E19, recorded |
 | Engine hold at FF | no miss | +2.7 ps | sign-off run E19, recorded |
 | Port register clocks in the engine | within 44.4 ps of their mean | 20.3 ps at SS, 18.5 ps at TT, 17.0 ps at FF (E16, clocks also on M4: 49.7 ps at SS) | sign-off run E19, recorded |
 | Engine port budgets against the placed top | every group met | on T29's placement (the committed top flow) with E19's views `rep_valid` 60.7 ps over into engine 3 and `rep_ready`'s earliest arrival 53.5 ps short at FF (engine 6); the header inputs met (10.5 ps to spare) and `rep_ready`'s latest met (339.2 of 405 ps) (`runs/bier_fwd_port_budgets_t29.txt`; T25 with E16's views: `hdr_data[230]` 27.8 ps over) | `make port-budgets` (T29, E19 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
-| Top after the clock tree | no miss | setup -133.1 ps, hold -22.5 ps on E19's views (T29: -171.0 and -11.8 ps) | run T31 |
-| Top global route | no overflow | 36 after the repair's second route, 32 of it in gcells at the engines' pins and 4 open, none in the south strip; setup -108.7 ps, hold -24.4 ps after the repair (T30 without the placement fix: 61 and 17 open; T25: 57 with 12 open; T20 with M6 open over the engines: 4,001) | runs T31, T30 |
-| Top detailed route | no violation | 675 after five rounds, 242 of them beside broadcast stage 2's box and 126 beside stage 0's; setup -127.0 ps and hold -15.3 ps on the extracted route (T30c: 9,015; T20: 22,687) | run T31 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks passed; routing (153 shorts, 711 markers, no open net), drc, lvs (73 shorts, 5,088 untapped n-wells), slack (setup -118.4 ps, hold met), clocks and electrical (38 slew pins) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T20: SIGNOFF FAIL) | sign-off run T31, recorded |
-| Flat timing, both levels | no miss | func and mbist setup -85.9 ps at SS (`rep_ready` into east port 3's read select), hold -18.3 ps at FF (the hash's input registers); shift hold -12.4 ps; shift setup met (T20 with E10: -194.9 and -44.2 ps) | `make check-flat-timing` (T31, E19) |
-| Port registers' clock against the engines | within 44.4 ps | every engine early: -11.0 to -65.7 ps at SS (engines 0, 2 and 3 over), -31.4 to -62.5 ps at FF (engines 1 to 6 over); T20 with E10: -49.8 to +38.9 and -53.6 to +4.9 ps | `make check-clock-ports` (T31, E19) |
+| Top after the clock tree | no miss | setup -73.2 ps, hold -76.9 ps on E19's views (the tree stage's hold repair stopped after 19 buffers; T31: -133.1 and -22.5 ps) | run T32 |
+| Top global route | no overflow | 48 after the repair's second route, 45 of it in gcells at the engines' pins and 3 open; setup -117.3 ps, hold -18.2 ps after the repair (T31: 36 with 4 open; T20 with M6 open over the engines: 4,001) | runs T32, T31 |
+| Top detailed route | no violation | 441 after five rounds, none beside broadcast stage 2's box (T31: 675, 368 of them beside stages 2 and 0; T20: 22,687); setup -132.0 ps and hold -31.9 ps on the extracted route; 3,065 after the ECO's five rounds | runs T32, T33 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (104 shorts and 876 rule markers), drc (4 rules), lvs (53 shorts; n-wells a `tool:` row), slack (setup -79.1 ps, hold -5.5 ps, shift setup -17.9 ps), clocks (port skew 67.7 ps at SS, clock-pin slew 68.7 ps on 32 pins) and electrical (40 slew pins at SS) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T31: 153 shorts, 711 markers, setup -118.4 ps, hold met) | sign-off run T33, recorded |
+| Flat timing, both levels | no miss | func and mbist setup -97.7 ps at SS (`rep_ready[3]` into east port 3's read select), hold -32.0 ps at FF (a scan input into engine 0's intake registers); shift hold -27.8 ps; shift setup met (T31: -85.9 and -18.3 ps; T20 with E10: -194.9 and -44.2 ps) | `make check-flat-timing` (T33, E19) |
+| Port registers' clock against the engines | within 44.4 ps | -46.2 to +37.8 ps at SS (engine 3 over), -62.9 to +9.4 ps at FF (engines 2, 5 and 6 over); T31: -65.7 to -11.0 and -62.5 to -31.4 ps | `make check-clock-ports` (T33, E19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 1.0%, top 3.2% after its ECO's swaps; `make check-slvt` passes | runs E19, T31 |
-| Scan chains | at most 800 flops | 72 clk chains of 8 x 81 or 82 engine flops and the top's segment, up to 782 a chain; pclk chain 90; all 73 shift, with 576 lockup latches at the top and 72 in each engine | `make check-scan-shift` on the final netlists (E19, T31) |
-| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (E19, T31) |
-| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass in 5,129 cycles; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (E19, T31) |
-| Top utilization | none set for the top | 74.3% (cells, taps and macros over the core) | `make check-utilization` (T31) |
+| SLVT share | at most 32% | engine 1.0%, top 4.6% after its ECO's swaps (T33's final report; `make check-slvt` last ran on T31: 3.2%) | runs E19, T33 |
+| Scan chains | at most 800 flops | 72 clk chains of 8 x 81 or 82 engine flops and the top's segment, up to 782 a chain; pclk chain 90; all 73 shift, with 576 lockup latches at the top and 72 in each engine | `make check-scan-shift` on the final netlists (E19, T33) |
+| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (E19, T33) |
+| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass in 5,129 cycles; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (E19, T33) |
+| Top utilization | none set for the top | 74.3% (cells, taps and macros over the core; T33 not measured) | `make check-utilization` (T31) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.86%, VSS 1.60% on the corridor straps (T31; T20: 1.61% and 2.00%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T31; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
-| Power, workload at TT | none set | engine 28.67 mW (E19); top with its eight engines 236.7 mW (T31) | sign-off runs E19, T31 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.97%, VSS 1.60% on the corridor straps (T33; T31: 1.86% and 1.60%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T33; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
+| Power, workload at TT | none set | engine 28.67 mW (E19); top with its eight engines 237.5 mW (T33; T31: 236.7 mW) | sign-off runs E19, T33 |
 | Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 456 markers after E19's ECO, which sign-off does not read (E16: 0) | sign-off run E19 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
@@ -99,15 +100,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit bdfc7c5 passed 5 of 5 parts in about 50 minutes at three
-threads under nice, beside the top's ECO and sign-off runs; one of bca2664 at eight threads, CI's
-default, took 26.5 minutes. It runs the reference model's tests,
+A clean-clone trial of commit 1d28308 passed 6 of 6 parts in 54 minutes at two threads under
+nice, beside the top's ECO; one of bca2664 at eight threads, CI's default, took 26.5 minutes. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, four formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the placed engine's timing
 views, `signoff run --early` on both levels, and the floorplan and scan check with its
-planted-fault test. Other targets:
+planted-fault test, and the scan hold-off check's planted faults. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -129,11 +129,14 @@ planted-fault test. Other targets:
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC per mode, port budgets, flat timing results); fails on a missing or empty view, and `handoff-fault` plants five |
 | `make bist-scan-map` | writes `doc/bist_scan_map.rst` from the final netlists and checks it against the scan shift and BIST simulations; `bist-scan-map-fault` plants three mismatches |
 | `make check-gds-placement` | each engine reference in the top's merged GDS against the DEF (transform, boundary, pins); `check-gds-placement-fault` plants a 36 nm shift and a dropped mirror |
+| `make check-scan-hold-off` | the proof behind the top's setup false paths through the engines' chain pins: on the final netlists, every engine `scan_out` and engine `scan_in` reaches only scan inputs and chain ports, and every scan enable follows `scan_en`; `check-scan-hold-off-fault` plants ten faults (part of `make ci`) |
+| `make check-wells` | every merged n-well piece of the top's GDS, inside the engines too, overlaps a tap's n-tap (stands in for sign-off's `wells` item at the top); `check-wells-fault` plants seven faults |
 | `make check-coupling` | the coupling between a top's corridor and M7 wires and the engine, measured on one engine with every corridor track filled; `check-coupling-fault` plants three bad inputs |
 
 The project's own checks stand in for what `signoff` does not measure: the scan shift
-simulation, the four-state check, flat timing, and the utilization, SLVT, clock and IR-split
-figures. None of them repeats a check that `signoff` makes.
+simulation, the four-state check, flat timing, the scan hold-off proof, and the utilization, SLVT, clock and IR-split
+figures. `make check-wells` stands in for sign-off's lvs `wells` item at the top, which is a
+`tool:` row in `signoff/pending`. None of them repeats a check that `signoff` makes.
 
 Each stage is redone only when the content of its inputs changes.
 
@@ -155,38 +158,34 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's routing (review finding DR-9). T31's sign-off reads 153 shorts and 711 rule
-  markers with no open net (T20: 5,681 shorts and 22,374 markers). T31's detailed route
-  left 675 markers after five rounds (the stage's cap while the global route leaves open
-  overflow; T31's leaves 4): 242 in the channel beside broadcast stage 2's box (x 60 to 80 um,
-  y 300 to 320 um) and 126 beside stage 0's, the rest spread. T30, without the placement fix,
-  left 9,015, 95% of them in the wedge of cells packed against the header repeater's box. Full
-  rounds on T29's route took off only 2 to 3% a round after the fourth (run T29R, stopped).
-- The top's timing. T31 reads setup -108.7 ps and hold -24.4 ps after the global route
-  stage's repair, and -127.0 ps and -15.3 ps on its extracted detailed route. The worst path
-  is the APB read crossing into the core (`hold_address` to `response_data`, bounded by
-  `set_max_delay 888`). T31's sign-off reads setup -118.4 ps (an engine's `scan_out` into a
-  BIST failure register's scan input, timed in func although func holds `scan_en` low) with
-  hold met, and flat timing -85.9 ps setup and -18.3 ps hold.
-- The top's ECO (`flow/top/eco.tcl`) on T31: setup -127.0 to -114.9 ps (732 cells to SLVT),
-  hold -15.3 to -10.1 ps (665 hold buffers in three rounds), 150 slew splits, and 2,360 markers
-  after its detailed route's five rounds where the route had left 675. It ran first on T30c: 1,052 cells to SLVT (-203.9 to
-  -194.1 ps), 783 hold buffers (-37.2 to -6.0 ps) and 128 slew splits, but its detailed route
-  left 11,037 markers where the route had left 9,015, and T31's first ECO read 17,535 after one
-  round where its route had left 675. The router's rounds in an ECO go over the whole die
-  again, so the ECO now takes the route stage's five. The incremental global route inside the
-  ECO ran for over 30 minutes until it was given its rounds at each call: `global_route`
-  resets its round count and congestion setting at every call, the incremental ones too.
+- The top's routing (review finding DR-9). T33's sign-off reads 104 shorts and 876 rule markers with no open net
+  (T31: 153 shorts and 711 markers). T32's detailed route (T33's too) left 441 markers after five
+  rounds, the stage's cap while the global route leaves open overflow (3): the wedges beside
+  broadcast stages 2 and 0 are gone, and 57 markers lie east of stage 0's box, where its band and
+  the header repeater's overlap. The ECO routes the whole die again and leaves 3,065 (T31: 2,360
+  from 675); an ECO that routes only the changed nets has not been found.
+- The top's timing. T33's sign-off reads setup -79.1 ps (`rep_ready[3]` into east port 3's
+  read select, whose registers' clocks come early), hold -5.5 ps (scan links into broadcast stage
+  2) and shift setup -17.9 ps (the APB read crossing); flat timing -97.7 ps setup and -32.0 ps
+  hold. The engines stand early at FF and late at SS against the top's registers, since the
+  engine's own tree slows more from FF to SS than the top's does, so the east ports' registers
+  behind the replica outputs need most of the ECO's 2,355 hold buffers.
+- The top's ECO (`flow/top/eco.tcl`) on T33: 1,167 cells to SLVT (-132.0 to -99.8 ps on the
+  flow's extraction), hold -31.9 to +5.0 ps in six rounds (three rounds capped at 1,000
+  endpoints each stopped at -18.0 ps in T32), 186 slew splits. `global_route` resets its round
+  count and congestion setting at every call, so the ECO passes them at each call.
+- The vertical channel is 12.336 um wide (since T23) against the specification's at most 12 um
+  for a plain channel. 11.760 um meets the router-grid phase too, but the engine's pin plan reads
+  the width, so both levels must be built again (pending row `floorplan_channel`).
 - The flow's router reports 456 markers after E19's ECO (shorts and spacing on M2 and M3,
   spread over the block, a third of them on a hold buffer's net and a quarter on a clock
   net), the same after routing every signal net again from its guide. Sign-off's `routing`,
   `drc` and `lvs` pass on the same layout. Why the two disagree was not found.
-- LVS: T31 reads 73 shorts and 5,088 n-wells without a tap (T20: 454 shorts, all from the
-  router's leftover shorts, and 5,040 n-wells). A geometric count of T20's GDS found every
-  n-well tapped and every engine placed as the DEF says (`make check-gds-placement`), so the
-  n-well count is not explained. T20's GDS
-  also had a 0.13 um gap in the drawn metal at every engine pin; `flow/stream.py` now draws
-  each pin's metal.
+- LVS: T33 reads 53 shorts (T31: 73, T20: 454), all from the router's leftover shorts.
+  Sign-off's `wells` item reads 5,088 untapped n-wells at the top (8 x 636) where the engine's
+  own sign-off passes the same GDS; its first point is a well inside `u_engine_4` that overlaps
+  five n-taps. It is a `tool:` row, and `make check-wells` stands in (every one of the 8,978
+  merged n-well pieces of T33's GDS overlaps an n-tap).
 - Coupling between the levels (review R5-2): measured on one engine with every corridor
   track filled (`make check-coupling`, runs/coupling_allowance.txt): engine nets gain up to
   1.84 fF and the engine's WNS falls from 33.3 to 32.4 ps; a corridor edge wire gains
