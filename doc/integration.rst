@@ -8,12 +8,12 @@ east edge. APB, test, clocks and resets enter on its south edge. The ports,
 registers and ordering rules are in the Forwarder interface.
 
 The engine partition inside it is signed off (run E19: SIGNOFF PASS,
-recorded). The top is not signed off. Its latest run, T31 on E19's views, ends
-its whole sign-off in SIGNOFF OPEN: routing (153 shorts and 711 rule markers,
-no open net), drc, lvs, slack (setup -118.4 ps at SS, hold met), clocks and
-electrical stay open. Release 1.0 is not made. Every layout figure below is
-T31's or E19's unless another run is named, and the top's may change in later
-runs.
+recorded). The top is not signed off. Its latest run, T33 on E19's views, ends
+its whole sign-off in SIGNOFF OPEN: routing (104 shorts and 876 rule markers,
+no open net), drc, lvs, slack (setup -79.1 ps at SS, hold -5.5 ps at FF), clocks
+and electrical stay open. Release 1.0 is not made. The hand-off views and most
+layout figures below are T31's (the run before T33, on the same floorplan) or
+E19's unless another run is named, and the top's may change in later runs.
 
 Outline and placement
 ---------------------
@@ -708,3 +708,6 @@ Known limits
   requests meet).
 * The SRAMs have an abstract LEF, no layout and a typical-only Liberty view, so
   timing, power and IR figures that include them are estimates.
+* The vertical channel between the engine columns is 12.336 um wide, over the
+  12 um that the specification allows a plain channel. A later run narrows it
+  to 11.760 um, which moves column B and its pins 0.576 um west.
