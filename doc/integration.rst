@@ -709,5 +709,5 @@ Known limits
 * The SRAMs have an abstract LEF, no layout and a typical-only Liberty view, so
   timing, power and IR figures that include them are estimates.
 * The vertical channel between the engine columns is 12.336 um wide, over the
-  12 um that the specification allows a plain channel. A later run narrows it
+  12 um that the specification allows a plain channel. The planned fix narrows it
   to 11.760 um, which moves column B and its pins 0.576 um west.

@@ -113,7 +113,7 @@ planted-fault test, and the scan hold-off check's planted faults. Other targets:
 |---|---|
 | `make engine-place`, `make top-place` | a level through placement, stage by stage in `build/` |
 | `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO on the routed database (threshold-voltage swaps, hold buffers, a split of any net over the slew limit, and the changed nets routed again), fill, GDS and timing views |
-| `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, run on T30c; T31's running), fill and GDS |
+| `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, up to six hold rounds), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
 | `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then flat timing, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
