@@ -11,9 +11,9 @@ The engine partition inside it is signed off (run E19: SIGNOFF PASS,
 recorded). The top is not signed off. Its latest run, T33 on E19's views, ends
 its whole sign-off in SIGNOFF OPEN: routing (104 shorts and 876 rule markers,
 no open net), drc, lvs, slack (setup -79.1 ps at SS, hold -5.5 ps at FF), clocks
-and electrical stay open. Release 1.0 is not made. The hand-off views and most
-layout figures below are T31's (the run before T33, on the same floorplan) or
-E19's unless another run is named, and the top's may change in later runs.
+and electrical stay open. Release 1.0 is not made. The hand-off views are built on
+T33 (runs/handoff_excerpt.txt), and most layout figures below are T31's (the
+run before T33, on the same floorplan) or E19's unless another run is named, and the top's may change in later runs.
 
 Outline and placement
 ---------------------

@@ -77,11 +77,11 @@ the M5 grid):
 | Flat timing, both levels | no miss | func and mbist setup -97.7 ps at SS (`rep_ready[3]` into east port 3's read select), hold -32.0 ps at FF (a scan input into engine 0's intake registers); shift hold -27.8 ps; shift setup met (T31: -85.9 and -18.3 ps; T20 with E10: -194.9 and -44.2 ps) | `make check-flat-timing` (T33, E19) |
 | Port registers' clock against the engines | within 44.4 ps | -46.2 to +37.8 ps at SS (engine 3 over), -62.9 to +9.4 ps at FF (engines 2, 5 and 6 over); T31: -65.7 to -11.0 and -62.5 to -31.4 ps | `make check-clock-ports` (T33, E19) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| SLVT share | at most 32% | engine 1.0%, top 4.6% after its ECO's swaps (T33's final report; `make check-slvt` last ran on T31: 3.2%) | runs E19, T33 |
+| SLVT share | at most 32% | engine 1.0%, top 4.6% after its ECO's swaps; `make check-slvt` passes | runs E19, T33 |
 | Scan chains | at most 800 flops | 72 clk chains of 8 x 81 or 82 engine flops and the top's segment, up to 782 a chain; pclk chain 90; all 73 shift, with 576 lockup latches at the top and 72 in each engine | `make check-scan-shift` on the final netlists (E19, T33) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (E19, T33) |
 | BIST on the final netlists | all 32 macros; planted fault read back | 32 pass in 5,129 cycles; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (E19, T33) |
-| Top utilization | none set for the top | 74.3% (cells, taps and macros over the core; T33 not measured) | `make check-utilization` (T31) |
+| Top utilization | none set for the top | 74.5% (cells, taps and macros over the core; T31: 74.3%) | `make check-utilization` (T33) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19); top VDD 1.97%, VSS 1.60% on the corridor straps (T33; T31: 1.86% and 1.60%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 1.79% on VDD, 1.76% on VSS (E10 and T20) | sign-off runs E19, T33; own IR sum (`make check-ir-split-signoff`, E10 and T20) |
