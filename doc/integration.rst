@@ -633,8 +633,9 @@ power-on or a scan test the tables hold unknown data. To start forwarding:
 #. Write ``VARIANTS``.
 #. Set ``CTRL.ENABLE``.
 
-An APB access takes about 8 ``pclk`` cycles. Writing all four tables in full
-takes 3,840 accesses, about 0.31 ms (derived).
+An APB access takes six ``pclk`` cycles at the rated clocks, setup phase
+included. Writing all four tables in full takes 3,840 accesses, about 0.23 ms
+(derived).
 
 To run BIST, write ``BIST_CTRL.START``. ``STATUS.BIST_WAIT`` is high while the
 forwarder drains, ``STATUS.BIST_RUN`` while March runs, and

@@ -29,7 +29,8 @@ Clocks and modes
      - APB ports, and scan chain 72
 
 The two clocks are asynchronous. The only path between them is the APB
-handshake (APB, below).
+handshake (APB, below). ``pclk`` may stop between APB transfers while
+``presetn`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +252,8 @@ Rate
   give one replica a cycle. The top dispatches from one register shared by all
   engines, so a header for an engine that has no header queue entry free holds
   back the headers behind it for every engine, and ``hdr_ready`` falls once
-  the west skid buffer is full.
+  the west skid buffer is full. How many headers the forwarder takes before
+  then is free.
 
 Latency
   With no contention, the first replica of a header is valid at its east port
@@ -282,8 +284,8 @@ cycle, never in the setup phase. Every register lives in the core domain, so
 each access crosses to ``clk`` by a four-phase handshake (request up,
 acknowledge up, request down, acknowledge down) with two-flop synchronizers.
 The address and write data are held in ``pclk`` registers from the setup phase
-until the next transfer or APB reset. An access takes about eight ``pclk``
-cycles.
+until the next transfer or APB reset. An access takes six ``pclk`` cycles at
+the rated clocks, setup phase included.
 
 The core serves an access in one ``clk`` cycle, the core cycle of the access:
 a write takes effect, and a read samples the register, at that edge.
@@ -356,7 +358,8 @@ Register map
      - RO
      - 0
      - core cycles of the last BIST, from the start through the drain wait to
-       the end of March or the abort
+       the end of March or the abort. While BIST waits or runs, the cycles of
+       this run so far.
    * - 0x020 to 0x02C
      - ``TBL_DATA0`` to ``TBL_DATA3``
      - RW
@@ -389,8 +392,8 @@ Register map
      - RO
      - 0
      - bits 1:0 state (0 not run, 1 running, 2 passed, 3 failed); bits 15:8
-       first failing address. ``m = 4e + k`` for engine ``e`` and macro ``k``
-       (0 map, 1 mask low, 2 mask high, 3 port).
+       first failing address, 0 unless the state is failed. ``m = 4e + k`` for
+       engine ``e`` and macro ``k`` (0 map, 1 mask low, 2 mask high, 3 port).
 
 Unused bits read as zero and are ignored on write. ``VARIANTS`` reads back
 the top's copy of the counts. The counters are 32 bits, wrap, and are cleared
@@ -458,12 +461,13 @@ sets it.
 ``BIST_CTRL.START`` and ``BIST_CTRL.ABORT`` act one core cycle after the core
 cycle of the access, since the core registers each command once before the
 controller sees it. ``BIST_CTRL.ABORT`` then ends a wait or a March, and
-``BIST_CYCLES`` counts that cycle too. An ``ABORT`` that lands in the last
-cycle of March loses to the finish: BIST reads done and the write has no
-effect.
-Every macro then reads "not run" with address 0, ``STATUS.BIST_ABORTED`` is
-set, and the enable stays clear. A forwarder whose ``rep_ready`` is held low
-stays in the wait without limit, and an abort is the way out.
+``BIST_CYCLES`` counts that cycle too. Every macro then reads "not run" with
+address 0, ``STATUS.BIST_ABORTED`` is set, and the enable stays clear. An
+``ABORT`` whose access falls in the last cycle of March acts after the finish
+and has no effect: BIST reads done. One that acts in that cycle aborts, and
+``BIST_CYCLES`` then reads a whole run's count. A forwarder whose
+``rep_ready`` is held low stays in the wait without limit, and an abort is the
+way out.
 
 Resets
 ------
@@ -501,7 +505,8 @@ In the rest of this section, ``r`` is the first ``clk`` edge that samples
      - Event
    * - ``r + 2``
      - The top's core logic takes its reset: ``hdr_ready`` and every
-       ``rep_valid`` fall, and the core's alive flag to the APB half falls.
+       ``rep_valid`` fall at this edge, the last edge that can make a
+       transfer, and the core's alive flag to the APB half falls.
    * - ``r + 4``
      - The engines take their reset.
    * - ``s + 2``
@@ -521,16 +526,21 @@ rises.
 
 The APB half sees the alive flag through two ``pclk`` flip-flops. An access
 sampled from the third ``pclk`` edge after the flag falls until the second
-``pclk`` edge after it rises (each one edge later when a synchronizer resolves
-late) ends with ``pslverr`` in its first access cycle and has no effect. The
-flag stays low for at least 72 cycles (64 ns), so at the 10 ns ``pclk`` the
-APB half always sees a core reset.
+``pclk`` edge after it rises, both included (each one edge later when a
+synchronizer resolves late), ends with ``pslverr`` in its first access cycle
+and has no effect. The flag stays low for at least 72 cycles (64 ns), so at
+the 10 ns ``pclk`` the APB half always sees a core reset.
 
 For ``presetn``, let ``q`` be the first ``pclk`` edge that samples it low and
 ``u`` the first that samples it high. The APB half is in reset from edge
 ``q + 2`` (``pready`` low, ``psel`` not sampled) until ``u + 2``. A transfer
 whose setup phase falls before ``u + 2`` is taken at ``u + 2`` in its access
-phase, and the master waits for it as usual.
+phase as a new access, and the master waits for it as usual.
+
+After an APB reset the APB half reads the alive flag as high until edge
+``u + 4``, so an access taken at ``u + 2`` or ``u + 3`` while the core is in
+reset or in its settle window gets ``pready`` with ``pslverr`` at edge
+``u + 4``, and has no effect.
 
 Where requests meet
 -------------------
@@ -581,13 +591,13 @@ outcome is the design's own choice, read from the RTL.
        is busy.
      - design
    * - Core reset and headers or replicas inside
-     - Dropped and not counted. Headers taken at edges ``r`` and ``r + 1``
-       are lost the same way.
+     - Dropped and not counted. Headers taken at edges ``r``, ``r + 1`` and
+       ``r + 2`` are lost the same way.
      - design
    * - Core reset and the ports
      - No transfer while the logic behind a port is in reset: ``hdr_ready``
-       and ``rep_valid`` are low from edge ``r + 2``, and an APB access ends
-       with ``pslverr`` (Resets).
+       and ``rep_valid`` fall at edge ``r + 2``, the last edge that can make a
+       transfer, and an APB access ends with ``pslverr`` (Resets).
      - S
    * - Core reset and a table write in flight
      - Applied in all eight engines or in none. The APB response follows the
@@ -608,10 +618,16 @@ outcome is the design's own choice, read from the RTL.
    * - APB reset with a request up
      - With the core out of reset, the core has served it, because the
        request is up for at least one ``pclk`` period, longer than the core's
-       synchronizer. The access has taken effect and gets no response.
+       synchronizer. The access has taken effect. It gets no response if the
+       master drops it. One that the master keeps up through the reset is
+       taken again at ``u + 2`` as a new access and ends with that access's
+       answer, so a ``START`` kept up this way ends with ``pslverr`` although
+       BIST has started.
      - design
    * - APB reset before the request is up
-     - The access has no effect and gets no response.
+     - The access has no effect. It gets no response if the master drops it.
+       One that the master keeps up through the reset is taken at ``u + 2``
+       as a new access (Resets).
      - design
    * - Counter read and events
      - The read returns the count at the core cycle of the read. Events still
