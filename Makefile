@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci cases model-test bench formal formal-long signoff-quick early early-runs floorplan-check signoff signoff-engine signoff-top signoff-checks clean handoff
+.PHONY: all ci cases model-test bench formal formal-long signoff-quick early early-runs floorplan-check floorplan-check-top floorplan-check-top-fault signoff signoff-engine signoff-top signoff-checks clean handoff
 
 all: engine-place top-place
 
@@ -64,7 +64,7 @@ ci: model-test bench formal early floorplan-check check-scan-hold-off-fault
 signoff: formal-long signoff-engine signoff-top signoff-checks
 
 signoff-checks:
-	@failed=""; for target in check-scan-hold-off check-wells check-flat-timing check-sim check-measure handoff bist-scan-map; do \
+	@failed=""; for target in floorplan-check-top floorplan-check-top-fault check-scan-hold-off check-wells check-flat-timing check-scan-en check-scan-en-fault check-sim check-measure handoff bist-scan-map; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 
@@ -89,3 +89,21 @@ floorplan-check: engine-gpl
 	grep -q "pin hdr_valid on east" build/check/bad_floorplan.log
 	grep -q "M6 blockages over gaps 5, planned corridors" build/check/bad_floorplan.log
 	@echo "floorplan check: caught the three planted faults"
+
+# the same check on the top's final database, and on a copy with planted faults (column B's first
+# engine turned R180 and hdr_valid on the east edge)
+FLOORPLAN_TOP = CHECK_LEVEL=bier_fwd ENGINE_DEF=build/bier_engine/6_final.def
+floorplan-check-top:
+	mkdir -p build/check
+	set -o pipefail; $(FLOORPLAN_TOP) CHECK_ODB=build/bier_fwd/6_final.odb openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl 2>&1 | tee build/check/floorplan_top.log
+
+floorplan-check-top-fault:
+	mkdir -p build/check
+	CHECK_LEVEL=bier_fwd CHECK_ODB=build/bier_fwd/6_final.odb BAD_ODB=build/check/bad_floorplan_top.odb openroad -exit \
+	  -no_init -no_splash scripts/plant_floorplan_fault.tcl
+	! $(FLOORPLAN_TOP) CHECK_ODB=build/check/bad_floorplan_top.odb openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl > build/check/bad_floorplan_top.log 2>&1
+	grep -q "macro u_engine_4 is R180, planned R0 MX" build/check/bad_floorplan_top.log
+	grep -q "pin hdr_valid on east" build/check/bad_floorplan_top.log
+	@echo "floorplan check: caught the two planted top faults"

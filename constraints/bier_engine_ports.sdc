@@ -74,10 +74,8 @@ foreach {ports share} $engine_output_budgets {
 }
 
 # Scan
-# scan_en is held by case analysis in every mode of both levels, so no path through it is
-# timed here; its budget is the top's fan-out to the farthest engine (1,354.8 ps in the table),
-# rounded up to 50 ps. It asks the test program to leave more than a period between a change of
-# scan_en and the next clock edge.
+# scan_en is timed in the shift mode only, which leaves it free. Its budget is the top's fan-out
+# to the farthest engine (1,354.8 ps in the table), rounded up to 50 ps.
 set_input_delay {*}$core -max 1400 [get_ports {scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en}]
 # A chain segment that comes from the previous engine ends on a lockup latch that opens on the

@@ -10,9 +10,10 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Shift
-# The tester holds scan_en high for the whole shift, so every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Shift and capture
+# scan_en is left free here, so that its fan-out to every scan enable and clock gate meets the
+# shift clock like any input. The test program changes it at most 2,000 ps after a clk edge and
+# captures on clk at this mode's period, which leaves it the rest of the period to settle.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

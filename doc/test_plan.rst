@@ -365,11 +365,25 @@ it cannot run.
      - ``make signoff``
      -
    * - floorplan and scan check
-     - Utilization, keep-outs, pin sides, macro and engine orientation, channel
-       widths, routing layers, SLVT share, and the number and length of the
-       chains.
-     - CI (``make floorplan-check``)
+     - Starting utilization (the engine only), keep-outs, pin sides and pin
+       layers, macro and engine orientation, channel widths, the engine's M6
+       corridors, and the number and length of the chains. Planted faults
+       must each fail: in the placed engine a turned map macro, ``hdr_valid``
+       on the east edge and a corridor without its mirror image; in the
+       top's final database an engine of column B turned R180 and
+       ``hdr_valid`` on the east edge (``make floorplan-check-top-fault``).
+     - CI (``make floorplan-check``, the placed engine); ``make signoff``
+       (``make floorplan-check-top``, the top's final database)
      - DR-11, DR-14
+   * - ``scan_en`` timing
+     - In ``shift``, every scan enable (the SE pin of each scan flop and clock
+       gate) ends a timed path from ``scan_en``, in the engine alone and
+       flat, with setup at SS and hold at FF. The report gives the latest
+       arrival after the port. The engine's shift constraints with
+       ``scan_en`` held by case analysis must fail
+       (``make check-scan-en-fault``).
+     - ``make signoff`` (``make check-scan-en``, ``make check-flat-timing``)
+     -
    * - top floorplan track count
      - Wires against tracks at every height of the vertical channel and in
        each horizontal channel, for each orientation of column B.

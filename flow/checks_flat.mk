@@ -5,7 +5,7 @@ FLAT_ENGINE_OUT ?= build/signoff/bier_engine
 FLAT_TOP_OUT ?= build/signoff/bier_fwd
 FLAT_MODES := func shift mbist
 
-.PHONY: check-flat-timing check-flat-timing-fault
+.PHONY: check-flat-timing check-flat-timing-fault check-scan-en check-scan-en-fault
 
 # Setup at SS and hold at FF in every mode, one corner a session; a miss fails the target
 check-flat-timing:
@@ -26,3 +26,27 @@ check-flat-timing-fault:
 	  > $(FLAT_DIR)/fault/func_SS.log 2>&1
 	grep -q "flat: missing" $(FLAT_DIR)/fault/func_SS.log
 	@echo "flat timing: stopped on the missing netlist"
+
+# scan_en's fan-out in the engine alone, from its sign-off run: every scan enable timed in the shift
+# mode, setup at SS and hold at FF. The flat run's shift reports carry the same lines for the whole
+# forwarder.
+check-scan-en:
+	@mkdir -p $(FLAT_DIR)
+	@set -e; for corner in SS FF; do \
+	  echo "== scan_en in the engine, shift at $$corner"; \
+	  LEVEL=bier_engine MODE=shift CORNER=$$corner ENGINE_OUT=$(FLAT_ENGINE_OUT) TOP_OUT=$(FLAT_TOP_OUT) \
+	    REPORT=$(FLAT_DIR)/engine_shift_$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/engine_shift_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/engine_shift_$$corner.log; exit 1; }; \
+	  grep '^scan_en' $(FLAT_DIR)/engine_shift_$$corner.rpt; \
+	done
+
+# The engine's shift constraints with scan_en held by case analysis, as they stood before it was
+# timed, must leave every scan enable untimed and fail
+check-scan-en-fault:
+	@mkdir -p $(FLAT_DIR)/fault
+	! LEVEL=bier_engine MODE=shift CORNER=SS ENGINE_OUT=$(FLAT_ENGINE_OUT) TOP_OUT=$(FLAT_TOP_OUT) \
+	  SDC=tests/cases/scan_en/bier_engine_shift_held.sdc REPORT=$(FLAT_DIR)/fault/engine_shift_held.rpt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/fault/engine_shift_held.log 2>&1
+	grep -q "scan_en: no timed path to any of" $(FLAT_DIR)/fault/engine_shift_held.rpt
+	@grep '^scan_en' $(FLAT_DIR)/fault/engine_shift_held.rpt
+	@echo "scan_en check: failed on the held constraints"

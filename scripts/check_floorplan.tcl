@@ -1,9 +1,10 @@
 # Floorplan and scan check
 
 # Holds a placed database to the plan: starting utilization, keep-outs, pin sides, macro
-# orientation, scan flops and chain lengths, and routing layers. Usage:
+# orientation, channel widths, scan flops and chain lengths, and pin layers. Usage:
 #   CHECK_LEVEL=bier_engine CHECK_ODB=build/bier_engine/3_gpl.odb openroad -exit -no_init scripts/check_floorplan.tcl
-# It exits non-zero on the first miss of any kind, and on a database it cannot read.
+#   CHECK_LEVEL=bier_fwd CHECK_ODB=build/bier_fwd/6_final.odb ENGINE_DEF=build/bier_engine/6_final.def ...
+# It lists every miss and exits non-zero on any, and on a database it cannot read.
 
 set level $::env(CHECK_LEVEL)
 set odb_file $::env(CHECK_ODB)
@@ -48,19 +49,24 @@ set core_um2 [expr {[microns [$core dx]] * [microns [$core dy]]}]
 puts [format "check: %s, die %.3f x %.3f um" $level [microns [$die dx]] [microns [$die dy]]]
 
 # starting utilization: cells and macros over the core, taps and fill aside
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
-    continue
+# The plan sets one for the partition only, so the top's is not checked.
+if {$level eq "bier_engine"} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set utilization [expr {100.0 * $area / $core_um2}]
-if {$utilization < 51.0 || $utilization > 56.0} {
-  fail [format "utilization %.1f%%, planned 53%% (51 to 56 allowed after the scan swap)" $utilization]
+  set utilization [expr {100.0 * $area / $core_um2}]
+  if {$utilization < 51.0 || $utilization > 56.0} {
+    fail [format "utilization %.1f%%, planned 53%% (51 to 56 allowed after the scan swap)" $utilization]
+  } else {
+    pass [format "utilization %.1f%%" $utilization]
+  }
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  puts "skip utilization: the plan sets a starting utilization for the partition only"
 }
 
 # pin sides, by the plan's prefixes
@@ -275,12 +281,22 @@ if {$level eq "bier_engine"} {
     pass "$flops scan flops, engine segments of $segment, [expr {8 * $segment}] flops of each chain"
   }
 } else {
-  set engine_segment [expr {[info exists ::env(ENGINE_SEGMENT)] ? $::env(ENGINE_SEGMENT) : 85}]
+  # the engine's segment from its final DEF, which ENGINE_DEF names
+  if {![info exists ::env(ENGINE_DEF)] || ![file exists $::env(ENGINE_DEF)]} {
+    error "check: no engine DEF for the chain length (ENGINE_DEF)"
+  }
+  set handle [open $::env(ENGINE_DEF)]
+  set engine_flops [regexp -all -line {^\s*-\s+\S+\s+SDFH\S*} [read $handle]]
+  close $handle
+  if {$engine_flops == 0} {
+    error "check: no scan flops in $::env(ENGINE_DEF)"
+  }
+  set engine_segment [expr {($engine_flops + $chains - 1) / $chains}]
   set length [expr {8 * $engine_segment + $segment}]
   if {$length > 800} {
-    fail "chains of $length flops, at most 800"
+    fail "chains of $length flops (engine segments of $engine_segment), at most 800"
   } else {
-    pass "top segments of $segment, chains of $length flops"
+    pass "$flops scan flops, top segments of $segment, engine segments of $engine_segment, chains of $length flops"
   }
 }
 

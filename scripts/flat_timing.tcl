@@ -1,7 +1,8 @@
 # Flat timing across both levels
 #
 # sta scripts/flat_timing.tcl with MODE (func, shift, mbist), CORNER (SS or FF), ENGINE_OUT and
-# TOP_OUT (the sign-off runs' out folders) and REPORT in the environment. Each level's final
+# TOP_OUT (the sign-off runs' out folders) and REPORT in the environment, and LEVEL=bier_engine for
+# the engine alone. Each level's final
 # netlist and extracted parasitics come from its own sign-off run; the engine's go on every copy.
 
 set mode $::env(MODE)
@@ -44,26 +45,38 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
   read_liberty [need $dir/$macro.lib]
 }
 
-# Both final netlists, linked at the top
-read_verilog [need $engine_out/layout/final.v]
-read_verilog [need $top_out/layout/final.v]
-link_design bier_fwd
-
-# Parasitics: the top's, then the engine's on each copy
-read_spef [corner_spef $top_out $corner]
-set engine_spef [corner_spef $engine_out $corner]
-foreach copy $copies {
-  read_spef -path $copy $engine_spef
-}
-
-# The top's constraints for the mode, with the engine's SRAM derate
-# The SRAMs have only a typical view, and the engine's own constraints give them 10% where
-# the cells take 5%. The top's constraints do not name them.
+# The engine alone: its final netlist, parasitics and constraints
+# LEVEL=bier_engine times the engine by itself, for its scan_en report; SDC names other constraints.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "flat"}]
 set ::clock_tree_built 1
-source [need constraints/bier_fwd_$mode.sdc]
-set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_delay $srams
-set_timing_derate -late 1.10 -cell_delay $srams
+if {$level eq "bier_engine"} {
+  read_verilog [need $engine_out/layout/final.v]
+  link_design bier_engine
+  read_spef [corner_spef $engine_out $corner]
+  set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bier_engine_$mode.sdc"}]
+  source [need $sdc]
+  set copies {}
+} else {
+  # Both final netlists, linked at the top
+  read_verilog [need $engine_out/layout/final.v]
+  read_verilog [need $top_out/layout/final.v]
+  link_design bier_fwd
+
+  # Parasitics: the top's, then the engine's on each copy
+  read_spef [corner_spef $top_out $corner]
+  set engine_spef [corner_spef $engine_out $corner]
+  foreach copy $copies {
+    read_spef -path $copy $engine_spef
+  }
+
+  # The top's constraints for the mode, with the engine's SRAM derate
+  # The SRAMs have only a typical view, and the engine's own constraints give them 10% where
+  # the cells take 5%. The top's constraints do not name them.
+  source [need constraints/bier_fwd_$mode.sdc]
+  set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
+  set_timing_derate -early 0.90 -cell_delay $srams
+  set_timing_derate -late 1.10 -cell_delay $srams
+}
 
 # The engine's own exceptions, on each copy
 # In func and mbist the engine's constraints take setup off the paths from its scan_in ports and to
@@ -84,9 +97,22 @@ set type [expr {$corner eq "SS" ? "max" : "min"}]
 set handle [open $report w]
 set worst [sta::worst_slack_cmd $type]
 set total [sta::total_negative_slack_cmd $type]
-puts $handle [format "flat %s %s %s worst slack %.1f ps, TNS %.1f ps" $mode $corner \
+puts $handle [format "%s %s %s %s worst slack %.1f ps, TNS %.1f ps" $level $mode $corner \
   [expr {$type eq "max" ? "setup" : "hold"}] [expr {$worst * 1e12}] [expr {$total * 1e12}]]
 close $handle
 report_checks -path_delay $type -group_path_count 10 -format end >> $report
 report_checks -path_delay $type -group_path_count 3 -digits 1 >> $report
+
+# scan_en's fan-out, in the mode that times it
+set scan_en_misses 0
+if {$mode eq "shift"} {
+  source scripts/scan_en_timing.tcl
+  set scan_en_misses [report_scan_en $type $report]
+}
 puts [exec head -1 $report]
+if {$mode eq "shift"} {
+  puts [exec grep {^scan_en} $report]
+}
+if {$scan_en_misses} {
+  exit 1
+}

@@ -153,5 +153,9 @@ if {$stage eq "6_final"} {
   set_ideal_network [get_pins -of_objects $gates -filter "direction == output"]
   estimate_parasitics -placement
 }
+# Free scan_en for its arc
+# The func constraints hold it low. The top holds it too, except in its shift mode, which times it
+# against this arc.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
 puts "views: wrote $build_dir/${design}_$view.lib from $stage"
