@@ -97,7 +97,7 @@ input_ns = [0.030, 0.445]
 name = "rst_n"
 input_ns = [0.040, 0.595]
 
-# scan_en is held by case analysis in every mode; its budget is the top's fan-out
+# scan_en is timed in shift only; its budget is the top's fan-out
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 1.400]

@@ -86,7 +86,7 @@ input_ns = [0.0, 0.356]
 output_ns = [0.0, 0.444]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
