@@ -297,10 +297,10 @@ file:
    * - Exception
      - Modes
      - Reason
-   * - ``scan_en`` held at 0 by case analysis (at 1 in ``shift``)
-     - every mode
-     - ``scan_en`` is static within a mode, so its fan-out is timed in
-       ``shift`` only.
+   * - ``scan_en`` held at 0 by case analysis
+     - ``func``, ``mbist``
+     - ``scan_en`` stays low in these modes. ``shift`` leaves it free and
+       times its fan-out.
    * - ``set_max_delay 888`` from ``rst_n`` and from ``presetn``, no hold
        check
      - every mode
@@ -334,14 +334,6 @@ engines' ``scan_en`` pins follow ``scan_en`` through buffers and inverters
 alone. It also checks that both levels' ``func`` and ``mbist`` files hold
 ``scan_en`` at 0. Each of the ten planted faults of
 ``make check-scan-hold-off-fault``, which is part of ``make ci``, failed.
-
-T31's sign-off ran before this exception was added. Its worst setup path
-(-118.4 ps at SS in ``func`` and ``mbist``, from ``u_engine_7/scan_out[8]``
-into a BIST failure register's scan input) is one that the exception holds
-off. The top's sign-off has not been run again with it, so the top's setup
-at SS with the exception in place is not known from sign-off. Flat timing,
-which has applied the engine's own chain exceptions to each copy since T20,
-reads -85.9 ps on other paths (Hand-off views).
 
 Port budgets
 ------------
@@ -439,7 +431,7 @@ header repeater's box, has not been read back.
    * - ``bist_background``, ``bist_flush``, ``bist_write``
      - 430
      - 25
-   * - ``scan_en`` (held by case analysis in every mode)
+   * - ``scan_en``, in ``shift``
      - 1,400
      - 0
    * - ``scan_in``, in ``func`` and ``mbist``

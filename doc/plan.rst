@@ -930,10 +930,9 @@ more of the engine's inputs than half the spare; run E10 meets them all the same
 
 The scan ports have no limit in the engine's functional views, since their
 setup is timed in the shift mode only. ``scan_en`` is held by case analysis in
-every mode of both levels; its budget of 1,400 ps is the top's fan-out to the
-farthest engine (1,354.8 ps in run T18) rounded up, and asks the test program to
-leave more than a period between a change of ``scan_en`` and the next clock
-edge. ``scan_in`` keeps its estimate: a segment from the previous engine leaves
+``func`` and ``mbist`` and timed in ``shift`` at both levels; its budget of
+1,400 ps is the top's fan-out to the farthest engine (1,354.8 ps in run T18)
+rounded up. ``scan_in`` keeps its estimate: a segment from the previous engine leaves
 a lockup latch on the falling edge, so its latest arrival is half a period plus
 the latch (about 50 ps) and 640 um of wire (910 ps at 888 ps; the top's share
 was 780.9 ps). Its minimum was half a period on the same argument, but engine

@@ -116,13 +116,15 @@ planted-fault test, and the scan hold-off check's planted faults. Other targets:
 | `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, up to six hold rounds), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
-| `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then flat timing, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
+| `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then the floorplan check on the top, the scan hold-off proof, the n-well check, flat timing, the `scan_en` report, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
 | `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
 | `make check-measure-faults` | each of those checks on a planted fault |
 | `make port-budgets` | the engine's port budgets against the placed top (`PORT_BUDGETS_ODB`, with the engine views it was placed with); `port-budgets-fault` must fail on a cut budget |
-| `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics; `check-flat-timing-fault` must stop on a missing input |
+| `make check-flat-timing` | flat timing across both levels in every mode (setup at SS, hold at FF) from the two sign-off runs' netlists and parasitics, and in `shift` the `scan_en` lines below for the whole forwarder; `check-flat-timing-fault` must stop on a missing input |
+| `make check-scan-en` | in the engine's `shift` mode, from its sign-off run: every scan enable (SE of each scan flop and clock gate) ends a timed path from `scan_en`, with the worst slack and the latest arrival after the port; `check-scan-en-fault` must fail on the shift constraints with `scan_en` held by case analysis (`tests/cases/scan_en`) |
+| `make floorplan-check-top` | the floorplan and scan check on the top's final database: pin sides and layers, engine orientation, channels of at most 12 um, keep-outs and chain length; `floorplan-check-top-fault` plants column B's first engine turned R180 and `hdr_valid` on the east edge, which must both be caught |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make formal` | four formal proofs (east port against its earlier form, the header queue's `same_flow` mutants, the credit counter's `settled` mutant, an APB access cut by a core reset), each also run on a planted difference that must fail; part of `make ci` |
 | `make formal-long` | the broadcast stage's `bist_compare` mutant proved equivalent, and its planted difference failing (24 to 37 minutes at two threads on this machine); part of `make signoff` |
@@ -134,8 +136,8 @@ planted-fault test, and the scan hold-off check's planted faults. Other targets:
 | `make check-coupling` | the coupling between a top's corridor and M7 wires and the engine, measured on one engine with every corridor track filled; `check-coupling-fault` plants three bad inputs |
 
 The project's own checks stand in for what `signoff` does not measure: the scan shift
-simulation, the four-state check, flat timing, the scan hold-off proof, and the utilization, SLVT, clock and IR-split
-figures. `make check-wells` stands in for sign-off's lvs `wells` item at the top, which is a
+simulation, the four-state check, flat timing, the `scan_en` report, the scan hold-off proof, the
+floorplan check, and the utilization, SLVT, clock and IR-split figures. `make check-wells` stands in for sign-off's lvs `wells` item at the top, which is a
 `tool:` row in `signoff/pending`. None of them repeats a check that `signoff` makes.
 
 Each stage is redone only when the content of its inputs changes.
