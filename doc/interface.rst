@@ -46,8 +46,10 @@ handshake (APB, below). ``pclk`` may stop between APB transfers while
        or is aborted
      - March C- on all 32 macros, APB
    * - ``shift``
-     - ``scan_en`` high
-     - the 73 scan chains; ``scan_en`` also opens every clock gate
+     - ``scan_en`` high to shift and low to capture, ``clk`` and ``pclk`` at
+       5 ns
+     - the 73 scan chains and capture; ``scan_en`` also opens every clock
+       gate
 
 Top ports
 ---------
@@ -160,7 +162,7 @@ Top ports
    * - ``scan_en``
      - 1
      - in
-     - static
+     - ``clk``, ``pclk`` in ``shift``
      - south
      - scan shift enable and the clock gates' test enable
    * - ``scan_in``

@@ -40,13 +40,17 @@ check-scan-en:
 	  grep '^scan_en' $(FLAT_DIR)/engine_shift_$$corner.rpt; \
 	done
 
-# The engine's shift constraints with scan_en held by case analysis, as they stood before it was
-# timed, must leave every scan enable untimed and fail
+# Each level's shift constraints with scan_en held by case analysis, as they stood before it was
+# timed, must leave every scan enable untimed and fail, in the engine alone and flat
 check-scan-en-fault:
 	@mkdir -p $(FLAT_DIR)/fault
-	! LEVEL=bier_engine MODE=shift CORNER=SS ENGINE_OUT=$(FLAT_ENGINE_OUT) TOP_OUT=$(FLAT_TOP_OUT) \
-	  SDC=tests/cases/scan_en/bier_engine_shift_held.sdc REPORT=$(FLAT_DIR)/fault/engine_shift_held.rpt \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/fault/engine_shift_held.log 2>&1
-	grep -q "scan_en: no timed path to any of" $(FLAT_DIR)/fault/engine_shift_held.rpt
-	@grep '^scan_en' $(FLAT_DIR)/fault/engine_shift_held.rpt
-	@echo "scan_en check: failed on the held constraints"
+	@set -e; for level in bier_engine flat; do \
+	  sdc=tests/cases/scan_en/$$([ $$level = flat ] && echo bier_fwd || echo bier_engine)_shift_held.sdc; \
+	  echo "== scan_en, $$level, shift at SS with $$sdc"; \
+	  if LEVEL=$$level MODE=shift CORNER=SS ENGINE_OUT=$(FLAT_ENGINE_OUT) TOP_OUT=$(FLAT_TOP_OUT) SDC=$$sdc \
+	    REPORT=$(FLAT_DIR)/fault/$${level}_shift_held.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/fault/$${level}_shift_held.log 2>&1; then \
+	    echo "scan_en check: passed on $$sdc"; exit 1; fi; \
+	  grep "^scan_en: no timed path to any of" $(FLAT_DIR)/fault/$${level}_shift_held.rpt; \
+	done
+	@echo "scan_en check: failed on both levels' held constraints"

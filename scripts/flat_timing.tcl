@@ -46,7 +46,8 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
 }
 
 # The engine alone: its final netlist, parasitics and constraints
-# LEVEL=bier_engine times the engine by itself, for its scan_en report; SDC names other constraints.
+# LEVEL=bier_engine times the engine by itself, for its scan_en report. SDC names other
+# constraints than the level's own for the mode.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "flat"}]
 set ::clock_tree_built 1
 if {$level eq "bier_engine"} {
@@ -72,7 +73,7 @@ if {$level eq "bier_engine"} {
   # The top's constraints for the mode, with the engine's SRAM derate
   # The SRAMs have only a typical view, and the engine's own constraints give them 10% where
   # the cells take 5%. The top's constraints do not name them.
-  source [need constraints/bier_fwd_$mode.sdc]
+  source [need [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bier_fwd_$mode.sdc"}]]
   set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
   set_timing_derate -early 0.90 -cell_delay $srams
   set_timing_derate -late 1.10 -cell_delay $srams
