@@ -31,13 +31,13 @@ check-flat-timing-fault:
 # mode, setup at SS and hold at FF. The flat run's shift reports carry the same lines for the whole
 # forwarder.
 check-scan-en:
-	@mkdir -p $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)/scan_en
 	@set -e; for corner in SS FF; do \
 	  echo "== scan_en in the engine, shift at $$corner"; \
 	  LEVEL=bier_engine MODE=shift CORNER=$$corner ENGINE_OUT=$(FLAT_ENGINE_OUT) TOP_OUT=$(FLAT_TOP_OUT) \
-	    REPORT=$(FLAT_DIR)/engine_shift_$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/engine_shift_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/engine_shift_$$corner.log; exit 1; }; \
-	  grep '^scan_en' $(FLAT_DIR)/engine_shift_$$corner.rpt; \
+	    REPORT=$(FLAT_DIR)/scan_en/engine_shift_$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/scan_en/engine_shift_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/scan_en/engine_shift_$$corner.log; exit 1; }; \
+	  grep '^scan_en' $(FLAT_DIR)/scan_en/engine_shift_$$corner.rpt; \
 	done
 
 # Each level's shift constraints with scan_en held by case analysis, as they stood before it was
