@@ -66,12 +66,13 @@ set_output_delay {*}$core -min 0 $core_chains_out
 
 # Scan chain on pclk
 # scan_en's arrival on clk times the clk flops and clock gates, and its arrival on pclk those of
-# pclk. Each change is one event that both clocks see, not a handshake crossing, so the pairs
-# across the two clocks are false.
+# pclk. Each change is one event that both clocks see, not a handshake crossing, so across the
+# clocks it is bounded by the shift period that it has on its own clock, in place of the
+# handshake's 888 ps.
 set_input_delay {*}$apb -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 set_input_delay {*}$apb -max 2000 $apb_chain_in
 set_input_delay {*}$apb -min 0 $apb_chain_in
 set_output_delay {*}$apb -max 2000 $apb_chain_out
