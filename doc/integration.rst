@@ -7,13 +7,14 @@ parser on its west edge and sends replicas toward the traffic manager from its
 east edge. APB, test, clocks and resets enter on its south edge. The ports,
 registers and ordering rules are in the Forwarder interface.
 
-The engine partition inside it is signed off (run E19: SIGNOFF PASS,
-recorded). The top is not signed off. Its latest run, T33 on E19's views, ends
-its whole sign-off in SIGNOFF OPEN: routing (104 shorts and 876 rule markers,
-no open net), drc, lvs, slack (setup -79.1 ps at SS, hold -5.5 ps at FF), clocks
-and electrical stay open. Release 1.0 is not made. The hand-off views are built on
-T33 (runs/handoff_excerpt.txt), and most layout figures below are T31's (the
-run before T33, on the same floorplan) or E19's unless another run is named, and the top's may change in later runs.
+The engine partition inside it is signed off (runs E19 and E20: SIGNOFF PASS,
+recorded; E20 repeats E19). The top is not signed off. Its latest run, T34 on
+E20's views, ends its whole sign-off in SIGNOFF OPEN: routing (165 shorts and
+944 rule markers, no open net), drc, lvs, slack (setup -67.2 ps at SS, hold
+-9.0 ps at FF), clocks and electrical stay open. Release 1.0 is not made. The
+hand-off views are built on E20 and T34 (runs/handoff_excerpt.txt), and most
+layout figures below are T31's (on the same floorplan) or E19's unless another
+run is named, and the top's may change in later runs.
 
 Outline and placement
 ---------------------
@@ -275,12 +276,15 @@ Modes
    * - ``shift``
      - 5 ns
      - 5 ns
-     - high
+     - high to shift, low to capture
      - the test program; ``scan_en`` also opens every clock gate
 
-``scan_en`` is static within a mode. Leave more than one ``clk`` period between
-a change of ``scan_en`` and the next clock edge, since it fans out to every
-engine. A scan test leaves the tables unknown.
+``scan_en`` is low in ``func`` and ``mbist``. In ``shift``, change it at most
+2,000 ps after a rising edge of ``clk`` and ``pclk``, both at 5 ns, and capture
+at that period too. It reaches all 56,722 scan enables and clock gates from
+135.8 ps (FF) to 1,774.7 ps (SS) after the port (run T34 with E20, flat
+timing), so the 3,000 ps left before the next edge hold 1,025.5 ps of setup
+slack. A scan test leaves the tables unknown.
 
 Constraints
 -----------
@@ -325,8 +329,8 @@ mode times these paths, and hold through the chain pins stays checked in every
 mode.
 
 The exception rests on ``make check-scan-hold-off``
-(scripts/check_scan_hold_off.py), which passed on the final netlists of E19
-and T31. It found that the 576 engine ``scan_out`` pins in the top reach only
+(scripts/check_scan_hold_off.py), which passed on the final netlists of E20
+and T34. It found that the 576 engine ``scan_out`` pins in the top reach only
 engine ``scan_in`` pins (504) and scan flop SI pins (72), through buffers
 alone, that the engine's 72 ``scan_in`` ports reach only scan flop SI pins, and
 that every SE pin (9,124 in the top, 5,869 in the engine) and the eight

@@ -831,5 +831,10 @@ through a segment of top ``clk`` flip-flops to ``scan_out[k]``. Each engine
 segment ends on a lockup latch that opens on the falling edge. Chain 72 holds
 the ``pclk`` flip-flops. The chains are stitched in the flow. In the RTL the
 engine's ``scan_out`` is tied low and the top's ``scan_out`` carries engine
-7's. Leave more than one ``clk`` period between a change of ``scan_en`` and
-the next clock edge.
+7's.
+
+Change ``scan_en`` only while ``clk`` and ``pclk`` run at the shift period of
+5 ns, at most 2,000 ps after a rising edge, and capture at that period too.
+That leaves 3,000 ps before the next edge, and ``scan_en`` reaches every scan
+enable and clock gate at most 1,774.7 ps after the port at SS (run T34 with
+E20, flat timing).
