@@ -104,8 +104,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 1d28308 passed 6 of 6 parts in 54 minutes at two threads under
-nice, beside the top's ECO; one of bca2664 at eight threads, CI's default, took 26.5 minutes. It runs the reference model's tests,
+A clean-clone trial of commit 73b9504 passed 6 of 6 parts in 49 minutes at two threads under
+nice, beside the top's detailed route and ECO; one of bca2664 at eight threads, CI's default, took 26.5 minutes. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, four formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
