@@ -630,7 +630,8 @@ power-on or a scan test the tables hold unknown data. To start forwarding:
 #. Set ``CTRL.ENABLE``.
 
 An APB access takes six ``pclk`` cycles at the rated clocks, setup phase
-included. Writing all four tables in full takes 3,840 accesses, about 0.23 ms
+included, and seven when it is taken at edge ``u + 2`` after an APB reset
+(Forwarder interface, Resets). Writing all four tables in full takes 3,840 accesses, about 0.23 ms
 (derived).
 
 To run BIST, write ``BIST_CTRL.START``. ``STATUS.BIST_WAIT`` is high while the

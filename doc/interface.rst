@@ -287,7 +287,8 @@ each access crosses to ``clk`` by a four-phase handshake (request up,
 acknowledge up, request down, acknowledge down) with two-flop synchronizers.
 The address and write data are held in ``pclk`` registers from the setup phase
 until the next transfer or APB reset. An access takes six ``pclk`` cycles at
-the rated clocks, setup phase included.
+the rated clocks, setup phase included, except one taken at edge ``u + 2``
+after an APB reset, which takes seven (Resets).
 
 The core serves an access in one ``clk`` cycle, the core cycle of the access:
 a write takes effect, and a read samples the register, at that edge.
@@ -537,7 +538,9 @@ For ``presetn``, let ``q`` be the first ``pclk`` edge that samples it low and
 ``u`` the first that samples it high. The APB half is in reset from edge
 ``q + 2`` (``pready`` low, ``psel`` not sampled) until ``u + 2``. A transfer
 whose setup phase falls before ``u + 2`` is taken at ``u + 2`` in its access
-phase as a new access, and the master waits for it as usual.
+phase as a new access, and the master waits for it as usual. With the core up,
+an access taken at ``u + 2`` takes seven ``pclk`` cycles, one more than
+others.
 
 After an APB reset the APB half reads the alive flag as high until edge
 ``u + 4``, so an access taken at ``u + 2`` or ``u + 3`` while the core is in
