@@ -4,4 +4,4 @@
 # front of a column-B copy, which stands one engine width and this channel east of column A
 # (flow/engine/pins.tcl); the top's floorplan derives the width from the global router's grid and
 # stops if it differs from this value (flow/top/floorplan.tcl).
-set ::top_channel_width 12.336
+set ::top_channel_width 11.760

@@ -120,8 +120,8 @@ spread [concat rep_valid rep_ready [bus rep_data 288 319]] east [expr {$replica_
 # meet when the engine's corner is on a multiple of 0.048 um. Tracks under the M5 supply straps
 # (pdn.tcl: a pair 0.312 um wide every ten rows from 0.3 um into the core) and next to them are
 # kept free, so that each pin's wire continues north on its own track. The top's M5 straps in
-# the channels run in step with column A's engine straps, and column B stands one engine and a
-# 12 um channel further east, so the straps in front of a column-B copy fall that distance
+# the channels run in step with column A's engine straps, and column B stands one engine and the
+# vertical channel further east, so the straps in front of a column-B copy fall that distance
 # (modulo the strap pitch) earlier: those tracks are kept free as well (flow/top/pdn.tcl).
 set m5_offset 0.012
 set m5_pitch 0.048

@@ -81,21 +81,22 @@ if {abs($engine_width / $m5_pitch - round($engine_width / $m5_pitch)) > 1e-6} {
 # 0.024 um above a gcell edge, so its replica pins (0.192 um long) sat in gcells wholly inside the
 # engine, where the abstract leaves no horizontal layer free: capacity 0, and 1,004 of the 2,428
 # overflow in the router's congestion report. Column A's edges lay 0.132 and 0.348 um into their
-# gcells and had next to none. The channel is widened by whole M5 pitches until column B starts
-# within 0.024 um of column A's phase, and the east strip gives up the same width in whole sites.
+# gcells and had next to none. The channel is narrowed by whole M5 pitches, since it may not
+# exceed 12 um, until column B starts within 0.024 um of column A's phase, and the east strip
+# takes the same width in whole sites.
 set gcell 0.57
 proc phase {value} {
   return [expr {$value - floor($value / $::gcell) * $::gcell}]
 }
-set widened 0
+set narrowed 0
 while {1} {
   set step [expr {[phase [expr {$engine_width + $channel_x}]]}]
   if {min($step, $gcell - $step) <= 0.024 + 1e-6} {
     break
   }
-  set channel_x [expr {$channel_x + $m5_pitch}]
-  set widened [expr {$widened + $m5_pitch}]
-  if {$widened > $gcell} {
+  set channel_x [expr {$channel_x - $m5_pitch}]
+  set narrowed [expr {$narrowed + $m5_pitch}]
+  if {$narrowed > $gcell} {
     error "floorplan: no channel width puts both columns in one phase of the router's grid"
   }
 }
@@ -126,7 +127,7 @@ if {abs($channel_x - $::top_channel_width) > 1e-6} {
   error "floorplan: the channel is $channel_x um wide, and the engine's pin plan assumes $::top_channel_width um (flow/channel.tcl)"
 }
 set west [snap $west 0.432]
-set east [expr {[snap $east $site_width] - [snap $widened $site_width]}]
+set east [expr {[snap $east $site_width] + floor($narrowed / $site_width + 1e-6) * $site_width}]
 set south [snap $south 2.16]
 set north [expr {[snap [expr {$south + $middle_height + $north}] $row_height] - $south - $middle_height}]
 set width [expr {$west + $columns_width + $east}]
