@@ -160,14 +160,23 @@ proc eco_split_net {name index touched_var} {
 
 # A buffer in front of each hold miss at FF, up to ROUNDS deep, until the worst slack reaches the
 # target. Each round takes every endpoint under the target. Returns the new buffers' names.
-proc eco_hold_buffers {target cell touched_var {rounds 3}} {
+proc eco_hold_buffers {target cell touched_var {rounds 3} {setup_guard 0}} {
   upvar $touched_var touched
   set added {}
   for {set round 0} {$round < $rounds && [eco_hold_slack] < $target} {incr round} {
     set pins {}
+    set kept 0
     foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 5000 \
         -endpoint_path_count 1] {
-      lappend pins [get_property $path endpoint]
+      set pin [get_property $path endpoint]
+      # Leave an endpoint whose setup slack a buffer would take, since a setup miss made from a
+      # hold miss is the worse of the two. The property is in the library's unit, ps in this kit.
+      if {$setup_guard > 0 && ![catch {get_property $pin slack_max} setup] && $setup < $setup_guard} {
+        puts [format "eco: hold miss at %s not buffered: %.1f ps setup slack" [get_full_name $pin] $setup]
+        incr kept
+        continue
+      }
+      lappend pins $pin
     }
     if {![llength $pins]} {
       break
@@ -204,7 +213,8 @@ proc eco_hold_buffers {target cell touched_var {rounds 3}} {
         $inst setPlacementStatus PLACED
       }
     }
-    puts [format "eco: round %d, %d hold buffers, %.1f ps hold at FF" $round [llength $pins] [eco_hold_slack]]
+    puts [format "eco: round %d, %d hold buffers, %d misses left for setup, %.1f ps hold at FF" $round \
+      [llength $pins] $kept [eco_hold_slack]]
   }
   return $added
 }

@@ -73,7 +73,10 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
   # Six rounds: in run T32 the routed top read -31.9 ps at FF (T31: -15.3 ps), and three rounds
   # capped at 1,000 endpoints each (1,000, 1,000 and 291 buffers) stopped at -18.0 ps, which sign-off
   # read as -11.1 ps on 16 endpoints behind the engines' replica outputs.
-  lappend added {*}[eco_hold_buffers $hold_target BUFx2_ASAP7_75t_R touched 6]
+  # No buffer goes where less than 60 ps of setup is left. In T34 two buffers each on the
+  # read selects behind rep_ready[6] (104 ps at SS) and on the APB read crossing turned those hold
+  # misses into sign-off's setup misses of -67.2 and -13.3 ps; one buffer took 29 to 54 ps at SS.
+  lappend added {*}[eco_hold_buffers $hold_target BUFx2_ASAP7_75t_R touched 6 60.0]
   # No padding at the top: with it, the legalizer crashed in its padding check while it placed the
   # port boxes' groups (a segmentation fault in the top's first ECO trial, on run T25's route).
   if {[llength $added]} {
@@ -87,14 +90,16 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
   }
   eco_global_route -end_incremental
   # On a route that the detailed route stage capped (open overflow at global route), the router's
-  # rounds here go over the whole die again, so they take the stage's five. With two, T30c's ECO
-  # left 11,037 markers where its route had left 9,015, and T31's first round read 17,535 where its
-  # route had left 675.
+  # rounds here go over the whole die again, so they take at least the stage's five. With two,
+  # T30c's ECO left 11,037 markers where its route had left 9,015, and T31's first round read 17,535
+  # where its route had left 675. They take 13, as the engine's do: in T34's ECO the first two
+  # rounds took 23 minutes and left 2,183 markers, and the next three a minute and a half each,
+  # still taking markers off (1,732, 952, 894) when the cap stopped them.
   if {![regexp -line {^open overflow (\d+)} [exec cat $reports/5_grt.rpt] -> open_overflow]} {
     error "eco: no open overflow figure in $reports/5_grt.rpt"
   }
   if {$open_overflow > 0} {
-    set violations [eco_detailed_route -droute_end_iter 4]
+    set violations [eco_detailed_route -droute_end_iter 12]
   } else {
     set violations [eco_detailed_route]
   }
