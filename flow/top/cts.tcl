@@ -272,6 +272,12 @@ proc clock_port {net} {
   }
   return ""
 }
+# Keep the core reset register on its leaf
+# It feeds clock gates' enables, and a gate's clock arrives about 200 ps before its registers'.
+# Delayed to the registers' mean by four buffers (130 ps at SS), it missed setup at 21 clock-gate
+# clones by up to 67 ps in T34's sign-off.
+set core_reset_register {core_rst_n$_DFF_P_}
+set core_reset_seen 0
 set gated_arrivals {}
 set free_groups {}
 foreach inst [$block getInsts] {
@@ -289,9 +295,14 @@ foreach inst [$block getInsts] {
   set pin [get_pins "[$inst getName]/CLK"]
   if {[string match ICG* [[$source getMaster] getName]]} {
     lappend gated_arrivals [clk_arrival $pin]
+  } elseif {[$inst getName] eq $core_reset_register} {
+    set core_reset_seen 1
   } else {
     dict lappend free_groups [$net getName] $inst
   }
+}
+if {!$core_reset_seen} {
+  error "cts: no free clk register $core_reset_register"
 }
 set gated_mean [mean $gated_arrivals]
 puts [format "cts: %d gated clk registers, mean %.1f ps at SS; %d groups of free registers" \
