@@ -164,13 +164,17 @@ proc eco_hold_buffers {target cell touched_var {rounds 3} {setup_guard 0}} {
   upvar $touched_var touched
   set added {}
   for {set round 0} {$round < $rounds && [eco_hold_slack] < $target} {incr round} {
-    set pins {}
-    set kept 0
+    set misses {}
     foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target -group_path_count 5000 \
         -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      # Leave an endpoint whose setup slack a buffer would take, since a setup miss made from a
-      # hold miss is the worse of the two. The property is in the library's unit, ps in this kit.
+      lappend misses [get_property $path endpoint]
+    }
+    # Leave an endpoint whose setup slack a buffer would take, since a setup miss made from a hold
+    # miss is the worse of the two. The paths are read out first: a slack query updates the
+    # timing and frees them. The property is in the library's unit, ps in this kit.
+    set pins {}
+    set kept 0
+    foreach pin $misses {
       if {$setup_guard > 0 && ![catch {get_property $pin slack_max} setup] && $setup < $setup_guard} {
         puts [format "eco: hold miss at %s not buffered: %.1f ps setup slack" [get_full_name $pin] $setup]
         incr kept
