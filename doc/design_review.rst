@@ -158,7 +158,7 @@ it has run, and "open" where nothing has run yet. Figures are in runs/.
      - Column A is unrotated. Only column B's orientation is chosen by
        wirelength.
      - floorplan check on the top's final database in ``make signoff``
-       (``make floorplan-check-top``, run T34: column A R0 and column B MX,
+       (``make floorplan-check-top``, run T35: column A R0 and column B MX,
        passed; its planted R180 engine of column B fails)
    * - DR-12
      - With find-first beside the mask outputs and the map address at the far

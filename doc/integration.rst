@@ -7,22 +7,24 @@ parser on its west edge and sends replicas toward the traffic manager from its
 east edge. APB, test, clocks and resets enter on its south edge. The ports,
 registers and ordering rules are in the Forwarder interface.
 
-The engine partition inside it is signed off (runs E19 and E20: SIGNOFF PASS,
-recorded; E20 repeats E19). The top is not signed off. Its latest run, T34 on
-E20's views, ends its whole sign-off in SIGNOFF OPEN: routing (165 shorts and
-944 rule markers, no open net), drc, lvs, slack (setup -67.2 ps at SS, hold
--9.0 ps at FF), clocks and electrical stay open. Release 1.0 is not made. The
-hand-off views are built on E20 and T34 (runs/handoff_excerpt.txt), and most
-layout figures below are T31's (on the same floorplan) or E19's unless another
-run is named, and the top's may change in later runs.
+The engine partition inside it is signed off (runs E19 to E21: SIGNOFF PASS,
+recorded; E21 has the pin plan of the 11.760 um vertical channel). The top is
+not signed off. Its latest run, T35 on E21's views, ends its whole sign-off in
+SIGNOFF OPEN: routing (134 shorts and 754 rule
+markers, no open net), drc, lvs, slack (setup -62.4 ps
+at SS, hold -11.3 ps at FF), clocks and electrical stay open. Release 1.0 is
+not made. The hand-off views are built on E21 and T35 (runs/handoff_excerpt.txt).
+Most layout figures below are T31's or E19's unless another run is named. T35's
+floorplan differs from T31's in the vertical channel and column B's x alone, and
+the top's figures may change in later runs.
 
 Outline and placement
 ---------------------
 
 The engine's outline is the one fixed at RTL freeze. The top's die is
-0.042 um narrower than its outline at RTL freeze (266.178 um) since run T23,
-which widened the vertical channel by 0.336 um and narrowed the east strip by
-0.378 um so that both engine columns stand in one phase of the global router's
+0.024 um narrower than its outline at RTL freeze (266.178 um) since run T35,
+which narrowed the vertical channel to 11.760 um and widened the east strip by
+0.216 um so that both engine columns stand in one phase of the global router's
 grid.
 
 .. list-table::
@@ -33,9 +35,9 @@ grid.
      - Die area (um2)
      - Core (um, from the die's south-west corner)
    * - forwarder (``bier_fwd``)
-     - 266.136 x 618.57
-     - 164,624
-     - 2.16 to 263.952 by 2.16 to 616.41
+     - 266.154 x 618.57
+     - 164,636
+     - 2.16 to 263.994 by 2.16 to 616.41
    * - engine (``bier_engine``)
      - 102.816 x 135.54
      - 13,936
@@ -47,15 +49,13 @@ east but move the south pins to the north edge, and no run has checked one.
 Nothing of the chip can route over the block: it uses M1 to M7 for signals and
 M8 and M9 for its own power mesh.
 
-In T31 the engines stand in two columns of four, with a 12.336 um channel
+In T35 the engines stand in two columns of four, with an 11.760 um channel
 between the columns and 11.34 um between rows (rows repeat every 146.88 um).
-The channel is 0.336 um wider than the specification's 12 um for a plain
-channel, because of the grid phase above. Column A (engines 0 to 3 from the
-south) is unrotated at x = 26.352 um. Column B (engines 7 to 4 from the south)
-is at x = 141.504 um, each copy mirrored top to bottom and 0.036 um higher than
-its neighbor in column A. The floorplan chose each column-B orientation by the
-wirelength of the copy's pin nets (MX shorter for all four in T31's floorplan,
-by 7% to 12%).
+Column A (engines 0 to 3 from the south) is unrotated at x = 26.352 um.
+Column B (engines 7 to 4 from the south) is at x = 140.928 um, each copy
+mirrored top to bottom and 0.036 um higher than its neighbor in column A.
+The floorplan chose each column-B orientation by the wirelength of the copy's
+pin nets (MX shorter for all four in T35's floorplan, by 7% to 12%).
 
 Pins
 ----
@@ -282,9 +282,9 @@ Modes
 ``scan_en`` is low in ``func`` and ``mbist``. In ``shift``, change it at most
 2,000 ps after a rising edge of ``clk`` and ``pclk``, both at 5 ns, and capture
 at that period too. It reaches all 56,722 scan enables and clock gates from
-135.8 ps (FF) to 1,774.7 ps (SS) after the port (run T34 with E20, flat
-timing), so the 3,000 ps left before the next edge hold 1,025.5 ps of setup
-slack. A scan test leaves the tables unknown.
+144.6 ps (FF) to 1,883.9 ps (SS) after the port (run T35 with E21, flat
+timing), so the 3,000 ps left before the next edge hold 834.3 ps of setup
+slack. Its hold at FF reads -2.6 ps in that run, which is still open. A scan test leaves the tables unknown.
 
 Constraints
 -----------
@@ -329,8 +329,8 @@ mode times these paths, and hold through the chain pins stays checked in every
 mode.
 
 The exception rests on ``make check-scan-hold-off``
-(scripts/check_scan_hold_off.py), which passed on the final netlists of E20
-and T34. It found that the 576 engine ``scan_out`` pins in the top reach only
+(scripts/check_scan_hold_off.py), which passed on the final netlists of E21
+and T35. It found that the 576 engine ``scan_out`` pins in the top reach only
 engine ``scan_in`` pins (504) and scan flop SI pins (72), through buffers
 alone, that the engine's 72 ``scan_in`` ports reach only scan flop SI pins, and
 that every SE pin (9,124 in the top, 5,869 in the engine) and the eight
@@ -706,6 +706,3 @@ Known limits
   requests meet).
 * The SRAMs have an abstract LEF, no layout and a typical-only Liberty view, so
   timing, power and IR figures that include them are estimates.
-* The vertical channel between the engine columns is 12.336 um wide, over the
-  12 um that the specification allows a plain channel. The planned fix narrows it
-  to 11.760 um, which moves column B and its pins 0.576 um west.

@@ -839,5 +839,5 @@ engine's ``scan_out`` is tied low and the top's ``scan_out`` carries engine
 Change ``scan_en`` only while ``clk`` and ``pclk`` run at the shift period of
 5 ns, at most 2,000 ps after a rising edge, and capture at that period too.
 That leaves 3,000 ps before the next edge, and ``scan_en`` reaches every scan
-enable and clock gate at most 1,774.7 ps after the port at SS (run T34 with
-E20, flat timing).
+enable and clock gate at most 1,883.9 ps after the port at SS (run T35 with
+E21, flat timing).

@@ -27,16 +27,16 @@ bier_fwd,bench_replicas_per_cycle,8
 bier_fwd,bench_replicas_per_cycle_random,6.58
 bier_fwd,bench_workload_end_ns,10807
 bier_fwd,bench_workload_start_ns,8955
-bier_fwd,cell_area_um2,7845.22
+bier_fwd,cell_area_um2,7898.54
 bier_fwd,core_area_um2,160806
-bier_fwd,die_area_um2,164624
+bier_fwd,die_area_um2,164635
 bier_fwd,excepted_endpoints,32670
 bier_fwd,exceptions,32
-bier_fwd,hold_slack_ns,-0.008996
+bier_fwd,hold_slack_ns,-0.011339
 bier_fwd,max_delays_ns,5.888
 bier_fwd,period_ns,0.888
-bier_fwd,power_mw,237.632
-bier_fwd,setup_slack_ns,-0.067157
+bier_fwd,power_mw,237.774
+bier_fwd,setup_slack_ns,-0.062414
 bier_fwd,synth_cells,22910
 bier_fwd,timed_endpoints,85440
-bier_fwd,wire_length_um,1.43252e+06
+bier_fwd,wire_length_um,1.43843e+06

@@ -7,13 +7,13 @@ runs the mask-and-clear loop over its four SRAMs and sends one replica a cycle t
 east port. The top (`bier_fwd`) also holds the APB registers, table broadcast, memory BIST
 over all 32 SRAMs and the counters. Full scan, clock gating and synchronous resets throughout.
 
-<img src="runs/bier_engine_route.png" width="240" alt="routed engine partition (run E19; E20 repeats it)">
-<img src="runs/bier_fwd_route_t34.png" width="120" alt="routed top with its eight engines, M2 to M7 (run T34, final GDS)">
+<img src="runs/bier_engine_route.png" width="240" alt="routed engine partition (run E21)">
+<img src="runs/bier_fwd_route_t35.png" width="120" alt="routed top with its eight engines, M2 to M7 (run T35, final GDS)">
 <img src="runs/bier_fwd_place_t25.png" width="120" alt="top placed on the corridor abstract (run T25)">
 
-The routed engine (run E19, which E20 repeats exactly, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
+The routed engine (run E21, with its M6 corridors; SIGNOFF PASS): mask low and map on the west, mask high and port table on the
 east, datapath between, the broadcast and scan inputs on the south edge and the scan, BIST
-and status outputs on the north edge. The routed top (run T34's final GDS, M2 to M7 shown): column A on the west, column B (mirrored) on the east, M7 and the M6 corridors
+and status outputs on the north edge. The routed top (run T35's final GDS, M2 to M7 shown): column A on the west, column B (mirrored) on the east, M7 and the M6 corridors
 running over both columns, the east strip with the 2,576 replica pins, and the channels and strips
 holding the top's logic. The placed top on the corridor abstract (run T25):
 each engine's M6 is blocked but for its 14 corridors, seven in each half, the east
@@ -21,23 +21,22 @@ strip holds the port boxes, and the chain-link buffers stand in the north strip 
 vertical channel.
 
 **Status: not signed off.** The engine keeps M6 corridors free for the top's wires (the
-plan's revision after the first full pass). Run E20, the committed engine flow built again from
-synthesis, repeats E19 exactly and passes the engine's whole sign-off (SIGNOFF PASS, recorded:
-setup +8.7 ps, hold +2.7 ps, port registers within 20.3 ps of their mean against 44.4 ps). Run
-T34, the committed top flow on E20's views, clears every broadcast stage's and relay's box of
-other cells before legalization, takes clock-gate clones of at most 16 registers, and holds setup
-off through the engines' chain pins in func and mbist, with a structural proof. Its global route
-leaves 60 overflow (3 open) and its detailed route 457 markers after five rounds. Its timing ECO
-(543 SLVT swaps, 673 hold buffers in six rounds, slew splits; 802 cells) routes 1,310 changed
-nets and leaves 894 markers. Both levels' shift modes now time `scan_en` to every scan enable
-and clock gate (1,774.7 ps after the port at worst, flat, against 3,000 ps), and `make signoff`
-holds the top's final database to the floorplan targets. The top's whole sign-off on T34
-(recorded) ends in SIGNOFF OPEN: routing (165 shorts and 944 rule markers), drc (2 rules), lvs
-(41 shorts; its n-well count is a `tool:` row, with `make check-wells` standing in), slack (setup
--67.2 ps, hold -9.0 ps, shift setup -13.3 ps), clocks (port skew) and electrical stay open on
-their pending rows (T33: 104 shorts and 876 markers, 53 LVS shorts, 4 drc rules, setup -79.1 ps,
-hold -5.5 ps). The vertical channel is 12.336 um wide against the specification's 12 um (since
-T23; the floorplan check fails on it, pending). Every miss is listed in `signoff/pending`.
+plan's revision after the first full pass). Run E21, the committed engine flow on the pin plan of
+the 11.760 um vertical channel, passes the engine's whole sign-off (SIGNOFF PASS, recorded: setup
++25.4 ps, hold +0.1 ps, port registers within 14.8 ps of their mean against 44.4 ps). Run T35,
+the committed top flow on E21's views, narrows the vertical channel to 11.760 um (12.336 um from
+T23 to T34), so `make floorplan-check-top` now passes. It leaves the core reset register
+undelayed by the tree stage, and its timing ECO buffers no hold miss with less than 60 ps of
+setup left. Its global route leaves 72 overflow (7 open) and its detailed route 574 markers after
+five rounds. Its ECO (1,518 SLVT swaps, 1,828 hold buffers, 172 slew splits) routes the whole die
+again in 13 rounds and leaves 2,667 markers. Both levels' shift modes time `scan_en` to every scan
+enable and clock gate (1,883.9 ps after the port at worst, flat, against 3,000 ps). The top's
+whole sign-off on T35 (recorded) ends in SIGNOFF OPEN: routing (134 shorts and 754 rule markers), drc (5 rules), lvs (51
+shorts; its n-well count is a `tool:` row, with `make check-wells` standing in), slack (setup
+-62.4 ps, hold -11.3 ps; shift met), clocks (port skew 72.6 ps, clock-pin slew at TT) and
+electrical (59 slew pins at SS) stay open on their pending rows (T34: 165 shorts and 944
+markers, 2 drc rules, 41 LVS shorts, setup -67.2 ps, hold -9.0 ps, shift setup -13.3 ps). Every
+miss is listed in `signoff/pending`.
 Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
@@ -65,31 +64,31 @@ the M5 grid):
 | First replica, west port register to east port register | at most 15 cycles | 10 (column B, behind the header repeater) | bench `+test=latency` |
 | Loop iteration | at most 3 cycles | 3 | bench `+test=latency` |
 | BIST of all 32 macros | under 20,000 cycles | 5,129 | bench `+test=mbist` |
-| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 29,702 placed and routed (taps and fill aside), 396 of them hold buffers from the ECO | runs E19, E20 |
-| Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 41,584 after the clock tree, 43,621 after the ECO (taps and fill aside) | run T34 |
-| Engine setup at SS | no miss | +8.7 ps (E15, from E10's clock tree and the earlier pin plan: +38.4 ps) | sign-off runs E19, E20, recorded |
-| Engine hold at FF | no miss | +2.7 ps | sign-off runs E19, E20, recorded |
-| Port register clocks in the engine | within 44.4 ps of their mean | 20.3 ps at SS, 18.5 ps at TT, 17.0 ps at FF (E16, clocks also on M4: 49.7 ps at SS) | sign-off runs E19, E20, recorded |
+| Engine cells | about 24,000 (ceiling 48,000) | 20,094 synthesized; 30,235 placed and routed (taps and fill aside), 385 of them hold buffers from the ECO | runs E21 |
+| Top cells | about 15,000 (ceiling 30,000) | 22,918 synthesized, 41,818 after the clock tree, 44,438 after the ECO (taps and fill aside) | run T35 |
+| Engine setup at SS | no miss | +25.4 ps (E20: +8.7 ps) | sign-off run E21, recorded |
+| Engine hold at FF | no miss | +0.1 ps (`scan_en` to an SE pin in shift; E20: +2.7 ps) | sign-off run E21, recorded |
+| Port register clocks in the engine | within 44.4 ps of their mean | 14.8 ps at SS, 13.4 ps at TT, 12.3 ps at FF (E20: 20.3, 18.5 and 17.0 ps) | sign-off run E21, recorded |
 | Engine port budgets against the placed top | every group met | on T29's placement (the committed top flow) with E19's views `rep_valid` 60.7 ps over into engine 3 and `rep_ready`'s earliest arrival 53.5 ps short at FF (engine 6); the header inputs met (10.5 ps to spare) and `rep_ready`'s latest met (339.2 of 405 ps) (`runs/bier_fwd_port_budgets_t29.txt`; T25 with E16's views: `hdr_data[230]` 27.8 ps over) | `make port-budgets` (T29, E19 views) |
 | Top setup at SS, placed | within 44 ps of 888 ps | +13.3 ps | run T22 |
-| Top after the clock tree | no miss | setup -78.7 ps, hold -70.2 ps on E20's views (T32: -73.2 and -76.9 ps) | run T34 |
-| Top global route | no overflow | 60 after the repair's second route, 57 of it in gcells at the engines' edges and 3 open; setup -80.3 ps, hold -5.8 ps after the repair (T32: 48 with 3 open; T20 with M6 open over the engines: 4,001) | runs T34, T32 |
-| Top detailed route | no violation | 457 after five rounds (T32: 441; T31: 675; T20: 22,687); setup -166.0 ps and hold -21.9 ps on the extracted route; 894 after the ECO's route of its changed nets (T33: 3,065) | run T34 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (165 shorts and 944 rule markers), drc (2 rules), lvs (41 shorts; n-wells a `tool:` row), slack (setup -67.2 ps, hold -9.0 ps, shift setup -13.3 ps), clocks (port skew 84.5 ps at SS) and electrical (42 slew pins at SS) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T33: 104 shorts, 876 markers, setup -79.1 ps, hold -5.5 ps) | sign-off run T34, recorded |
-| Flat timing, both levels | no miss | func and mbist setup -103.9 ps at SS (`rep_ready[6]` into east port 6's read select), hold -20.9 ps at FF (a scan input into engine 0's intake registers); shift setup -13.3 ps (the APB read crossing, timed in shift now that `scan_en` is free there) and hold -20.9 ps (T33 with E19: -97.7 and -32.0 ps) | `make check-flat-timing` (T34, E20) |
-| `scan_en` in shift | settled before the next edge, 3,000 ps after a change | every one of the 56,722 scan enables and clock gates timed: at most 1,774.7 ps after the port at SS (+1,025.5 ps), at least 135.8 ps at FF (hold +17.0 ps); in the engine alone 817.8 ps (+2,642.2 ps) and hold +29.7 ps | `make check-flat-timing`, `make check-scan-en` (T34, E20) |
-| Port registers' clock against the engines | within 44.4 ps | -9.4 to +51.5 ps at SS (engine 7 over), -44.9 to +14.3 ps at FF (engine 6 over); T33: -46.2 to +37.8 and -62.9 to +9.4 ps | `make check-clock-ports` (T34, E20) |
+| Top after the clock tree | no miss | setup -72.7 ps, hold -18.8 ps on E21's views (T34: -78.7 and -70.2 ps) | run T35 |
+| Top global route | no overflow | 72 after the repair's second route, 65 of it in gcells at the engines' edges and 7 open; setup -89.1 ps, hold +0.1 ps after the repair (T34: 60 with 3 open) | run T35 |
+| Top detailed route | no violation | 574 after five rounds (T34: 457; T31: 675; T20: 22,687); setup -97.9 ps and hold -22.9 ps on the extracted route; 2,667 after the ECO's 13 rounds over the whole die (T34: 894 after five) | run T35 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (134 shorts and 754 rule markers), drc (5 rules), lvs (51 shorts; n-wells a `tool:` row), slack (setup -62.4 ps, hold -11.3 ps; shift met), clocks (port skew 72.6 ps at SS, clock-pin slew 64.5 ps at TT on 26 pins) and electrical (59 slew pins at SS) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T34: 165 shorts, 944 markers, setup -67.2 ps, hold -9.0 ps, shift setup -13.3 ps) | sign-off run T35, recorded |
+| Flat timing, both levels | no miss | func and mbist setup -67.0 ps at SS (the header bus into engine 4's intake registers), hold -27.6 ps at FF (east port 4's read select, a hold miss that the ECO left for setup); shift setup met (+12.8 ps) and hold -27.6 ps (T34 with E20: -103.9 and -20.9 ps, shift setup -13.3 ps) | `make check-flat-timing` (T35, E21) |
+| `scan_en` in shift | settled before the next edge, 3,000 ps after a change | every one of the 56,722 scan enables and clock gates timed: at most 1,883.9 ps after the port at SS (+834.3 ps), at least 144.6 ps at FF (hold -2.6 ps); in the engine alone 819.2 ps (+2,576.2 ps) and hold -1.2 ps, where the engine's sign-off reads +0.1 ps | `make check-flat-timing`, `make check-scan-en` (T35, E21) |
+| Port registers' clock against the engines | within 44.4 ps | -58.0 to +14.2 ps at SS (engine 3 over), -66.9 to -15.9 ps at FF (engines 1 to 6 over); T34: -9.4 to +51.5 and -44.9 to +14.3 ps | `make check-clock-ports` (T35, E21) |
 | Starting utilization | 53% | engine 53.0% | runs E3 |
-| Top floorplan | headers west, replicas east, APB and test south; copies R0 or MX; plain channels at most 12 um | 3,130 signal pins on their sides and layers, column A R0 and column B MX, chains of at most 783 flops; the four column-to-column channels are 12.336 um (pending) | `make floorplan-check-top` (T34), planted faults caught |
-| SLVT share | at most 32% | engine 1.0%, top 3.8% after its ECO's swaps; `make check-slvt` passes | runs E20, T34 |
-| Scan chains | at most 800 flops | 72 clk chains of 8 x 81 or 82 engine flops and the top's segment, up to 782 a chain; pclk chain 90; all 73 shift, with 576 lockup latches at the top and 72 in each engine | `make check-scan-shift` on the final netlists (E20, T34) |
-| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (E20, T34) |
-| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass in 5,129 cycles; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (E20, T34) |
-| Top utilization | none set for the top | 74.5% (cells, taps and macros over the core; T33: 74.5%) | `make check-utilization` (T34) |
+| Top floorplan | headers west, replicas east, APB and test south; copies R0 or MX; plain channels at most 12 um | 3,130 signal pins on their sides and layers, column A R0 and column B MX, the column-to-column channels 11.760 um, chains of at most 783 flops; passes (T34: fails on its 12.336 um channels) | `make floorplan-check-top` (T35), planted faults caught |
+| SLVT share | at most 32% | engine 1.2%, top 5.8% after its ECO's swaps; `make check-slvt` passes | runs E21, T35 |
+| Scan chains | at most 800 flops | 72 clk chains of 8 x 81 or 82 engine flops and the top's segment, up to 782 a chain; pclk chain 90; all 73 shift, with 576 lockup latches at the top and 72 in each engine | `make check-scan-shift` on the final netlists (E21, T35) |
+| Four-state reset | no control output unknown after reset | passes on the RTL and the final netlists, both sequences | `make check-four-state` (E21, T35) |
+| BIST on the final netlists | all 32 macros; planted fault read back | 32 pass in 5,129 cycles; the fault in macro 25 reads back at address 142 | `make check-bist-netlist` (E21, T35) |
+| Top utilization | none set for the top | 74.5% (cells, taps and macros over the core; T34: 74.5%) | `make check-utilization` (T35) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.180%, VSS 0.168% (E19, E20); top VDD 2.25%, VSS 1.60% on the corridor straps (T34; T33: 1.97% and 1.60%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 2.40% on VDD, 2.31% on VSS (the flow's own drop analysis of each level, T34 and E20) | sign-off runs E20, T34; own IR sum (`make check-ir-split`) |
-| Power, workload at TT | none set | engine 28.67 mW (E19, E20); top with its eight engines 237.6 mW (T34; T33: 237.5 mW) | sign-off runs E20, T34 |
+| Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.177% (E21); top VDD 1.61%, VSS 1.89% on the corridor straps (T35; T34: 2.25% and 1.60%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 2.60% on VDD, 2.47% on VSS (the flow's own drop analysis of each level, T35 and E21) | sign-off runs E21, T35; own IR sum (`make check-ir-split`) |
+| Power, workload at TT | none set | engine 28.69 mW (E21); top with its eight engines 237.8 mW (T35; T34: 237.6 mW) | sign-off runs E21, T35 |
 | Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 456 markers after E19's ECO, which sign-off does not read (E16: 0) | sign-off run E19 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
@@ -117,7 +116,7 @@ planted-fault test, and the scan hold-off check's planted faults. Other targets:
 |---|---|
 | `make engine-place`, `make top-place` | a level through placement, stage by stage in `build/` |
 | `make engine-final` | the engine through its clock tree, global and detailed routing, a timing ECO on the routed database (threshold-voltage swaps, hold buffers, a split of any net over the slew limit, and the changed nets routed again), fill, GDS and timing views |
-| `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, up to six hold rounds), fill and GDS |
+| `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, up to six hold rounds, none on an endpoint with less than 60 ps of setup, and 13 detailed-route rounds), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
 | `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then the floorplan check on the top, the scan hold-off proof, the n-well check, flat timing, the `scan_en` report, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
@@ -164,35 +163,39 @@ Each stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- The top's routing (review finding DR-9). T34's sign-off reads 165 shorts and 944 rule markers
-  with no open net (T33: 104 shorts and 876 markers). Its detailed route left 457 markers after
-  five rounds, the stage's cap while the global route leaves open overflow (3). The ECO routes
-  only its 1,310 changed nets and leaves 894 (T33's routed the whole die again, 441 to 3,065), but
-  most of sign-off's markers name the ECO's slew-split nets, several of them beside the vertical
-  channel at x 128 to 142 um.
-- The top's timing. T34's sign-off reads setup -67.2 ps (71 endpoints, the core reset register
-  into a clock-gate clone's enable the worst), hold -9.0 ps (scan links into the west port's
-  spare registers) and shift setup -13.3 ps (the APB read crossing, which shift now times as
-  func does); flat timing -103.9 ps setup (`rep_ready[6]` into east port 6's read select) and
-  -20.9 ps hold. Port skew at SS is 84.5 ps (T33: 67.7 ps). The engines stand late at SS and
-  early at FF against the top's registers (engine 7 +51.5 ps at SS, engine 6 -44.9 ps at FF),
-  since the engine's own tree slows more from FF to SS than the top's does.
-- The top's ECO (`flow/top/eco.tcl`) on T34: 543 cells to SLVT (-166.0 to -68.5 ps on the
-  flow's extraction), hold -21.9 to +2.9 ps in six rounds (673 buffers; 7 hold misses at
-  `rep_data` ports are left, since the ECO buffers no port), slew splits. `global_route` resets
-  its round count and congestion setting at every call, so the ECO passes them at each call.
-- The vertical channel is 12.336 um wide (since T23) against the specification's at most 12 um
-  for a plain channel. 11.760 um meets the router-grid phase too, but the engine's pin plan reads
-  the width, so both levels must be built again (pending row `floorplan_channel`).
-- The flow's router reports 456 markers after E19's and E20's ECO (shorts and spacing on M2 and M3,
-  spread over the block, a third of them on a hold buffer's net and a quarter on a clock
-  net), the same after routing every signal net again from its guide. Sign-off's `routing`,
-  `drc` and `lvs` pass on the same layout. Why the two disagree was not found.
-- LVS: T34 reads 41 shorts (T33: 53, T31: 73), all from the router's leftover shorts.
-  Sign-off's `wells` item reads 5,088 untapped n-wells at the top (8 x 636) where the engine's
-  own sign-off passes the same GDS; its first point is a well inside `u_engine_4` that overlaps
-  five n-taps. It is a `tool:` row, and `make check-wells` stands in (every one of the 8,978
-  merged n-well pieces of T34's GDS overlaps an n-tap).
+- The top's routing (review finding DR-9). T35's sign-off reads 134 shorts and 754 rule markers with no open net
+  (T34: 165 shorts and 944 markers). Its detailed route left 574 markers after five rounds, the
+  stage's cap while the global route leaves open overflow (7). The ECO's detailed route goes over
+  the whole die again (its first round read 25,588 markers on T35, 9,578 on T34), so the
+  ECO's new cells decide the final count: T35's 2,000 new cells left 2,667 markers after 13 rounds,
+  where T34's 802 had left 894 after five.
+- The top's timing. T35's sign-off reads setup -62.4 ps (37 endpoints; the table broadcast's relay
+  from stage 0 into stage 4 the worst, `rep_ready[3]` into east port 3's read selects at -33.5 ps)
+  and hold -11.3 ps (engine 5's replica outputs into east port 5's registers); shift is met. Flat
+  timing reads -67.0 ps setup (the header bus into engine 4) and -27.6 ps hold (one of the three
+  hold misses that the ECO left for setup). Port skew at SS is 72.6 ps (T34: 84.5 ps), and 26
+  port-register clock pins are over the 60 ps slew limit at TT. The engines now stand early at
+  both corners against the top's port registers (engine 3 -58.0 ps at SS, engine 6 -66.9 ps at
+  FF), where T34's stood late at SS.
+- The top's ECO (`flow/top/eco.tcl`) on T35: 1,518 cells to SLVT (-97.9 to -50.5 ps on the
+  flow's extraction), then 1,828 hold buffers in five rounds (-22.9 to -2.3 ps; T34: 673), since
+  the swaps also sped up short paths, and 172 slew splits. Three hold misses with less than 60 ps
+  of setup were left (east ports 4 and 7). The swap step takes every cell on a failing path, with
+  no check of the hold that it costs.
+- The flow's router reports a fixed count of markers after the engine's ECO, which no later round
+  changes (E21: 296; E19 and E20: 456, shorts and spacing on M2 and M3, spread over the block).
+  Sign-off's `routing`, `drc` and `lvs` pass on the same layout. Why the two disagree was not
+  found.
+- `make check-scan-en` reads the engine's `scan_en` hold at -1.2 ps at FF on E21 where the
+  engine's sign-off reads +0.1 ps, and flat timing reads -2.6 ps. The project's timing script
+  applies no OCV derate, which is one difference; the other was not looked for. The target judges
+  that every scan enable is timed, not the slack.
+- LVS: T35 reads 51 shorts (T34: 41, T33: 53), all from the router's leftover shorts.
+  Sign-off's `wells` item reads 5,072 untapped n-wells at the top (8 x 634; T34: 5,088, read again
+  with signoff 1.6d) where the engine's own sign-off passes the same GDS; on T34 its first point
+  was a well inside `u_engine_4` that overlaps five n-taps. It is a `tool:` row, and `make
+  check-wells` stands in (every one of the 8,978 merged n-well pieces of T35's GDS overlaps an
+  n-tap).
 - Coupling between the levels (review R5-2): measured on one engine with every corridor
   track filled (`make check-coupling`, runs/coupling_allowance.txt): engine nets gain up to
   1.84 fF and the engine's WNS falls from 33.3 to 32.4 ps; a corridor edge wire gains
