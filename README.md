@@ -89,7 +89,7 @@ the M5 grid):
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 20, engine 29 and 20; the three survivors (`same_flow`, a credit counter's `settled`, a broadcast stage's `bist_compare`) proved equivalent (test plan) | `make bench`, `make formal`, `make formal-long` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% together | engine VDD 0.177%, VSS 0.177% (E21); top VDD 1.61%, VSS 1.89% on the corridor straps (T35; T34: 2.25% and 1.60%), ideal supplies on the M9 pin shapes; both levels at the engines' pins 2.60% on VDD, 2.47% on VSS (the flow's own drop analysis of each level, T35 and E21) | sign-off runs E21, T35; own IR sum (`make check-ir-split`) |
 | Power, workload at TT | none set | engine 28.69 mW (E21); top with its eight engines 237.8 mW (T35; T34: 237.6 mW) | sign-off runs E21, T35 |
-| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 456 markers after E19's ECO, which sign-off does not read (E16: 0) | sign-off run E19 |
+| Engine routing | no marker | sign-off's routing, drc and lvs pass; the flow's router reports 296 markers after E21's ECO (E19, E20: 456), which sign-off does not read (E16: 0) | sign-off run E21 |
 
 Figures on paths through an SRAM rest on its typical-only view and are estimates.
 
@@ -103,8 +103,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 73b9504 passed 6 of 6 parts in 49 minutes at two threads under
-nice, beside the top's detailed route and ECO; one of bca2664 at eight threads, CI's default, took 26.5 minutes. It runs the reference model's tests,
+A clean-clone trial of commit 9b34e32 (the 11.760 um channel's pin plan) passed 6 of 6 parts in
+33 minutes at two threads, beside the engine's layout run; one of bca2664 at eight threads, CI's
+default, took 26.5 minutes. It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, four formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
