@@ -103,9 +103,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean-clone trial of commit 9b34e32 (the 11.760 um channel's pin plan) passed 6 of 6 parts in
-33 minutes at two threads, beside the engine's layout run; one of bca2664 at eight threads, CI's
-default, took 26.5 minutes. It runs the reference model's tests,
+A clean-clone trial of commit 72d5386 passed 6 of 6 parts in 26 minutes at eight threads, CI's
+default, on an otherwise idle machine (one of 9b34e32 took 33 minutes at two threads, beside the
+engine's layout run). It runs the reference model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, four formal proofs
 (`make formal`), the engine's flow
 through placement (global placement stops on an unconstrained endpoint, a constraint that
