@@ -54,7 +54,7 @@ early-runs: engine-gpl engine-views top-synth
 	signoff run signoff/bier_engine.toml --early build/bier_engine/3_gpl.odb --out build/signoff/bier_engine.early
 	signoff run signoff/bier_fwd.toml --early build/bier_fwd/1_synth.v --out build/signoff/bier_fwd.early
 
-ci: model-test bench formal early floorplan-check check-scan-hold-off-fault
+ci: model-test bench formal early floorplan-check check-scan-hold-off-fault check-metal-gaps-fault
 
 # the whole sign-off: both levels to GDS, each level's run, then the project's own checks on the
 # final databases and the two runs' outputs (flat timing, the simulations on the final netlists, the

@@ -77,3 +77,46 @@ check-wells-fault:
 	expect engine-no-nwell 2 "^wells: ERROR bier_engine holds no n-well shapes" \
 	  --gds $$dir/engine-no-nwell.gds --top bier_engine; \
 	expect engine 0 "^WELLS PASS: " --gds $$engine --top bier_engine
+
+# Gaps under the smallest spacing on M1 to M3, at edges of any length
+
+GAPS_DIR ?= build/check_gaps
+GAPS_GDS ?= build/bier_fwd/6_final.gds
+GAPS_TOP ?= bier_fwd
+GAPS_ENGINE_GDS ?= build/bier_engine/6_final.gds
+GAPS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GAPS_CHECK = $(GAPS_PYTHON) scripts/check_metal_gaps.py
+
+.PHONY: check-metal-gaps check-metal-gaps-engine check-metal-gaps-fault
+
+# The flow's deck leaves out every M1 to M3 spacing marker that touches an edge of 36 nm or less;
+# this check measures the whole merged GDS, engines included, at edges of any length
+check-metal-gaps:
+	@mkdir -p $(GAPS_DIR)
+	@set -o pipefail; $(GAPS_CHECK) --gds $(GAPS_GDS) --top $(GAPS_TOP) --markers $(GAPS_DIR)/$(GAPS_TOP).gaps.txt \
+	  | tee $(GAPS_DIR)/$(GAPS_TOP).txt
+
+check-metal-gaps-engine:
+	@mkdir -p $(GAPS_DIR)
+	@set -o pipefail; $(GAPS_CHECK) --gds $(GAPS_ENGINE_GDS) --top bier_engine \
+	  --markers $(GAPS_DIR)/bier_engine.gaps.txt | tee $(GAPS_DIR)/bier_engine.txt
+
+# Each planted layout of tests/cases/metal_gaps must give its own count of gaps and its exit
+# status, and a missing file must stop the check
+check-metal-gaps-fault:
+	@mkdir -p $(GAPS_DIR)/cases
+	@set -e -o pipefail; $(GAPS_PYTHON) scripts/plant_metal_gaps.py --out $(GAPS_DIR)/cases > $(GAPS_DIR)/cases/list.txt; \
+	test -s $(GAPS_DIR)/cases/list.txt; \
+	while read name gaps path layers; do \
+	  rc=0; $(GAPS_CHECK) --gds $$path --top $$name --layers $$layers > $(GAPS_DIR)/cases/$$name.log 2>&1 || rc=$$?; \
+	  if [ $$gaps -eq 0 ]; then want=0; line="^METAL GAPS PASS: "; \
+	  else want=1; line="^METAL GAPS FAIL: $$gaps gaps under"; fi; \
+	  if [ $$rc -ne $$want ] || ! grep -q "$$line" $(GAPS_DIR)/cases/$$name.log; then \
+	    echo "gaps: case $$name gave exit $$rc, not $$want with '$$line' (see $(GAPS_DIR)/cases/$$name.log)"; exit 1; \
+	  fi; \
+	  echo "gaps: case $$name exit $$rc: $$(tail -1 $(GAPS_DIR)/cases/$$name.log)"; \
+	done < $(GAPS_DIR)/cases/list.txt; \
+	rc=0; $(GAPS_CHECK) --gds $(GAPS_DIR)/cases/no-such.gds --top none > $(GAPS_DIR)/cases/missing.log 2>&1 || rc=$$?; \
+	if [ $$rc -ne 2 ] || ! grep -q "^gaps: ERROR missing file" $(GAPS_DIR)/cases/missing.log; then \
+	  echo "gaps: a missing GDS gave exit $$rc"; exit 1; fi; \
+	echo "gaps: a missing GDS gave exit 2"
