@@ -64,7 +64,7 @@ ci: model-test bench formal early floorplan-check check-scan-hold-off-fault chec
 signoff: formal-long signoff-engine signoff-top signoff-checks
 
 signoff-checks:
-	@failed=""; for target in floorplan-check-top floorplan-check-top-fault check-scan-hold-off check-wells check-flat-timing check-scan-en check-scan-en-fault check-sim check-measure handoff bist-scan-map; do \
+	@failed=""; for target in floorplan-check-top floorplan-check-top-fault check-scan-hold-off check-wells check-flat-timing check-scan-en check-scan-en-fault check-sim check-measure handoff bist-scan-map check-metal-gaps; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 

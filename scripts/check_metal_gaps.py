@@ -101,7 +101,9 @@ if engine is not None and engine.cell_index() != top.cell_index():
         engines.append(engine.bbox().transformed(trans))
         iterator.next()
 engine_boxes = sorted(engines, key=lambda box: (box.left, box.bottom))
-progress(f"{len(engine_boxes)} copies of {arguments.engine} in {top.name}")
+progress(f"{len(engine_boxes)} copies of {arguments.engine} in {top.name}, numbered from the west and then from the south")
+for number, box in enumerate(engine_boxes):
+    print(f"    copy {number} at ({um(box.left, dbu)}, {um(box.bottom, dbu)}; {um(box.right, dbu)}, {um(box.top, dbu)}) um")
 
 
 def where(box):

@@ -37,6 +37,12 @@ shorts; its n-well count is a `tool:` row, with `make check-wells` standing in),
 electrical (59 slew pins at SS) stay open on their pending rows (T34: 165 shorts and 944
 markers, 2 drc rules, 41 LVS shorts, setup -67.2 ps, hold -9.0 ps, shift setup -13.3 ps). Every
 miss is listed in `signoff/pending`.
+The top's GDS also has gaps under the kit's 18 nm on M2 and M3 that sign-off's drc does not show:
+its deck leaves out every M1 to M3 spacing marker that touches an edge of 36 nm or less, and on the
+top it reads only some windows. `make check-metal-gaps` measures them over the whole die: run
+T36's detailed route (the same flow, rebuilt from an empty build folder) has 21, all at places
+that the router reports and leaves, most where top wires run into an engine's obstruction at its
+edge pins. They are not mended; the `metal_gaps` row lists them.
 Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
@@ -75,6 +81,7 @@ the M5 grid):
 | Top global route | no overflow | 72 after the repair's second route, 65 of it in gcells at the engines' edges and 7 open; setup -89.1 ps, hold +0.1 ps after the repair (T34: 60 with 3 open) | run T35 |
 | Top detailed route | no violation | 574 after five rounds (T34: 457; T31: 675; T20: 22,687); setup -97.9 ps and hold -22.9 ps on the extracted route; 2,667 after the ECO's 13 rounds over the whole die (T34: 894 after five) | run T35 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (134 shorts and 754 rule markers), drc (5 rules), lvs (51 shorts; n-wells a `tool:` row), slack (setup -62.4 ps, hold -11.3 ps; shift met), clocks (port skew 72.6 ps at SS, clock-pin slew 64.5 ps at TT on 26 pins) and electrical (59 slew pins at SS) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T34: 165 shorts, 944 markers, setup -67.2 ps, hold -9.0 ps, shift setup -13.3 ps) | sign-off run T35, recorded |
+| Top M1 to M3 gaps under 18 nm, whole die | none | 21 of 3 to 15 nm (20 on M3, 1 on M2): 8 where top wires run into engines 7, 6 and 0 at their edges, 13 in the east strip beside the supply rails | `make check-metal-gaps` on T36's detailed route (streamed in a scratch folder) |
 | Flat timing, both levels | no miss | func and mbist setup -67.0 ps at SS (the header bus into engine 4's intake registers), hold -27.6 ps at FF (east port 4's read select, a hold miss that the ECO left for setup); shift setup met (+12.8 ps) and hold -27.6 ps (T34 with E20: -103.9 and -20.9 ps, shift setup -13.3 ps) | `make check-flat-timing` (T35, E21) |
 | `scan_en` in shift | settled before the next edge, 3,000 ps after a change | every one of the 56,722 scan enables and clock gates timed: at most 1,883.9 ps after the port at SS (+834.3 ps), at least 144.6 ps at FF (hold -2.6 ps); in the engine alone 819.2 ps (+2,576.2 ps) and hold -1.2 ps, where the engine's sign-off reads +0.1 ps | `make check-flat-timing`, `make check-scan-en` (T35, E21) |
 | Port registers' clock against the engines | within 44.4 ps | -58.0 to +14.2 ps at SS (engine 3 over), -66.9 to -15.9 ps at FF (engines 1 to 6 over); T34: -9.4 to +51.5 and -44.9 to +14.3 ps | `make check-clock-ports` (T35, E21) |
@@ -120,7 +127,7 @@ planted-fault test, and the scan hold-off check's planted faults. Other targets:
 | `make top-final` | the top through its clock tree, global route (a repair on the first route's SPEF, then a second route), detailed route (five rounds while the global route leaves open overflow), the same kind of timing ECO (`flow/top/eco.tcl`, up to six hold rounds, none on an endpoint with less than 60 ps of setup, and 13 detailed-route rounds), fill and GDS |
 | `make engine-views` | the engine's abstract LEF and timing views for the top, from the routed engine (CI takes the placed one's with `ENGINE_VIEW_STAGE=4_place`) |
 | `make signoff-engine` | the engine to GDS, then its whole `signoff run` into `build/signoff/bier_engine` |
-| `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then the floorplan check on the top, the scan hold-off proof, the n-well check, flat timing, the `scan_en` report, the simulations on the final netlists, the measurements, the hand-off views and the BIST and scan map (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
+| `make -k signoff` | the bist_compare proof, both levels to GDS, both whole sign-off runs, then the floorplan check on the top, the scan hold-off proof, the n-well check, flat timing, the `scan_en` report, the simulations on the final netlists, the measurements, the hand-off views, the BIST and scan map and the M1 to M3 gaps (`signoff-checks`, which names each check that failed); `-k` lets the checks run after a level whose run ends in SIGNOFF FAIL |
 | `make check-sim` | the project's simulations on the final netlists: scan shift through every chain, the four-state reset check (Icarus) and BIST on all 32 macros; reports in `build/check_sim/` |
 | `make check-sim-faults` | each of those checks on a planted fault (a cut chain link, an enable without reset, an unannounced macro fault), which must fail |
 | `make check-measure` | utilization, SLVT share, clock insertion at the port registers and the IR sum of both levels, on each level's final database |
@@ -137,12 +144,15 @@ planted-fault test, and the scan hold-off check's planted faults. Other targets:
 | `make check-gds-placement` | each engine reference in the top's merged GDS against the DEF (transform, boundary, pins); `check-gds-placement-fault` plants a 36 nm shift and a dropped mirror |
 | `make check-scan-hold-off` | the proof behind the top's setup false paths through the engines' chain pins: on the final netlists, every engine `scan_out` and engine `scan_in` reaches only scan inputs and chain ports, and every scan enable follows `scan_en`; `check-scan-hold-off-fault` plants ten faults (part of `make ci`) |
 | `make check-wells` | every merged n-well piece of the top's GDS, inside the engines too, overlaps a tap's n-tap (stands in for sign-off's `wells` item at the top); `check-wells-fault` plants seven faults |
+| `make check-metal-gaps` | every gap under 18 nm on M1, M2 and M3 of the top's merged GDS, engines included, over the whole die and at edges of any length (`check-metal-gaps-engine` on the engine's GDS); stands in where the flow's deck, which sign-off's drc runs, leaves out each M1 to M3 spacing marker that touches an edge of 36 nm or less (a `tool:` row in `signoff/pending`); `check-metal-gaps-fault` runs seven planted layouts (`tests/cases/metal_gaps`) and a missing file (part of `make ci`) |
 | `make check-coupling` | the coupling between a top's corridor and M7 wires and the engine, measured on one engine with every corridor track filled; `check-coupling-fault` plants three bad inputs |
 
 The project's own checks stand in for what `signoff` does not measure: the scan shift
 simulation, the four-state check, flat timing, the `scan_en` report, the scan hold-off proof, the
 floorplan check, and the utilization, SLVT, clock and IR-split figures. `make check-wells` stands in for sign-off's lvs `wells` item at the top, which is a
-`tool:` row in `signoff/pending`. None of them repeats a check that `signoff` makes.
+`tool:` row in `signoff/pending`. `make check-metal-gaps` stands in for the M1 to M3 gaps that the
+flow's deck leaves out beside short edges (the `metal_gaps` row, also a `tool:` row), since sign-off's
+drc reads only that deck, and only some windows of a die this large. None of them repeats a check that `signoff` makes.
 
 Each stage is redone only when the content of its inputs changes.
 
