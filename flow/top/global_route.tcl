@@ -84,13 +84,19 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $o
 }
 puts "grt: total overflow $total_overflow"
 
-# Overflow at the engines' pins, and elsewhere
-# A net from an engine pin whose gcell lies inside the engine's edge can leave it only on M7, the
-# one layer open over the engine, and the router counts the via stack through the blocked M6 as one
-# wire over a full gcell. In the router's trial on T24a's database 55 of the 78 overflow lay so, one
-# or two over in gcells at most 1.5 um inside an engine's edge at its pins; the detailed router
-# reaches such a pin from outside the engine on the pin's own layer. Overflow anywhere else is
-# counted apart as open overflow, and the repair below and full detailed routing need it to be 0.
+# Overflow at the engines' edges, and elsewhere
+# Overflow in a gcell at most 1.5 um inside an engine's edge is counted apart from open overflow.
+# At an engine's south and north edges it lies on nets from the engine's pins (T36: all 29 nets
+# that the congestion report names there), which can leave the pin's gcell only on M7, the one
+# layer open over the engine; the router counts the via stack through the blocked M6 as one wire
+# over a full gcell. At the west and east edges, on the vertical channel's sides, it lies mostly on
+# nets that touch no engine (T36: 25 of 27; 22 of them join two of the repeaters that repair puts on
+# long nets), which the router takes from the channel onto M7 over the engine by a hop on M6 into a
+# gcell 0.4 to 1 um inside it, where M6 is blocked (T36's net24419). The detailed router leaves
+# such wires inside the engine's obstruction, as shorts against the engine in its report, and some
+# of them stand under 18 nm from the engine's own M2 or M3 in the merged GDS (make
+# check-metal-gaps). Both counts are written in the stage's report; the repair below and full
+# detailed routing need open overflow to be 0.
 proc open_overflow {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]

@@ -42,8 +42,11 @@ its deck leaves out every M1 to M3 spacing marker that touches an edge of 36 nm 
 top it reads only some windows. `make check-metal-gaps` measures them over the whole die: run
 T36's final GDS (the same flows, rebuilt from an empty build folder; not signed off) has 12, of 1
 to 6 nm, 11 of them where top wires run into engines 7, 6 and 5 at column B's west edge, at the
-places that issue 31 names on T35 (`runs/bier_fwd_metal_gaps_t36.txt`). They are not mended; the
-`metal_gaps` row lists them.
+places that issue 31 names on T35 (`runs/bier_fwd_metal_gaps_t36.txt`). Sign-off's drc with
+`--seed 1` on T36 reads a window over the first of them and reports no spacing marker there. The
+wires are left where the global route takes nets between repeaters from the channel onto M7 over
+an engine by a hop on M6 inside it (`runs/README.rst`, "E21 again and T36"). They are not mended;
+the `metal_gaps` row lists them.
 Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
