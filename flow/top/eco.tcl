@@ -90,16 +90,17 @@ if {[llength $slew_misses] || [eco_hold_slack] < $hold_target} {
   }
   eco_global_route -end_incremental
   # On a route that the detailed route stage capped (open overflow at global route), the router's
-  # rounds here go over the whole die again, so they take at least the stage's five. With two,
-  # T30c's ECO left 11,037 markers where its route had left 9,015, and T31's first round read 17,535
-  # where its route had left 675. They take 13, as the engine's do: in T34's ECO the first two
-  # rounds took 23 minutes and left 2,183 markers, and the next three a minute and a half each,
-  # still taking markers off (1,732, 952, 894) when the cap stopped them.
+  # rounds here go over the whole die again, so they take at least the stage's five. The first two
+  # take about half an hour at 14 threads and the later ones 2 to 25 minutes each, and they still
+  # take markers off late: T37's ECO left 732 after round 12 and 420 after round 22. Most of what is
+  # left are shorts against an engine's obstruction at the channel's edges, which become gaps under
+  # 18 nm in the GDS (make check-metal-gaps): 12 after 13 rounds (T36), 4 after 25 (T37). The rounds
+  # are capped at 25, which makes this stage about four hours long.
   if {![regexp -line {^open overflow (\d+)} [exec cat $reports/5_grt.rpt] -> open_overflow]} {
     error "eco: no open overflow figure in $reports/5_grt.rpt"
   }
   if {$open_overflow > 0} {
-    set violations [eco_detailed_route -droute_end_iter 12]
+    set violations [eco_detailed_route -droute_end_iter 24]
   } else {
     set violations [eco_detailed_route]
   }

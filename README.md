@@ -45,8 +45,10 @@ to 6 nm, 11 of them where top wires run into engines 7, 6 and 5 at column B's we
 places that issue 31 names on T35 (`runs/bier_fwd_metal_gaps_t36.txt`). Sign-off's drc with
 `--seed 1` on T36 reads a window over the first of them and reports no spacing marker there. The
 wires are left where the global route takes nets between repeaters from the channel onto M7 over
-an engine by a hop on M6 inside it (`runs/README.rst`, "E21 again and T36"). They are not mended;
-the `metal_gaps` row lists them.
+an engine by a hop on M6 inside it (`runs/README.rst`, "E21 again and T36"). With the ECO's detailed
+route capped at 25 rounds instead of 13, as the flow now has it, run T37's ECO database (T36's
+route; no final database was made) has 4, all on M3 inside engines 7 and 6 at column B's west edge
+(`runs/bier_fwd_metal_gaps_t37.txt`). They are not mended; the `metal_gaps` row lists them.
 Release 1.0 is not made.
 
 **RTL freeze: declared at commit 49fe3ac** (the top's core reset taken off its cross-die
@@ -85,7 +87,7 @@ the M5 grid):
 | Top global route | no overflow | 72 after the repair's second route, 65 of it in gcells at the engines' edges and 7 open; setup -89.1 ps, hold +0.1 ps after the repair (T34: 60 with 3 open) | run T35 |
 | Top detailed route | no violation | 574 after five rounds (T34: 457; T31: 675; T20: 22,687); setup -97.9 ps and hold -22.9 ps on the extracted route; 2,667 after the ECO's 13 rounds over the whole die (T34: 894 after five) | run T35 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (134 shorts and 754 rule markers), drc (5 rules), lvs (51 shorts; n-wells a `tool:` row), slack (setup -62.4 ps, hold -11.3 ps; shift met), clocks (port skew 72.6 ps at SS, clock-pin slew 64.5 ps at TT on 26 pins) and electrical (59 slew pins at SS) open, each on its pending row (`runs/bier_fwd_signoff.txt`; T34: 165 shorts, 944 markers, setup -67.2 ps, hold -9.0 ps, shift setup -13.3 ps) | sign-off run T35, recorded |
-| Top M1 to M3 gaps under 18 nm, whole die | none | 12 of 1 to 6 nm (11 on M3, 1 on M2): 11 at column B's west edge inside engines 7, 6 and 5, 1 in the east strip (`runs/bier_fwd_metal_gaps_t36.txt`); 21 on T36's detailed route | `make check-metal-gaps` on T36's final GDS |
+| Top M1 to M3 gaps under 18 nm, whole die | none | 4 of 2 to 6 nm, all on M3 at column B's west edge inside engines 7 and 6, on T37's ECO database with the ECO's 25 rounds, streamed in a scratch folder (`runs/bier_fwd_metal_gaps_t37.txt`); 12 on T36's final GDS with 13 rounds (`runs/bier_fwd_metal_gaps_t36.txt`), 21 on T36's detailed route | `check_metal_gaps.py` on T37's streamed ECO database; `make check-metal-gaps` on T36's final GDS |
 | Flat timing, both levels | no miss | func and mbist setup -67.0 ps at SS (the header bus into engine 4's intake registers), hold -27.6 ps at FF (east port 4's read select, a hold miss that the ECO left for setup); shift setup met (+12.8 ps) and hold -27.6 ps (T34 with E20: -103.9 and -20.9 ps, shift setup -13.3 ps) | `make check-flat-timing` (T35, E21) |
 | `scan_en` in shift | settled before the next edge, 3,000 ps after a change | every one of the 56,722 scan enables and clock gates timed: at most 1,883.9 ps after the port at SS (+834.3 ps), at least 144.6 ps at FF (hold -2.6 ps); in the engine alone 819.2 ps (+2,576.2 ps) and hold -1.2 ps, where the engine's sign-off reads +0.1 ps | `make check-flat-timing`, `make check-scan-en` (T35, E21) |
 | Port registers' clock against the engines | within 44.4 ps | -58.0 to +14.2 ps at SS (engine 3 over), -66.9 to -15.9 ps at FF (engines 1 to 6 over); T34: -9.4 to +51.5 and -44.9 to +14.3 ps | `make check-clock-ports` (T35, E21) |
