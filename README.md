@@ -40,7 +40,7 @@ miss is listed in `signoff/pending`.
 The top's GDS also has gaps under the kit's 18 nm on M2 and M3 that sign-off's drc does not show:
 its deck leaves out every M1 to M3 spacing marker that touches an edge of 36 nm or less, and on the
 top it reads only some windows. `make check-metal-gaps` measures them over the whole die: run
-T36's final GDS (the same flows, rebuilt from an empty build folder; not signed off) has 12, of 1
+T36's final GDS (T35's flows, rebuilt from an empty build folder; not signed off) has 12, of 1
 to 6 nm, 11 of them where top wires run into engines 7, 6 and 5 at column B's west edge, at the
 places that issue 31 names on T35 (`runs/bier_fwd_metal_gaps_t36.txt`). Sign-off's drc with
 `--seed 1` on T36 reads a window over the first of them and reports no spacing marker there. The
